@@ -1,0 +1,170 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Fushun-SGE design review findings
+.. ----------------------------------------------------------------------------
+
+==========================================
+Fushun-SGE design review
+==========================================
+
+1 Failing cases
+===============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. They worked concrete cases through the plan step by step, recomputed its
+budgets and reported only faults that they could show. Rows DR-12 to DR-14
+are three further cases found on the plan and since settled. A serious case
+would break a requirement or give wrong results, and a minor one affects
+error handling, estimates or constraints. Each row of the table below gives
+the failing case, its severity, the fix or the reason for none, the test or
+run that covers it, and its status (fixed in plan, test pending or covered).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 32 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - In WGRAD a P row is a column of A, with about eight values in as many
+       granules, and each P row is fetched once per column group. Reading one
+       granule per cycle costs 511 cycles per product, and even whole-window
+       reads give 327, above the limit of 320. The first estimate had charged
+       one cycle per row fetch in every pass.
+     - Serious
+     - Transposed rows and columns are gathered with each bank reading its own
+       granule in the same cycle, about 3.4 cycles a row. The cycle model
+       charges the operand supply of each pass, and a 16-row window is the
+       fallback (specification, sections 4.4 and 6.1).
+     - Cycle model per pass, WGRAD part of the sustained workload run
+     - test pending
+   * - DR-2
+     - In back-to-back WGRAD products with lanes drifting across the product
+       boundary, rows 8 to 15 of the last group of product t-1 are still
+       gathered through the macro into which the metadata of product t+1 is
+       being written.
+     - Serious
+     - Each transpose macro has a free flag, set once its product's last P row
+       has entered the window and its last Q column is built. A write waits
+       for the flag, and an RTL assertion checks it (specification,
+       section 4.3).
+     - Lane drift run, RTL assertion
+     - test pending
+   * - DR-3
+     - A core reset inside a tile leaves the source mid-tile, so each later
+       LOAD takes the wrong beats and the queue hangs. A product cut
+       mid-result never sends ``res_tlast``. The ready outputs could also stay
+       high on the edge at which the asynchronous reset arrives.
+     - Serious
+     - The stream partners share ``rst_n``, and ``tile_tready``,
+       ``desc_ready`` and ``res_tvalid`` are gated by the asynchronously
+       asserted reset (interface specification, section 8.1).
+     - Core reset runs mid-tile, mid-result and mid-product with the stream
+       models reset too
+     - test pending
+   * - DR-4
+     - The ring has no back-pressure, and the ring node leaves reset some
+       ``ring_clk`` edges after ``ring_rst_n`` rises. A packet in that window
+       is lost for every node behind.
+     - Serious
+     - The ring reset ends at a stated edge (R4), packets up to it are lost
+       and a packet taken at R5 is served (interface specification,
+       section 8.2).
+     - Ring reset run with a packet during the reset and one at R5
+     - test pending
+   * - DR-5
+     - CONFIG writes can arrive 10 ns apart while a capture takes about 34 to
+       67 ns, so the core could capture a mix of old and new bits.
+     - Serious
+     - A ring-side holding register stays stable from request to
+       acknowledge, and a write during a capture sets a pending flag that
+       starts one more capture. The delay until a written value is in use is
+       bounded (interface specification, section 7.3).
+     - Ring writes run, in consecutive ring cycles at random core phase
+     - test pending
+   * - DR-6
+     - The throughput figure assumed free tile slots. If the tiles of each
+       product reuse one address per buffer, each LOAD waits for the running
+       product, adding 55 to 100 cycles per product.
+     - Serious
+     - The sustained workload loads two alternating 17-word slots per buffer,
+       and the figure is defined on it (specification, section 6.2).
+     - Sustained workload run
+     - test pending
+   * - DR-7
+     - After a missing ``tile_tlast``, discarding beats up to the next tlast
+       dropped a good tile.
+     - Minor
+     - Tiles are framed by the popcount of the bitmap, and a tlast mismatch is
+       only flagged and counted (interface specification, section 4.2).
+     - Malformed-tile run, each case followed by a good tile
+     - test pending
+   * - DR-8
+     - A core reset during a snapshot could clear the core-side holding
+       register while the ring side copies it, tearing the snapshot.
+     - Minor
+     - The holding register is not reset, only the request and acknowledge
+       are (specification, section 7.4).
+     - Core reset run during a snapshot
+     - test pending
+   * - DR-9
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports had
+       no driver or load in ``func``.
+     - Minor
+     - The specification's port limits give each remaining port the BUFx2
+       driver and a 5 fF load in ``func``.
+     - Sign-off constraint checks
+     - test pending
+   * - DR-10
+     - A lane's two contexts read different window rows, so the P select is
+       128:1 per lane and the intersection unit is about 15,000 cells rather
+       than 11,000.
+     - Minor
+     - The estimate is 15,000 cells and the centre of the floorplan is sized
+       from it (specification, sections 4 and 8.2).
+     - Per-module cell count of the first synthesis, placed congestion map
+     - test pending
+   * - DR-11
+     - The cell limit of 96,000 is twice the planned 48,000 and was read as
+       relaxing it.
+     - None
+     - Not changed. The instance count is an estimate, not a target, and
+       synthesis settings alone move it by half, so the limit is a ceiling
+       against an oversized netlist. The size is steered toward 48,000 by
+       LANES (specification, section 6.3).
+     - Cell count in the run record of the first synthesis
+     - test pending
+   * - DR-12
+     - Two sections of the plan gave opposite tile boundaries after an early
+       ``tile_tlast``. One framed the tile by its popcount, the other ended it
+       early and filled the missing words with zeros.
+     - Minor
+     - Settled. An early tlast only sets STATUS.EARLY_TLAST and counts, and
+       the loader continues to the popcount length (specification,
+       section 4.2).
+     - Malformed-tile run
+     - test pending
+   * - DR-13
+     - Resets asserted asynchronously and wired to synchronous reset logic
+       could reset only some flops on the first edge. A ring reset near the
+       edge that raises a capture request could let the core capture a mixed
+       configuration.
+     - Serious
+     - Settled. Two further plain flops after each synchronizer drive every
+       synchronous reset, and the asynchronous signal only gates the port
+       handshakes. The minimum reset lengths include these cycles
+       (specification, section 7.2).
+     - Reset runs at the minimum length and at each cycle of a handshake
+     - test pending
+   * - DR-14
+     - After a reset of the core alone, the core's configuration could
+       differ from the ring registers.
+     - Serious
+     - Settled. The core's copy is reset, every end of a core reset starts a
+       capture, and ``desc_ready`` stays low until it completes (interface
+       specification, section 8.1).
+     - Core reset run with a non-default configuration
+     - test pending

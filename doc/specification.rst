@@ -1,0 +1,819 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Fushun-SGE block plan and specification
+.. ----------------------------------------------------------------------------
+
+==========================================
+Fushun-SGE block specification
+==========================================
+
+1 Design
+========
+
+Fushun-SGE is a sparse tile-product engine. It computes C = P x Q for two
+16x16 tiles of bitmap-compressed BF16 values and accumulates each element of C
+in FP32. One datapath serves the forward pass and both gradient passes. The
+block is hardened flat on ASAP7 as ``sge``, with a core clock of 850 MHz,
+eight ``fakeram_256x64`` operand banks and two ``fakeregfile_64x64`` transpose
+macros. The withdrawn ``fakeram7_256x256`` is never instanced.
+
+Tiles are stored in the operand buffers exactly as they arrive, in row-major
+order. Element C[i][j] pairs row i of P with column j of Q, and the pass
+decides whether each operand is read by rows or by columns. The operand order
+of each pass is given in the table below. A and B are the tiles named by the
+PRODUCT descriptor.
+
+.. table:: Operand order per pass
+
+   =====  ==============  ==================================  ==================================
+   Pass   Result          P rows come from                    Q columns come from
+   =====  ==============  ==================================  ==================================
+   FWD    C = A x B       rows of A, read directly            columns of B, through the metadata
+   IGRAD  C = A x B^T     rows of A, read directly            rows of B, read directly
+   WGRAD  C = A^T x B     columns of A, through the metadata  columns of B, through the metadata
+   =====  ==============  ==================================  ==================================
+
+A product passes through the units in the order of the data flow. The
+scheduler takes descriptors and issues them in order. A LOAD makes the loader
+take the next tile from the tile stream and write it into buffer A or B. A
+PRODUCT first goes to the transpose unit, which writes the column metadata of
+each operand read by columns into one of the two transpose macros. The
+intersection unit then fetches P rows into a shared window and Q columns into
+the column registers of the lanes, finds the matched index pairs and issues
+them to the lanes. Each lane multiplies and accumulates one pair per cycle,
+and the packer collects the finished elements into result beats. The ring
+node holds the configuration and the counter snapshots in the ``ring_clk``
+domain.
+
+The block is sized at about 48,000 cells with four lanes, an estimate that the
+first synthesis replaces (section 6.3). A product takes at most 320 cycles on
+average on the sustained workload (section 6.2).
+
+2 Arithmetic
+============
+
+This section is the only statement of the arithmetic. The reference model and
+the RTL must agree with it bit for bit.
+
+2.1 Sum
+-------
+
+Inputs are BF16 (1 sign, 8 exponent and 7 fraction bits) and results are
+binary32. Index k is matched for element C[i][j] when the bitmaps mark both
+P[i][k] and Q[k][j]. A matched value that is zero still forms a pair.
+
+C[i][j] is the sum of P[i][k] x Q[k][j] over the matched k, taken
+sequentially in ascending k. The accumulator starts at +0.0 for each element.
+An element with no matched pair is +0.0 (0x00000000).
+
+2.2 Inputs
+----------
+
+A BF16 input whose exponent field is 0 (zero or subnormal) is taken as zero
+with its sign kept.
+
+2.3 Products
+------------
+
+The exact product of two normal BF16 values has at most 16 significant bits,
+so it is exact in binary32 unless its exponent leaves the normal range. The
+product of each pair is formed as a binary32 value by the rules in the table
+below, and only then added. A product flushed to zero therefore never
+contributes its magnitude to the sum.
+
+.. table:: Product rules
+
+   ======================================  ==========================================
+   Operands                                Product
+   ======================================  ==========================================
+   Either operand NaN                      NaN
+   Infinity x zero                         NaN
+   Infinity x non-zero (finite or not)     Infinity, sign is the XOR of the signs
+   Zero x finite                           Zero, sign is the XOR of the signs
+   Normal x normal, magnitude >= 2^128     Infinity with the product's sign
+   Normal x normal, magnitude < 2^-126     Zero with the product's sign
+   Normal x normal, otherwise              The exact product
+   ======================================  ==========================================
+
+2.4 Accumulation
+----------------
+
+For each matched pair in ascending k the accumulator becomes the binary32 sum
+of the accumulator and the product, rounded to nearest even. The special
+cases are listed below.
+
+* A NaN addend, or the sum of +Inf and -Inf, gives NaN.
+* A sum that overflows under round to nearest even becomes an infinity with
+  its sign.
+* A non-zero exact sum below 2^-126 in magnitude becomes zero with the sign of
+  the sum. Such a sum is always exact, because both addends are multiples of
+  2^-149, so no rounding takes place before the flush.
+* An exact zero sum is +0.0, except that (-0) + (-0) is -0. Since the
+  accumulator starts at +0.0, an element whose products are all -0 gives +0.0.
+
+Every NaN result is the quiet NaN 0x7FC00000, whatever the NaN inputs were.
+Adding in numpy float32 and then flushing subnormal results to zero with
+their sign gives the same sums, which makes a convenient cross-check of the
+reference model.
+
+3 Tile and result formats
+=========================
+
+A tile is one 256-bit bitmap beat followed by ceil(n/16) value beats, n being
+the number of set bits. Values are packed in row-major order, sixteen per
+beat, so a tile occupies 1 to 17 words of a buffer. The loader frames each
+tile by the popcount of its bitmap, and ``tile_tlast`` is only checked. A
+product returns 32 result beats, each holding one half column of C as eight
+FP32 values, with the tag, column and half in ``res_tuser``. The order of the
+beats within a product is free, and products leave in descriptor order.
+
+The bit-level formats are given in the interface specification. Descriptors
+are in section 3, tiles and their framing errors in section 4, result beats
+in section 5, and the register ring in section 7.
+
+4 Units and pipeline
+====================
+
+The units are listed in data-flow order in the table below, with their main
+storage and the first cell estimate. The estimates are those of the plan
+before synthesis.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 18 36 24 8
+
+   * - Unit
+     - Instance
+     - Job
+     - Main storage
+     - Cells (estimate)
+   * - Scheduler
+     - ``u_sched``
+     - Descriptor queue, decode and drop, in-order issue, address interlocks
+     - 4-entry queue, tracker of 4 products still reading
+     - 1,500
+   * - Loader
+     - ``u_loader``
+     - Tile framing by popcount, buffer writes, tlast checks
+     - 256-bit input register, word counter
+     - 2,000
+   * - Operand buffers
+     - ``u_opbuf_a``, ``u_opbuf_b``
+     - Tile storage, read and write arbitration, three-cycle reads
+     - Four ``fakeram_256x64`` each, bank address, slice capture and gather
+       registers, two-entry write buffer
+     - 4,000 (both)
+   * - Transpose unit
+     - ``u_transpose``
+     - Column metadata of operands read by columns
+     - Two ``fakeregfile_64x64``, bitmap register, free flags
+     - 3,000
+   * - Intersection unit
+     - ``u_intersect``
+     - P window, Q column gather, match pickers, issue to the lanes
+     - Eight 272-bit window rows, double-buffered column registers per lane
+     - 15,000
+   * - Lanes
+     - ``gen_lane[l].u_lane``
+     - BF16 multiply and FP32 accumulate
+     - Multiplier, two-stage adder, two accumulation contexts
+     - 4,000 each
+   * - Packer
+     - ``u_packer``
+     - Result beats, product order, output hold
+     - Half-column registers per lane, 4-beat output FIFO
+     - 4,500
+   * - Ring node
+     - ``u_ring``
+     - Ring stage, registers, clock-domain crossings
+     - CONFIG, snapshot registers, holding registers, synchronizers
+     - 1,500
+
+With four lanes the estimates add up to 47,500 cells before scan, clock tree
+and repair. All core logic is clocked by ``clk`` and reset synchronously by
+the output of ``u_core_reset``, and the ring logic by ``ring_clk`` and
+``u_ring_reset`` (section 7.2). Only control flops (valid bits, states,
+counters and pointers) have a reset. Datapath registers have none.
+
+4.1 Scheduler
+-------------
+
+The scheduler holds up to four descriptors and decodes them at the head of the
+queue. A descriptor with an unknown opcode or pass is dropped there and raises
+its event pulse for the ring node. A LOAD issues when the loader is ready and
+its 17-word range, taken modulo 256 in the same buffer, overlaps the A or B
+range of no issued product whose reads are still running. The scheduler tracks
+up to four such products and stalls PRODUCT issue while the tracker is full. A
+PRODUCT issues when every issued LOAD has completed. These rules give the
+execution order of the interface specification, section 3.2.
+
+4.2 Loader
+----------
+
+The loader registers each input beat, counts the set bits of the bitmap beat
+and stores beat m of the tile at word (address + m) mod 256 of the named
+buffer. ``tile_tready`` is low while no LOAD runs or while the buffer's write
+buffer is full. A LOAD completes once its last word is accepted and the
+target buffer reports that its write buffer is empty. An early ``tile_tlast``
+only sets STATUS.EARLY_TLAST and counts, and the loader continues to the
+popcount length. A missing ``tile_tlast`` sets STATUS.MISSING_TLAST and counts,
+and the next beat is taken as the next bitmap.
+
+4.3 Transpose unit
+------------------
+
+For each operand read by columns (B in FWD, A and B in WGRAD, none in IGRAD)
+the transpose unit reads the tile's bitmap word through read port 1 of its
+buffer, as one window read at the tile address with rotation 0. It then writes
+22 words of metadata, one word per cycle, into one transpose macro. The
+metadata of the Q operand (B) starts at word 0 and that of the P operand in
+WGRAD (A) at word 32, so both operands of a WGRAD product fit one macro. The
+layout of the 22 words is given in the table below, offsets counted from the
+operand's base.
+
+.. table:: Metadata layout of one operand
+
+   ======  ==================================================================
+   Word    Contents
+   ======  ==================================================================
+   0..15   Word j, nibble k (bits 4k+3..4k) holding the set bits of row k
+           below column j
+   16      Row bases of rows 0..7, row k in bits 8k+7..8k
+   17      Row bases of rows 8..15, row k in bits 8(k-8)+7..8(k-8)
+   18..21  Column bitmaps, column j in bits 16(j mod 4)+15..16(j mod 4) of
+           word 18 + j/4, bit k marking element (k, j)
+   ======  ==================================================================
+
+The base of row k is the number of set bits in rows 0 to k-1. The offset of
+element (k, j) in the packed values is the base of row k plus nibble k of
+word j. A full tile's last row base is 240, so eight bits suffice.
+
+Product t, counting every accepted product of any pass, uses macro t mod 2, so
+the metadata of product t+1 is written while product t is in the lanes. Lanes
+can still be reading product t-1 from the same macro when product t+1 is due
+there. Each macro therefore has a free flag, cleared when a metadata write
+starts and set by the intersection unit's release of that macro. A write
+waits for the flag, and an RTL assertion checks that no write reaches a busy
+macro. A read of the metadata returns its word two cycles after the request.
+
+4.4 Intersection unit
+---------------------
+
+Columns are dealt to the lanes in groups of LANES in ascending order. In group
+g lane l takes column g x LANES + l, and the last group is partial for LANES =
+5 and 6. The P window holds eight rows of 272 bits (a 16-bit row bitmap and up
+to 16 values) shared by all lanes. Rows are fetched in the sequence product,
+column group, row 0 to 15, so each P row is fetched once per column group.
+
+P and Q values come through read port 0 of buffers A and B. The sources of
+the rows and columns are listed below.
+
+* A direct P row (FWD and IGRAD) takes its bitmap from the A bitmap word, read
+  once per product, and its values from one window read, or two when they
+  spread over five granules.
+* A transposed P row (WGRAD) is gathered through the metadata at base 32. Each
+  bank reads its own granule in the same cycle, which takes about 3.4 cycles
+  for a row of eight values.
+* A Q column is read directly in IGRAD and gathered through the metadata at
+  base 0 in FWD and WGRAD. It goes into the lane's double-buffered column
+  register, and the next column is loaded while the current one is in use.
+
+Each lane walks the 16 rows of its column in order, with two accumulation
+contexts on alternate cycles. For each element the picker ANDs the row bitmap
+with the column bitmap and takes the matched k in ascending order. The P value
+is selected by the popcount of the row bitmap below k and the Q value by the
+popcount of the column bitmap below k. Because the two contexts of a lane work
+on different window rows, the P select is 128:1 per lane. An element with no
+match is issued as one pair with first and last set and both values +0.0.
+
+A window row is released once every lane that needs it has finished it, so
+lanes can drift up to eight rows apart, across group and product boundaries.
+A transpose macro is released once the last P row of its product has entered
+the window and its last Q column is built. The scheduler is told when every
+operand read of a product has returned, in product order.
+
+4.5 Lanes
+---------
+
+A lane takes one pair per cycle. The BF16 multiplier forms the binary32
+product of section 2.3, and the FP32 adder has two pipeline stages, so the
+accumulation loop spans two cycles. Two accumulation contexts, each on a
+different row of the lane's column, issue on alternate cycles, and pairs of
+one context are always at least two cycles apart. A context that finishes an
+element hands the value to the packer and takes the next row.
+
+4.6 Packer
+----------
+
+The packer collects the elements of each lane in half-column registers and
+moves each complete half column into a 4-beat output FIFO. Beats of one
+product leave in completion order and products in descriptor order.
+``res_tlast`` is set on the 32nd beat. A beat once offered is held until it is
+accepted, and the packer returns a credit to the intersection unit for each
+half-column register that it empties.
+
+4.7 Ring node
+-------------
+
+The ring node forwards each packet after one ``ring_clk`` cycle and serves the
+registers of the interface specification, section 7. The counters and STATUS
+live in the core domain and are reached through the snapshot. The core's
+configuration is a copy taken by a capture. Both exchanges are described in
+section 7.4.
+
+5 Operand buffers
+=================
+
+5.1 Bank maps
+-------------
+
+The old and new bank maps of one buffer are compared in the table below. A
+granule is one 64-bit slice of a 256-bit word.
+
+.. table:: Bank maps
+
+   ===============  ===========================  ====================================
+   Map              Macros per buffer            Location of word w
+   ===============  ===========================  ====================================
+   Old, withdrawn   one ``fakeram7_256x256``     word w at address w
+   New              four ``fakeram_256x64``      bits 64s+63..64s at address w of
+                                                 bank s, s = 0 to 3
+   ===============  ===========================  ====================================
+
+Bank s of buffer A is ``u_opbuf_a.gen_bank[s].u_bank.u_macro``, and likewise
+for buffer B. Value v of a tile lies in bank ((v mod 16) div 4).
+
+5.2 Window reads
+----------------
+
+Each bank has its own address register, so a read is a 256-bit window that
+can start at any granule. A window that starts at granule g of word w takes
+granules g to 3 of word w and granules 0 to g-1 of word w+1 (mod 256). Bank b
+reads address w+1 when b is below g, and address w otherwise. The slice select
+rotates the four slices into order, so that bits 64i+63..64i of the read data
+come from bank (g + i) mod 4. The table below gives the window that starts at
+granule 2 of word w.
+
+.. table:: Window starting at granule 2 of word w
+
+   ======  ========  ==================
+   Bank    Address   Read data bits
+   ======  ========  ==================
+   0       w+1       191..128
+   1       w+1       255..192
+   2       w         63..0
+   3       w         127..64
+   ======  ========  ==================
+
+A gather uses the same registers with four unrelated addresses, each bank
+reading the granule that holds its value. Banks that a read does not enable
+return undefined data in their slices.
+
+5.3 Arbitration and writes
+--------------------------
+
+Each buffer has two read ports. Port 0 serves the intersection unit and has
+priority. Port 1 serves the transpose unit and is granted in the same cycle
+when its banks are disjoint from those of port 0. A read is granted whole or
+not at all. Reads always win over writes, so a read sees contention only from
+the other read port. A write of a 256-bit word writes all four banks at the
+same address, each bank in its first cycle free of reads, through a two-entry
+write buffer. Contention with writes never delays a read.
+
+5.4 Read path
+-------------
+
+The operand read is fixed at three cycles without bank contention, counted
+from the bank address register to the gather register. The registers of the
+path are listed in the table below. A request granted on edge T loads the
+bank address registers (edge 0), and the read data is valid in the cycle
+after edge T+3. The RTL asserts this latency, and the operand buffer bench
+measures it.
+
+.. list-table:: Read path
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Edge
+     - Register
+     - Path into it
+   * - 0
+     - Bank address register, beside its macro
+     - Grant and per-bank address from the requester
+   * - 1
+     - Macro address and enable latch
+     - About 10 um of wire
+   * - 2
+     - Slice capture register, in the macro's pin channel
+     - 218 ps access (240 ps with the 10% typical-view derate) and under 10 um
+       of wire
+   * - 3
+     - Gather register, at the row's inner edge
+     - Up to 70 um of wire and the 4:1 slice select
+
+5.5 Read path timing budget
+---------------------------
+
+Each cycle of the read path has 1,176 ps. The budget of each cycle at the
+slow corner is given in the table below. The macro figures come from the
+typical-only views with the 10% derate, and the standard-cell figures are
+allowances, so all of them are estimates until the first timing run at the
+slow corner replaces them.
+
+.. table:: Read path budget (ps, estimates)
+
+   ================================  =======  =======  =======
+   Item                              Edge 1   Edge 2   Edge 3
+   ================================  =======  =======  =======
+   Register clock to output          70                70
+   Macro access (derated)                     240
+   Wire with buffers                 20       20       90
+   Slice select                                        60
+   Setup (macro pin derated, flop)   55       40       40
+   Setup uncertainty                 35       35       35
+   Total                             180      335      295
+   Margin in 1,176 ps                996      841      881
+   ================================  =======  =======  =======
+
+The path into edge 0, from the requester's address logic and the grant to
+the register beside the macro, lies in the requester's own cycle and is not
+one of the three. It carries the longest wire of the read, from the centre of
+the core to the macro rows.
+
+6 Throughput
+============
+
+6.1 Derivation
+--------------
+
+At 50% density each bitmap bit is set with probability 1/2, so index k is
+matched for an element with probability 1/4. An element then has 4 matched
+pairs on average and a product has 256 x 4 = 1,024. A lane takes one pair per
+cycle, so four lanes need at least 256 cycles per product. The overheads
+above that bound are listed below.
+
+* Elements with no match still take one issue slot. At 50% density this is
+  (3/4)^16 of the elements, under three per product.
+* A context issues at most every second cycle, so a lane loses cycles when one
+  of its contexts waits for a window row or a column.
+* Lanes of one group receive different numbers of pairs, and the eight-row
+  window bounds how far they drift apart.
+* Operand supply. Each P row is fetched once per column group, 64 times per
+  product at LANES = 4. A transposed row costs about 3.4 read cycles, so WGRAD
+  spends about 218 read cycles on port 0 of buffer A. Reading one granule per
+  cycle would cost 8 cycles a row and 511 a product.
+* The metadata of the next product (up to 44 words) is written while the
+  current one runs and costs no cycles as long as its macro is free.
+
+A first estimate of this scheme, charging each P row and Q column for the bank
+reads that fetch it, gave about 285 cycles per product in FWD and IGRAD and
+288 in WGRAD at LANES = 4. With a four-row window FWD gave 314, so the window
+depth is a budgeted item. The cycle model includes the operand supply and must
+confirm at most 300 cycles in each pass before the RTL is fixed, which leaves
+6% for effects that the model leaves out. If WGRAD misses, the window grows to
+hold all 16 P rows of a product, so that each transposed row is gathered once.
+
+6.2 Figures
+-----------
+
+The sustained workload runs at least 48 back-to-back products of each pass on
+random 50% tiles. The tiles are loaded into two alternating 17-word slots per
+buffer and the streams are never stalled. The figure of a pass is the average
+interval between the last result beats of consecutive products, after the
+first four. The bench prints ``FIGURE tile_cycles N``, N being the largest of
+the three passes, and the limit is 320 cycles. The figures of the cycle model
+and of the sustained workload run at LANES = 4 are given in the table below.
+
+.. table:: Cycles per product
+
+   =====  ===========  ==========================  =======
+   Pass   Cycle model  Sustained workload run      Limit
+   =====  ===========  ==========================  =======
+   FWD    pending      pending                     320
+   IGRAD  pending      pending                     320
+   WGRAD  pending      pending                     320
+   =====  ===========  ==========================  =======
+
+6.3 Lane count
+--------------
+
+LANES is a parameter of ``sge`` with a default of 4. Three lanes cannot reach
+320 cycles, because 1,024 / 3 = 341, so LANES is 4, 5 or 6. At the first
+synthesis it is set to the value whose synthesized cell count lies nearest
+48,000. If the design is still far from 48,000, the planned size is corrected
+here, and nothing is padded or removed to reach it. The candidates are
+compared in the table below.
+
+.. table:: Lane count
+
+   =====  ==========================  ==================
+   LANES  Lower bound (1,024/LANES)   Synthesized cells
+   =====  ==========================  ==================
+   4      256                         pending
+   5      205                         pending
+   6      171                         pending
+   =====  ==========================  ==================
+
+The sign-off limit of 96,000 cells is a ceiling against an oversized netlist,
+not a size target.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks of each mode are listed in the table below. Setup uncertainty is
+35 ps and hold uncertainty 8 ps in both modes. Setup is closed at SS, 0.63 V,
+100 C with 5% OCV, and hold at SS and FF.
+
+.. table:: Clocks
+
+   ==========  =====  =========  =========  ==============================================
+   Clock       Mode   Period     Frequency  Source
+   ==========  =====  =========  =========  ==============================================
+   clk         func   1.176 ns   850 MHz    LPDDR5X DFI clock at 6,800 MT/s and 1:4
+   ring_clk    func   10 ns      100 MHz    SoC register ring, asynchronous to clk
+   clk         shift  10 ns      100 MHz    Scan shift
+   ring_clk    shift  10 ns      100 MHz    Scan shift
+   ==========  =====  =========  =========  ==============================================
+
+The core clock equals the memory controller's DFI clock, so the engine keeps
+pace with its share of memory bandwidth.
+
+7.2 Reset structure
+-------------------
+
+Each domain has one reset synchronizer (``u_core_reset`` on ``clk``,
+``u_ring_reset`` on ``ring_clk``). It contains two flops with an asynchronous
+reset, asserted at once and released synchronously, followed by two plain
+flops. The inverted output of the fourth flop is the domain's synchronous,
+active-high reset, and it drives all reset logic of the domain. The output of
+the second flop, ANDed with the inverse of the synchronous reset, is the
+domain's active signal. It falls at the instant of assertion and rises after
+the reset has ended. The active signal only gates the port handshakes
+(``tile_tready``, ``desc_ready`` and ``res_tvalid`` in the core,
+``ring_out_valid`` in the ring), so that no transfer is taken on the edge at
+which a reset arrives.
+
+An asynchronous reset wired straight to the synchronous reset logic would
+reach the flops at different times relative to a clock edge. A reset arriving
+near an edge could then reset only some of them, and a core capture of a
+half-reset configuration could follow. The two plain flops turn the reset
+into a clocked signal that static timing checks, so the whole domain enters
+and leaves reset on the same edge.
+
+7.3 Each reset alone
+--------------------
+
+A core reset clears the scheduler, the loader, the transpose unit, the
+intersection unit, the lanes, the packer, the counters, STATUS and the core's
+copy of the configuration. It leaves the contents of the operand buffers and
+the ring registers unchanged. A ring reset sets CONFIG to 0x0001, clears the
+snapshot registers, SNAP_STATUS and the ring stage, and ends any capture or
+snapshot in progress. The core keeps running with its captured configuration.
+
+The minimum low time is 2 cycles of the reset's own clock and 0 cycles of the
+other clock. Two edges are needed to carry the asserted level into the two
+plain flops. The other domain's side of each handshake needs no edge, because
+it returns to idle by itself once the reset side is cleared. A core reset ends
+at E4, the fourth rising edge of ``clk`` counted from the first at which
+``rst_n`` is sampled high, and the first transfer can be taken at E5. A ring
+reset ends at R4, counted in the same way on ``ring_clk``, and the first
+packet is taken at R5. The interface specification, section 8, gives the
+cycle-exact rule and the outcome of overlapping resets.
+
+7.4 Clock-domain crossings
+--------------------------
+
+Configuration is held in the ring domain and the core works with a copy. A
+capture is started by each write to CONFIG and by the end of each core reset.
+The core side keeps a capture-need level, set by the core reset and cleared
+when a capture lands, and the ring side sees it through a synchronizer. At the
+start of a capture the ring side loads CONFIG into a holding register, which
+is not reset and stays stable until the acknowledge returns. A four-phase
+request and acknowledge then carries the value across. A write to CONFIG
+during a capture sets a pending flag, which starts one more capture when the
+current one ends. ``desc_ready`` stays low after a core reset until its
+capture has completed.
+
+A snapshot uses a four-phase request and acknowledge as well. On the
+synchronized request the core loads a core-side holding register in one cycle
+with STATUS, its configuration and the four counters, and clears STATUS and
+the counters in the same cycle when CLEAR is set. The ring side copies the
+holding register into the snapshot registers when the synchronized
+acknowledge arrives. The holding register is not reset, only the request and
+acknowledge are, so a core reset does not clear a copy in transit.
+
+The signals that cross are listed in the table below.
+
+.. table:: Crossings
+
+   ================================  =========  ======  =========================================
+   Signal                            Direction  Bits    Crossing
+   ================================  =========  ======  =========================================
+   Configuration request             to core    1       ``sge_sync``
+   Configuration acknowledge         to ring    1       ``sge_sync``
+   Capture need                      to ring    1       ``sge_sync``
+   Configuration holding register    to core    2       Qualified by the synchronized request
+   Snapshot request                  to core    1       ``sge_sync``
+   Snapshot clear flag               to core    1       Held with the request
+   Snapshot acknowledge              to ring    1       ``sge_sync``
+   Snapshot holding register         to ring    134     Qualified by the synchronized acknowledge
+   ================================  =========  ======  =========================================
+
+Each crossing path is constrained by set_max_delay of one core period
+(1.176 ns) in place of a false path. A holding register bit then settles well
+before the synchronized request or acknowledge that qualifies it can be seen,
+which takes at least one full cycle of the receiving clock.
+
+7.5 Modes, scan and clock gates
+-------------------------------
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1 and both clocks run at 10 ns. Full scan uses 16 chains,
+chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``. No chain crosses a
+domain and none ends on the first stage of a synchronizer. The flops of the
+two reset synchronizers stay off the chains. A lockup latch is inserted where
+a chain passes between clock branches whose skew in shift could break the hold
+margin. The scan flops are swapped in after the floorplan and stitched after
+global placement, and ``scan_out`` is tied low in the RTL until then.
+
+Clock gates are ``sge_clock_gate``, a wrapper of ``ICGx1_ASAP7_75t_R`` whose
+SE pin is driven by ``test_mode`` or ``scan_en``. They are used for large
+register banks that load rarely (window rows, column registers, half-column
+registers and holding registers), each gate covering at least 16 flops.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is a rectangle at 1.2:1, sized for 56% starting utilization counting
+standard cells and macros over the core area. The macro area is
+8 x 16.72 x 42.0 + 2 x 8.36 x 28.0 = 5,617.9 + 468.2 = 6,086.1 um2. With the
+plan's estimate of about 7,400 um2 of cells, the core area is
+(7,400 + 6,086) / 0.56 = 24,082 um2, that is about 170.0 x 141.7 um. The
+outline is derived from the first synthesis and fixed at RTL freeze. The
+first estimate and the derived outline are compared in the table below.
+
+.. table:: Outline
+
+   ==========================  ===============  ========================
+   Item                        First estimate   From the first synthesis
+   ==========================  ===============  ========================
+   Standard cell area (um2)    7,400            pending
+   Macro area (um2)            6,086            6,086
+   Core area at 56% (um2)      24,082           pending
+   Core width (um)             170.0            pending
+   Core height (um)            141.7            pending
+   ==========================  ===============  ========================
+
+8.2 Placement
+-------------
+
+Data flows from west to east. The bank row of buffer A lies along the north
+core edge and that of buffer B along the south edge, both in the western
+95 um. Each row is ordered S0 (MY), channel, S1 (R0), S2 (MY), channel, S3
+(R0) from west to east. The macro pins are on the left edge in R0, so the pins
+of two banks face each 14 um channel, and the row measures
+4 x 16.72 + 2 x 14 = 94.9 um. The bank address and slice capture registers are
+placed in the channels, and the gather register at the row's inner edge
+between them. The loader and scheduler sit in the band between the rows, next
+to the west pins.
+
+The transpose macros stand east of the rows near the middle of the core,
+beside the transpose unit and the Q column gather. The intersection unit
+occupies the centre, the lanes a column further east with lane 0 to the north,
+and the packer lies along the east edge. The ring node sits in the south-east
+corner by the ring pins. The intersection unit's wiring, popcount trees and
+value selects congest, so it takes its area from the floorplan, and placement
+density limits are used there in place of a lower overall utilization.
+
+The pins are placed by side as listed in the table below.
+
+.. table:: Pins by side
+
+   ======  ==============================================  =====  ===============================
+   Side    Ports                                           Pins   Extent
+   ======  ==============================================  =====  ===============================
+   West    ``clk``, ``rst_n``, ``tile_*``, ``desc_*``      327    Between the two macro rows
+   East    ``res_*``                                       280    Whole edge
+   South   ``ring_*``, ``test_mode``, ``scan_en``,         102    East of the buffer B row
+           ``scan_in``, ``scan_out``
+   ======  ==============================================  =====  ===============================
+
+The west pins have about 57.7 um between the macro rows, about 0.18 um per
+pin, which is between three and four M4 tracks.
+
+9 Power and layers
+==================
+
+The power grid is listed by layer in the table below.
+
+.. table:: Power grid
+
+   ========  ===========================================================
+   Layer     Use
+   ========  ===========================================================
+   M1, M2    Followpins along the standard cell rows
+   M5, M6    Straps, with M5 straps over each macro to its M4 supply pins
+   M7        Straps
+   M8, M9    Straps, the M9 straps being the block's supply pins
+   ========  ===========================================================
+
+Signals are routed on M2 to M7, and M8 and M9 carry only power. The static IR
+drop limit is 3% per rail, 18.9 mV at 0.63 V, and it belongs wholly to the
+block because the block is hardened flat with no level below it. The analysis
+feeds the grid at the M9 supply pins and uses the sustained workload's
+activity at the slow corner. The macros are counted at 5 mW for each
+``fakeram_256x64`` and 3 mW for each ``fakeregfile_64x64``, 40 mW and 6 mW in
+all. These power figures are estimates.
+
+SLVT cells may make up at most 28% of the cells, and LVT is unrestricted.
+
+10 Verification plan
+====================
+
+10.1 Models and unit benches
+----------------------------
+
+The Python reference model computes each product from the descriptors and
+tiles by the rules of section 2 and the execution order of the interface
+specification, section 3.2. The cycle model runs each pass on the sustained
+workload with the operand supply of section 6.1 and gives the cycle model
+column of section 6.2. The operand buffer bench checks the window rule, the
+gathers, the arbitration and the write buffer, and measures the read latency
+of three cycles. The lane bench checks the arithmetic of section 2 against the
+reference model.
+
+10.2 Top-level bench runs
+-------------------------
+
+The self-checking top-level bench ``sge_tb`` is written from the interface
+specification and section 2, not from the RTL, and compares every result
+beat with the reference model. Its runs are listed by purpose in the table
+below.
+
+.. list-table:: Top-level bench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Purpose
+   * - Sustained workload
+     - Throughput figure of each pass (section 6.2) and the activity for power
+   * - Directed densities and wrap
+     - Empty, full, single-element and single-row tiles in every pass, and
+       tiles that wrap from word 255 to word 0
+   * - Back-pressure and hazards
+     - Random ``res_tready`` and source gaps, LOADs over tiles still being read,
+       products on freshly loaded slots, a full queue
+   * - FP specials
+     - Flushed inputs, product overflow and underflow, NaN, infinity times
+       zero, opposite infinities, signed zeros, elements with no match
+   * - Malformed tiles
+     - Early and missing ``tile_tlast``, each followed by a good tile
+   * - Core reset alone
+     - Mid-tile, mid-result, mid-product and during a snapshot, at the minimum
+       length, with a non-default configuration, and a transfer at E5
+   * - Ring reset alone
+     - Mid-traffic, a packet during the reset, a packet at R5, at the minimum
+       length
+   * - Both resets
+     - Overlapping in each order at the minimum length, from a random start
+       state and at each cycle of a capture and a snapshot handshake
+   * - Ring writes
+     - CONFIG writes in consecutive ring cycles at random core phase
+   * - Lane drift
+     - Back-to-back WGRAD products with the largest lane drift
+
+10.3 Sign-off and own scripts
+-----------------------------
+
+Sign-off is the command ``signoff run signoff/sge.toml`` with the
+specification's limits. It checks the bench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at both corners, the
+port budgets, the layout, the power grid and static IR drop. Continuous
+integration runs it with ``--only lock,design,bench`` and with ``--early`` on
+the placed database. ``make signoff`` rebuilds the block from a clean checkout
+and runs the full command and the scripts listed below. A target that is not
+yet met stands in ``signoff/pending`` with its figure.
+
+The project's own scripts cover the targets that the command does not measure.
+They are listed in the table below.
+
+.. table:: Own scripts
+
+   ==========================  ==================================================
+   Script                      Checks
+   ==========================  ==================================================
+   Scan flush                  A shift simulation through each of the 16 chains
+   Four-state reset            Icarus simulation, no control output unknown
+                               after each reset
+   SLVT share                  At most 28% of the cells
+   Floorplan and utilization   56% utilization, keep-outs, pin sides, macro
+                               orientation, chains and routing layers
+   Clock skew and insertion    Skew and insertion delay of both clock trees
+   Read latency                Three cycles, from the operand buffer bench
+   ==========================  ==================================================

@@ -1,0 +1,42 @@
+# -----------------------------------------------------------------------------
+# sge.toml  Sign-off configuration of the sge block
+# -----------------------------------------------------------------------------
+include = "signoff/sge.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/sge/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/sge/base/6_final.odb"
+gds   = "build/flow/results/asap7/sge/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan, added in the layout
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
