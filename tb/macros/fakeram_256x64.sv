@@ -1,0 +1,26 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x64.sv  Behavioural model of the 256x64 single-port macro
+// -----------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // A write also returns the old word. With ce_in low rd_out holds, where the
+  // macro itself gives an undefined word.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
