@@ -117,6 +117,7 @@ module sge #(
   sge_ring u_ring (
     .ring_clk             (ring_clk),
     .ring_reset           (ring_reset),
+    .ring_active          (ring_active),
     .ring_in_data         (ring_in_data),
     .ring_in_valid        (ring_in_valid_active),
     .ring_out_data        (ring_out_data),

@@ -184,7 +184,6 @@ module sge_intersect #(
   logic              reads_done_p;
   logic              setup_read_valid_p;
   logic [7:0]        setup_read_address_p;
-  logic              setup_read_taken_p;
   logic              setup_data_valid_p;
   logic [255:0]      setup_data_p;
   logic              line_valid_p;
@@ -227,7 +226,6 @@ module sge_intersect #(
     .meta_read_data       (meta_read_data),
     .setup_read_valid     (setup_read_valid_p),
     .setup_read_address   (setup_read_address_p),
-    .setup_read_taken     (setup_read_taken_p),
     .setup_data_valid     (setup_data_valid_p),
     .setup_data           (setup_data_p),
     .line_valid           (line_valid_p),
@@ -258,7 +256,6 @@ module sge_intersect #(
     .dest_free          (slot_free),
     .setup_read_valid   (setup_read_valid_p),
     .setup_read_address (setup_read_address_p),
-    .setup_read_taken   (setup_read_taken_p),
     .setup_data_valid   (setup_data_valid_p),
     .setup_data         (setup_data_p),
     .read_valid         (read_valid_a),
@@ -291,7 +288,6 @@ module sge_intersect #(
   logic              reads_done_q;
   logic              setup_read_valid_q;
   logic [7:0]        setup_read_address_q;
-  logic              setup_read_taken_q;
   logic              setup_data_valid_q;
   logic [255:0]      setup_data_q;
   logic              line_valid_q;
@@ -334,7 +330,6 @@ module sge_intersect #(
     .meta_read_data       (meta_read_data),
     .setup_read_valid     (setup_read_valid_q),
     .setup_read_address   (setup_read_address_q),
-    .setup_read_taken     (setup_read_taken_q),
     .setup_data_valid     (setup_data_valid_q),
     .setup_data           (setup_data_q),
     .line_valid           (line_valid_q),
@@ -365,7 +360,6 @@ module sge_intersect #(
     .dest_free          (buffer_free),
     .setup_read_valid   (setup_read_valid_q),
     .setup_read_address (setup_read_address_q),
-    .setup_read_taken   (setup_read_taken_q),
     .setup_data_valid   (setup_data_valid_q),
     .setup_data         (setup_data_q),
     .read_valid         (read_valid_b),

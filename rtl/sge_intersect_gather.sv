@@ -23,7 +23,6 @@ module sge_intersect_gather #(
   // Tile bitmap read for a direct setup
   input  logic                 setup_read_valid,
   input  logic [7:0]           setup_read_address,
-  output logic                 setup_read_taken,
   output logic                 setup_data_valid,
   output logic [255:0]         setup_data,
 
@@ -70,7 +69,6 @@ module sge_intersect_gather #(
   logic             current_product_last;
   logic [15:0]      pending;
   logic [15:0]      head_leaders;
-  logic             advance;
   logic             dest_open;
   logic             issue_line;
   logic             line_load;
@@ -83,10 +81,9 @@ module sge_intersect_gather #(
         dest_open = dest_free[dest];
   end
 
-  // The request register moves on when it is empty or granted
-  assign advance          = !read_valid || read_grant;
-  assign setup_read_taken = advance && setup_read_valid;
-  assign issue_line       = advance && !setup_read_valid && current_valid && (!current_fresh || dest_open);
+  // Port 0 of the operand buffer grants every request in its cycle, so a
+  // request is presented for one cycle only. A setup read goes first.
+  assign issue_line = !setup_read_valid && current_valid && (!current_fresh || dest_open);
 
   // Granule leaders
   // Elements of one 64-bit granule are read together. Only the lowest
@@ -223,37 +220,35 @@ module sge_intersect_gather #(
   always_ff @(posedge clk) begin
     if (reset)
       read_valid <= 1'b0;
-    else if (advance)
+    else
       read_valid <= setup_read_valid || issue_line;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       tag_counter <= '0;
-    else if (read_valid && read_grant)
+    else if (read_valid)
       tag_counter <= tag_counter + 8'd1;
   end
 
   // An empty line still reads bank 0 once, so that its completion returns
   // in order with the reads of the lines around it.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (setup_read_valid) begin
-          read_bank_enable[bank]         <= 1'b1;
-          read_bank_address[8*bank +: 8] <= setup_read_address;
-        end else begin
-          read_bank_enable[bank]         <= (bank_candidates[bank] != '0) || (line_empty && bank == 0);
-          read_bank_address[8*bank +: 8] <= current_address + 8'd1 + 8'(bank_word[bank]);
-        end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (setup_read_valid) begin
+        read_bank_enable[bank]         <= 1'b1;
+        read_bank_address[8*bank +: 8] <= setup_read_address;
+      end else begin
+        read_bank_enable[bank]         <= (bank_candidates[bank] != '0) || (line_empty && bank == 0);
+        read_bank_address[8*bank +: 8] <= current_address + 8'd1 + 8'(bank_word[bank]);
       end
-      request_selects      <= current_selects;
-      request_setup        <= setup_read_valid;
-      request_dest         <= current_dest;
-      request_mask         <= served;
-      request_line_last    <= line_finished;
-      request_product_last <= line_finished && current_product_last;
     end
+    request_selects      <= current_selects;
+    request_setup        <= setup_read_valid;
+    request_dest         <= current_dest;
+    request_mask         <= served;
+    request_line_last    <= line_finished;
+    request_product_last <= line_finished && current_product_last;
   end
 
   assign read_rotate = 2'd0;
@@ -273,7 +268,7 @@ module sge_intersect_gather #(
   logic [2:0]  record_count;
   logic        record_push;
 
-  assign record_push = read_valid && read_grant;
+  assign record_push = read_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -335,6 +330,7 @@ module sge_intersect_gather #(
   // Assertions
   // ===========================================================================
 
+  assert property (@(posedge clk) disable iff (reset) !read_valid || read_grant);
   assert property (@(posedge clk) disable iff (reset) !record_push || ((record_count != 3'(RECORDS)) || read_data_valid));
   assert property (@(posedge clk) disable iff (reset) !read_data_valid || (record_count != '0));
   assert property (@(posedge clk) disable iff (reset) !read_data_valid || (read_data_tag == record_head.tag));

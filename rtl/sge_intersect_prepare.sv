@@ -30,7 +30,6 @@ module sge_intersect_prepare #(
   // Bitmap read through the gather unit
   output logic                 setup_read_valid,
   output logic [7:0]           setup_read_address,
-  input  logic                 setup_read_taken,
   input  logic                 setup_data_valid,
   input  logic [255:0]         setup_data,
 
@@ -153,8 +152,7 @@ module sge_intersect_prepare #(
           end
         end
         SETUP_READ: begin
-          if (setup_read_taken)
-            setup_state <= SETUP_WAIT;
+          setup_state <= SETUP_WAIT;
         end
         SETUP_WAIT: begin
           if (setup_data_valid)

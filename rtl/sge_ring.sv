@@ -6,6 +6,7 @@ module sge_ring (
   // Ring domain
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        ring_active,
   input  logic [31:0] ring_in_data,
   input  logic        ring_in_valid,
   output logic [31:0] ring_out_data,
@@ -155,6 +156,7 @@ module sge_ring (
   logic       config_idle;
   logic       config_start;
   logic       config_busy;
+  logic       handshake_stop;
   logic       snap_busy;
   logic       snap_start;
   logic       snap_copy;
@@ -171,15 +173,21 @@ module sge_ring (
       config_value <= config_next;
   end
 
+  // Handshakes stop on the first edge of a ring reset
+  // ring_active falls at the assertion of ring_rst_n, two edges before
+  // ring_reset. Dropping the requests there keeps a capture started with the
+  // old CONFIG from reaching a core that leaves its own reset meanwhile.
+  assign handshake_stop = ~ring_active;
+
   // Configuration capture
   // A capture starts only when both handshake flops are low, so a new request
   // never meets the acknowledge of the previous one.
   assign config_idle  = ~config_request & ~config_ack_ring;
-  assign config_start = config_idle & (config_pending | config_write | capture_need_ring);
+  assign config_start = ~handshake_stop & config_idle & (config_pending | config_write | capture_need_ring);
   assign config_busy  = config_request | config_ack_ring | config_pending;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (handshake_stop) begin
       config_request <= 1'b0;
       config_pending <= 1'b0;
     end else if (config_start) begin
@@ -200,11 +208,11 @@ module sge_ring (
 
   // Snapshot request
   assign snap_busy  = snap_request | snap_ack_ring;
-  assign snap_start = command_write & ~snap_busy;
+  assign snap_start = ~handshake_stop & command_write & ~snap_busy;
   assign snap_copy  = snap_request & snap_ack_ring;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset)
+    if (handshake_stop)
       snap_request <= 1'b0;
     else if (snap_start)
       snap_request <= 1'b1;

@@ -1,0 +1,191 @@
+// -----------------------------------------------------------------------------
+// sge_tb_ring_master.sv  Register ring master and packet checker
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module sge_tb_ring_master
+  import sge_tb_arith::*;
+(
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        checking,
+  output logic [31:0] ring_in_data,
+  output logic        ring_in_valid,
+  input  logic [31:0] ring_out_data,
+  input  logic        ring_out_valid
+);
+
+  localparam logic [15:0] ID_VALUE = 16'h5347;
+
+  // packets waiting to be sent, one per ring_clk cycle
+  logic [31:0] send_queue [$];
+
+  // outcome of every packet, by its number in sending order
+  logic [31:0] response_data [int];
+  bit          response_lost [int];
+  realtime     response_time [int];
+
+  logic [31:0] flight_expected;
+  logic [31:0] flight_mask;
+  logic        flight_valid;
+  int          flight_number;
+  int          packets_taken;
+  int          packets_queued;
+  int          responses;
+  int          high_edges;
+  logic [15:0] config_value;
+  realtime     reset_end_time;
+
+  initial begin
+    ring_in_data = '0;
+    ring_in_valid = 1'b0;
+    flight_expected = '0;
+    flight_mask = '0;
+    flight_valid = 1'b0;
+    flight_number = 0;
+    packets_taken = 0;
+    packets_queued = 0;
+    responses = 0;
+    high_edges = 0;
+    config_value = 16'h0001;
+    reset_end_time = 0.0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Requests
+  // ---------------------------------------------------------------------------
+  function automatic int send(input logic [31:0] packet);
+    send_queue.push_back(packet);
+    packets_queued = packets_queued + 1;
+    return packets_queued - 1;
+  endfunction
+
+  function automatic int send_access(input logic write, input logic [7:0] address, input logic [15:0] data);
+    return send({1'b0, write, 6'd0, address, data});
+  endfunction
+
+  task automatic wait_response(input int number);
+    wait (responses > number);
+  endtask
+
+  task automatic access(input logic write, input logic [7:0] address, input logic [15:0] data,
+                        output logic [15:0] read_data);
+    int number;
+
+    number = send_access(write, address, data);
+    wait_response(number);
+    if (response_lost[number])
+      bench_fail("ring packet lost outside a ring reset");
+    read_data = response_data[number][15:0];
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [15:0] data);
+    logic [15:0] unused;
+
+    access(1'b1, address, data, unused);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [15:0] data);
+    access(1'b0, address, 16'h0000, data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Send and predict
+  // ---------------------------------------------------------------------------
+  // Packets taken while the ring is in reset and at R1 to R4 are lost.
+  always @(posedge ring_clk) begin
+    logic        taken;
+    logic [31:0] packet;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic        lost;
+
+    taken = ring_in_valid;
+    packet = ring_in_data;
+
+    if (!ring_rst_n) begin
+      high_edges = 0;
+      config_value = 16'h0001;
+    end else begin
+      if (high_edges == 3)
+        reset_end_time = $realtime;
+      if (high_edges < 1000)
+        high_edges = high_edges + 1;
+    end
+    lost = !ring_rst_n || high_edges <= 4;
+
+    flight_valid <= 1'b0;
+    if (taken) begin
+      response_time[packets_taken] = $realtime;
+      expected = packet;
+      mask = '1;
+      if (!packet[31] && packet[29:24] != 6'd0) begin
+        expected[29:24] = packet[29:24] - 6'd1;
+      end else if (!packet[31]) begin
+        expected[31] = 1'b1;
+        if (packet[30]) begin
+          if (!lost && packet[23:16] == 8'h01)
+            config_value = packet[15:0] & 16'h0003;
+        end else begin
+          case (packet[23:16])
+            8'h00: expected[15:0] = ID_VALUE;
+            8'h01: expected[15:0] = config_value;
+            8'h03: mask[1:0] = 2'b00;
+            8'h04: mask[3:0] = 4'h0;
+            8'h05: mask[1:0] = 2'b00;
+            8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F: mask[15:0] = 16'h0000;
+            default: expected[15:0] = 16'h0000;
+          endcase
+        end
+      end
+
+      if (lost) begin
+        response_lost[packets_taken] = 1'b1;
+        response_data[packets_taken] = '0;
+        responses = responses + 1;
+      end else begin
+        response_lost[packets_taken] = 1'b0;
+        flight_valid <= 1'b1;
+        flight_expected <= expected;
+        flight_mask <= mask;
+        flight_number <= packets_taken;
+      end
+      packets_taken = packets_taken + 1;
+    end
+
+    if (send_queue.size() > 0) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= send_queue.pop_front();
+    end else begin
+      ring_in_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output check
+  // ---------------------------------------------------------------------------
+  always @(negedge ring_clk) begin
+    if (checking) begin
+      if (!ring_rst_n && ring_out_valid)
+        bench_fail($sformatf("ring_out_valid is 1 during a ring reset at %0t", $time));
+      if (ring_rst_n && ring_out_valid != flight_valid)
+        bench_fail($sformatf("ring_out_valid is %0d, expected %0d at %0t", ring_out_valid, flight_valid, $time));
+      if (ring_rst_n && flight_valid && ((ring_out_data ^ flight_expected) & flight_mask) != 0)
+        bench_fail($sformatf("ring packet out 0x%08h, expected 0x%08h (mask 0x%08h) at %0t", ring_out_data,
+                             flight_expected, flight_mask, $time));
+    end
+    // A ring reset before the packet leaves loses it.
+    if (flight_valid) begin
+      response_lost[flight_number] = !ring_rst_n;
+      response_data[flight_number] = ring_out_data;
+      responses = responses + 1;
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    #0.001;
+    if (checking && ring_out_valid)
+      bench_fail($sformatf("ring_out_valid not cleared at the ring reset at %0t", $time));
+  end
+
+endmodule
