@@ -55,21 +55,30 @@ module sge_intersect_prepare #(
   // Counting helpers
   // ===========================================================================
 
+  // Adder tree, four bits at a time
   function automatic logic [4:0] popcount16(input logic [15:0] bits);
-    logic [4:0] count;
-    count = '0;
-    for (int k = 0; k < 16; k++)
-      count = count + 5'(bits[k]);
-    return count;
+    logic [3:0][2:0] nibble;
+    for (int n = 0; n < 4; n++)
+      nibble[n] = 3'(bits[4*n]) + 3'(bits[4*n+1]) + 3'(bits[4*n+2]) + 3'(bits[4*n+3]);
+    return (5'(nibble[0]) + 5'(nibble[1])) + (5'(nibble[2]) + 5'(nibble[3]));
   endfunction
 
+  // Count of the bits below each position, by nibble base and nibble offset
   function automatic logic [15:0][3:0] prefix_counts(input logic [15:0] bits);
     logic [15:0][3:0] counts;
-    logic [3:0]       running;
-    running = '0;
-    for (int k = 0; k < 16; k++) begin
-      counts[k] = running;
-      running   = running + 4'(bits[k]);
+    logic [3:0][2:0]  nibble;
+    logic [3:0][3:0]  nibble_base;
+    for (int n = 0; n < 4; n++)
+      nibble[n] = 3'(bits[4*n]) + 3'(bits[4*n+1]) + 3'(bits[4*n+2]) + 3'(bits[4*n+3]);
+    nibble_base[0] = '0;
+    nibble_base[1] = 4'(nibble[0]);
+    nibble_base[2] = 4'(nibble[0]) + 4'(nibble[1]);
+    nibble_base[3] = (4'(nibble[0]) + 4'(nibble[1])) + 4'(nibble[2]);
+    for (int n = 0; n < 4; n++) begin
+      counts[4*n]   = nibble_base[n];
+      counts[4*n+1] = nibble_base[n] + 4'(bits[4*n]);
+      counts[4*n+2] = nibble_base[n] + (4'(bits[4*n]) + 4'(bits[4*n+1]));
+      counts[4*n+3] = nibble_base[n] + (4'(bits[4*n]) + 4'(bits[4*n+1]) + 4'(bits[4*n+2]));
     end
     return counts;
   endfunction
@@ -104,6 +113,7 @@ module sge_intersect_prepare #(
   logic [2:0]   setup_word;
   logic [4:0]   setup_row;
   logic [3:0]   setup_base_row;
+  logic [15:0]  setup_bits;
   logic [4:0]   setup_count;
   logic [7:0]   setup_running;
   logic         setup_meta_request;
@@ -113,8 +123,8 @@ module sge_intersect_prepare #(
   // Metadata words in setup order: row bases 16 and 17, column bitmaps 18 to 21
   assign setup_meta_request = (setup_state == SETUP_META) && (setup_word != 3'd6);
   assign setup_meta_go      = setup_meta_request && meta_grant;
-  assign setup_base_last    = (setup_state == SETUP_BASE) && (setup_row == 5'd16);
-  assign setup_base_row     = 4'(setup_row - 5'd1);
+  assign setup_base_last    = (setup_state == SETUP_BASE) && (setup_row == 5'd17);
+  assign setup_base_row     = 4'(setup_row - 5'd2);
 
   assign product_take       = (setup_state == SETUP_IDLE) && product_valid && !descriptor_busy[setup_slot];
   assign setup_read_valid   = (setup_state == SETUP_READ);
@@ -170,13 +180,14 @@ module sge_intersect_prepare #(
   end
 
   // Running row base of a direct tile
-  // Row r is counted in step r and added in step r + 1, so the base of row r
-  // is shifted in at step r + 1 (steps 1 to 16).
+  // Row r is selected in step r, counted in step r + 1 and added in step
+  // r + 2, so the base of row r is shifted in at step r + 2 (steps 2 to 17).
   always_ff @(posedge clk) begin
-    setup_count <= popcount16(descriptor_bitmap[setup_slot][setup_row[3:0]]);
+    setup_bits  <= descriptor_bitmap[setup_slot][setup_row[3:0]];
+    setup_count <= popcount16(setup_bits);
     if (setup_state == SETUP_WAIT)
       setup_running <= '0;
-    else if (setup_state == SETUP_BASE && setup_row != 5'd0)
+    else if (setup_state == SETUP_BASE && setup_row >= 5'd2)
       setup_running <= setup_running + 8'(setup_count);
   end
 
@@ -431,7 +442,7 @@ module sge_intersect_prepare #(
       logic half_clk;
 
       assign half_enable = (setup_slot == 1'(slot))
-                        && ((setup_state == SETUP_BASE && setup_row != 5'd0 && setup_base_row[3] == 1'(half))
+                        && ((setup_state == SETUP_BASE && setup_row >= 5'd2 && setup_base_row[3] == 1'(half))
                          || (d3_setup && d3_word == 3'(half)));
 
       sge_clock_gate u_gate (
