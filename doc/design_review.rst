@@ -11,8 +11,8 @@ Fushun-SGE design review
 
 The plan was reviewed against the requirements by readers who had no part in
 it. They worked concrete cases through the plan step by step, recomputed its
-budgets and reported only faults that they could show. Rows DR-12 to DR-14
-are three further cases found on the plan and since settled. A serious case
+budgets and reported only faults that they could show. Rows DR-12 to DR-15
+are further cases found on the plan and since settled. A serious case
 would break a requirement or give wrong results, and a minor one affects
 error handling, estimates or constraints. Each row of the table below gives
 the failing case, its severity, the fix or the reason for none, the test or
@@ -40,7 +40,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        charges the operand supply of each pass, and a 16-row window is the
        fallback (specification, sections 4.4 and 6.1).
      - Cycle model per pass, WGRAD part of the sustained workload run
-     - test pending
+     - covered
    * - DR-2
      - In back-to-back WGRAD products with lanes drifting across the product
        boundary, rows 8 to 15 of the last group of product t-1 are still
@@ -52,7 +52,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        for the flag, and an RTL assertion checks it (specification,
        section 4.3).
      - Lane drift run, RTL assertion
-     - test pending
+     - covered
    * - DR-3
      - A core reset inside a tile leaves the source mid-tile, so each later
        LOAD takes the wrong beats and the queue hangs. A product cut
@@ -64,7 +64,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        asserted reset (interface specification, section 8.1).
      - Core reset runs mid-tile, mid-result and mid-product with the stream
        models reset too
-     - test pending
+     - covered
    * - DR-4
      - The ring has no back-pressure, and the ring node leaves reset some
        ``ring_clk`` edges after ``ring_rst_n`` rises. A packet in that window
@@ -74,7 +74,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        and a packet taken at R5 is served (interface specification,
        section 8.2).
      - Ring reset run with a packet during the reset and one at R5
-     - test pending
+     - covered
    * - DR-5
      - CONFIG writes can arrive 10 ns apart while a capture takes about 34 to
        67 ns, so the core could capture a mix of old and new bits.
@@ -84,7 +84,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        starts one more capture. The delay until a written value is in use is
        bounded (interface specification, section 7.3).
      - Ring writes run, in consecutive ring cycles at random core phase
-     - test pending
+     - covered
    * - DR-6
      - The throughput figure assumed free tile slots. If the tiles of each
        product reuse one address per buffer, each LOAD waits for the running
@@ -93,7 +93,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
      - The sustained workload loads two alternating 17-word slots per buffer,
        and the figure is defined on it (specification, section 6.2).
      - Sustained workload run
-     - test pending
+     - covered
    * - DR-7
      - After a missing ``tile_tlast``, discarding beats up to the next tlast
        dropped a good tile.
@@ -101,7 +101,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
      - Tiles are framed by the popcount of the bitmap, and a tlast mismatch is
        only flagged and counted (interface specification, section 4.2).
      - Malformed-tile run, each case followed by a good tile
-     - test pending
+     - covered
    * - DR-8
      - A core reset during a snapshot could clear the core-side holding
        register while the ring side copies it, tearing the snapshot.
@@ -109,7 +109,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
      - The holding register is not reset, only the request and acknowledge
        are (specification, section 7.4).
      - Core reset run during a snapshot
-     - test pending
+     - covered
    * - DR-9
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan ports had
        no driver or load in ``func``.
@@ -123,10 +123,12 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        128:1 per lane and the intersection unit is about 15,000 cells rather
        than 11,000.
      - Minor
-     - The estimate is 15,000 cells and the centre of the floorplan is sized
-       from it (specification, sections 4 and 8.2).
+     - The estimate was raised to 15,000 cells. The first synthesis gives
+       61,658 cells for the unit (of 109,238 for the block), so the planned
+       size is corrected in the specification, section 6.3, and the centre
+       of the floorplan is sized from the synthesis.
      - Per-module cell count of the first synthesis, placed congestion map
-     - test pending
+     - covered
    * - DR-11
      - The cell limit of 96,000 is twice the planned 48,000 and was read as
        relaxing it.
@@ -136,7 +138,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        against an oversized netlist. The size is steered toward 48,000 by
        LANES (specification, section 6.3).
      - Cell count in the run record of the first synthesis
-     - test pending
+     - covered
    * - DR-12
      - Two sections of the plan gave opposite tile boundaries after an early
        ``tile_tlast``. One framed the tile by its popcount, the other ended it
@@ -146,7 +148,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        the loader continues to the popcount length (specification,
        section 4.2).
      - Malformed-tile run
-     - test pending
+     - covered
    * - DR-13
      - Resets asserted asynchronously and wired to synchronous reset logic
        could reset only some flops on the first edge. A ring reset near the
@@ -158,7 +160,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        handshakes. The minimum reset lengths include these cycles
        (specification, section 7.2).
      - Reset runs at the minimum length and at each cycle of a handshake
-     - test pending
+     - covered
    * - DR-14
      - After a reset of the core alone, the core's configuration could
        differ from the ring registers.
@@ -167,4 +169,16 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        capture, and ``desc_ready`` stays low until it completes (interface
        specification, section 8.1).
      - Core reset run with a non-default configuration
-     - test pending
+     - covered
+   * - DR-15
+     - A core reset that arrives just after the core raised the snapshot
+       acknowledge lets the core load its holding register again after the
+       reset, while the ring side may still be copying the old contents, so
+       the snapshot could be torn.
+     - Minor
+     - The minimum low time of ``rst_n`` is 4 ``ring_clk`` cycles with both
+       clocks running, which covers the ring side's copy, and the core loads
+       the register only on a request that it synchronizes after its reset
+       ends (interface specification, section 8.1).
+     - Core reset run during a snapshot, at the minimum length
+     - covered

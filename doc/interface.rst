@@ -283,7 +283,7 @@ to CONFIG during a capture is not lost: it starts one more capture when the
 current one ends, which takes the value of CONFIG at that time. The core's
 copy is always a value that CONFIG held, never a mix of two. The value of the
 last write to CONFIG is in use in the core no later than 8 ``ring_clk``
-cycles plus 8 ``clk`` cycles after the write packet is served.
+cycles plus 9 ``clk`` cycles after the write packet is served.
 SNAP_STATUS.CONFIG_BUSY is 1 while a capture runs or waits.
 
 7.4 Snapshot
@@ -294,7 +294,7 @@ STATUS, its configuration and the four counters in one ``clk`` cycle, and the
 copy then appears in the snapshot registers. If bit 1 (CLEAR) is set, STATUS
 and the counters are cleared in the same cycle as the copy, so no event is
 lost between two snapshots. SNAP_STATUS.SNAP_BUSY is 1 from the write until
-the snapshot registers hold the copy, at most 8 ``ring_clk`` cycles plus 8
+the snapshot registers hold the copy, at most 8 ``ring_clk`` cycles plus 9
 ``clk`` cycles. A COMMAND write while SNAP_BUSY is 1 is ignored.
 
 8 Resets
@@ -322,7 +322,7 @@ Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high.
 The core reset ends at E4. A transfer can be accepted at E5 at the earliest.
 ``desc_ready`` stays 0 after E4 until the configuration capture that the end
 of the reset starts has completed, which takes at most 8 ``ring_clk`` cycles
-plus 8 ``clk`` cycles while the ring is out of reset. During a ring reset the
+plus 9 ``clk`` cycles while the ring is out of reset. During a ring reset the
 capture waits for the ring reset to end.
 
 8.2 Ring reset

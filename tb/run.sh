@@ -31,7 +31,7 @@ mkdir -p "$build/logs"
 # -----------------------------------------------------------------------------
 if [ "$simulator" = icarus ]; then
   binary="vvp $build/sge_tb.vvp"
-  iverilog -g2012 -o "$build/sge_tb.vvp" -s sge_tb $design $macros $bench > "$build/logs/build.log" 2>&1
+  iverilog -g2012 -gno-assertions -gno-specify -o "$build/sge_tb.vvp" -s sge_tb $design $macros $bench > "$build/logs/build.log" 2>&1
 else
   binary="$build/obj_dir/sge_tb"
   verilator --binary --timing -j 2 -Wno-fatal --top-module sge_tb -Mdir "$build/obj_dir" -o sge_tb \

@@ -156,7 +156,7 @@ module sge_tb;
   // ===========================================================================
   logic [63:0] random_state;
 
-  // 64-bit linear congruential generator, whose upper half is used
+  // 64-bit linear congruential generator
   function automatic logic [63:0] random_next();
     random_state = random_state * 64'h5851_F42D_4C95_7F2D + 64'h1405_7B7E_F767_814F;
     return {random_state[63:32], random_state[31:0] ^ random_state[63:32]};
@@ -280,9 +280,10 @@ module sge_tb;
   // ===========================================================================
   // Descriptor acceptance and reference update
   // ===========================================================================
-  function automatic void read_tile(input int buffer, input int address, output logic [255:0] bitmap,
-                                    output logic [4095:0] matrix);
+  // Returns the bitmap in bits 4351:4096 and the expanded matrix below it.
+  function automatic logic [4351:0] read_tile(input int buffer, input int address);
     logic [4095:0] packed_values;
+    logic [255:0]  bitmap;
     int            words;
 
     if (!buffer_written[buffer][address])
@@ -296,7 +297,7 @@ module sge_tb;
                              buffer));
       packed_values[256*(word - 1) +: 256] = buffer_word[buffer][(address + word) % 256];
     end
-    matrix = expand_tile(bitmap, packed_values);
+    return {bitmap, expand_tile(bitmap, packed_values)};
   endfunction
 
   function automatic void accept_descriptor(input logic [63:0] descriptor);
@@ -332,8 +333,8 @@ module sge_tb;
           dropped_total = dropped_total + 1;
           status_bits[1] = 1'b1;
         end else begin
-          read_tile(0, int'(descriptor[7:0]), a_bitmap, a_matrix);
-          read_tile(1, int'(descriptor[15:8]), b_bitmap, b_matrix);
+          {a_bitmap, a_matrix} = read_tile(0, int'(descriptor[7:0]));
+          {b_bitmap, b_matrix} = read_tile(1, int'(descriptor[15:8]));
           u_scoreboard.expect_product(descriptor_sequence, descriptor[47:32], int'(descriptor[57:56]),
                                       reference_product(int'(descriptor[57:56]), a_bitmap, a_matrix, b_bitmap,
                                                         b_matrix));
@@ -482,10 +483,10 @@ module sge_tb;
   // ===========================================================================
   // Resets
   // ===========================================================================
-  // The bound of a crossing handshake, 6 ring_clk plus 8 clk cycles, with
+  // The bound of a crossing handshake, 8 ring_clk plus 8 clk cycles, with
   // one more clk cycle for the phase at which the count of clk cycles starts.
   function automatic realtime capture_bound();
-    return 6.0 * RING_PERIOD_NS + 9.0 * period_ns;
+    return 8.0 * RING_PERIOD_NS + 9.0 * period_ns;
   endfunction
 
   // Each reset is asserted off the clock edges and held for its minimum.
@@ -515,7 +516,7 @@ module sge_tb;
       @(posedge ring_clk);
   endtask
 
-  // A descriptor must be taken once the capture after a core reset is done.
+  // Capture after a core reset
   task automatic check_capture_after_reset();
     realtime deadline;
     realtime start;
@@ -530,7 +531,7 @@ module sge_tb;
       @(posedge clk);
     @(negedge clk);
     if (core_config[0] && descriptors_accepted == 0 && !desc_ready)
-      bench_fail($sformatf("desc_ready still 0 at %0t, 6 ring_clk plus 8 clk cycles after the resets ended (rst_n low at %0.3f ns, E4 at %0.3f ns, ring_rst_n low at %0.3f ns, R4 at %0.3f ns, configuration 0x%04h)",
+      bench_fail($sformatf("desc_ready still 0 at %0t, 8 ring_clk plus 8 clk cycles after the resets ended (rst_n low at %0.3f ns, E4 at %0.3f ns, ring_rst_n low at %0.3f ns, R4 at %0.3f ns, configuration 0x%04h)",
                            $time, core_reset_start_time, core_reset_end_time, ring_reset_start_time,
                            u_ring_master.reset_end_time, core_config));
     if (!core_config[0] && desc_ready)
@@ -639,7 +640,7 @@ module sge_tb;
     request_bitmap.push_back('0);
   endfunction
 
-  // Loads the tile held in given_tile.
+  // Given tile
   function automatic void load_given(input int buffer, input int address);
     logic [4351:0] words;
 
@@ -668,7 +669,7 @@ module sge_tb;
     send_product(pass, a_address, b_address);
   endfunction
 
-  // Packs a full matrix into given_tile under a bitmap.
+  // Matrix to given tile
   function automatic void given_from_matrix(input logic [255:0] bitmap, input logic [4095:0] matrix);
     int count;
 
@@ -805,16 +806,16 @@ module sge_tb;
     u_ring_master.read_register(address, data);
   endtask
 
-  // Writes CONFIG and waits until the value is in use in the core.
+  // CONFIG write and capture wait
   task automatic run_write_config(input logic [15:0] value);
     int      number;
     realtime deadline;
 
     number = u_ring_master.send_access(1'b1, 8'h01, value);
     u_ring_master.wait_response(number);
-    if (u_ring_master.response_lost[number])
+    if (u_ring_master.response_lost[number % u_ring_master.HISTORY])
       bench_fail("CONFIG write lost outside a ring reset");
-    deadline = u_ring_master.response_time[number] + capture_bound();
+    deadline = u_ring_master.response_time[number % u_ring_master.HISTORY] + capture_bound();
     core_config = value & 16'h0003;
     while ($realtime < deadline)
       @(posedge clk);
@@ -841,7 +842,7 @@ module sge_tb;
     snap_format = int'({high, low});
   endtask
 
-  // Takes a snapshot and checks SNAP_BUSY against its bound.
+  // Snapshot with SNAP_BUSY bound
   task automatic run_snapshot(input logic clear, output realtime write_time, output realtime done_time);
     logic [15:0] command;
     logic [15:0] status;
@@ -852,27 +853,27 @@ module sge_tb;
     command = clear ? {14'h0, 1'b1, 1'(random_below(2))} : 16'h0001;
     number = u_ring_master.send_access(1'b1, 8'h02, command);
     u_ring_master.wait_response(number);
-    if (u_ring_master.response_lost[number])
+    if (u_ring_master.response_lost[number % u_ring_master.HISTORY])
       bench_fail("COMMAND write lost outside a ring reset");
-    write_time = u_ring_master.response_time[number];
+    write_time = u_ring_master.response_time[number % u_ring_master.HISTORY];
     deadline = write_time + capture_bound();
     first = 1'b1;
     status = 16'h0001;
     while (status[0]) begin
       number = u_ring_master.send_access(1'b0, 8'h03, 16'h0000);
       u_ring_master.wait_response(number);
-      status = u_ring_master.response_data[number][15:0];
-      done_time = u_ring_master.response_time[number];
+      status = u_ring_master.response_data[number % u_ring_master.HISTORY][15:0];
+      done_time = u_ring_master.response_time[number % u_ring_master.HISTORY];
       if (first && !status[0])
         bench_fail($sformatf("SNAP_BUSY is 0 in the cycle after a COMMAND write at %0t", $time));
       if (status[0] && done_time > deadline)
-        bench_fail($sformatf("SNAP_BUSY still 1 at %0t, beyond 6 ring_clk plus 8 clk cycles", $time));
+        bench_fail($sformatf("SNAP_BUSY still 1 at %0t, beyond 8 ring_clk plus 8 clk cycles", $time));
       first = 1'b0;
     end
     run_read_snapshot();
   endtask
 
-  // Compares a snapshot taken while idle with the bench's own counts.
+  // Idle snapshot against own counts
   task automatic run_check_counts(input logic clear);
     realtime write_time;
     realtime done_time;
@@ -902,7 +903,7 @@ module sge_tb;
     end
   endtask
 
-  // Checks counters snapshotted during traffic against the counts around it.
+  // Snapshot during traffic
   task automatic run_traffic_counts(input logic clear);
     realtime write_time;
     realtime done_time;
@@ -1002,7 +1003,7 @@ module sge_tb;
     request_service(SERVICE_HANDSHAKES_IDLE, 16'h0);
   endtask
 
-  // Holds descriptors offered and checks that none is taken.
+  // Held descriptors
   task automatic check_descriptors_held(input int cycles);
     int accepted;
 
@@ -1020,6 +1021,8 @@ module sge_tb;
   // ===========================================================================
   // Sustained workload
   // ===========================================================================
+  longint completion_cycles [$];
+
   task automatic test_workload();
     int     base_a [0:2];
     int     base_b [0:2];
@@ -1027,7 +1030,6 @@ module sge_tb;
     int     products_per_pass;
     real    average [0:2];
     real    largest;
-    longint cycles [$];
 
     products_per_pass = 48;
     base_a = '{0, 100, 230};
@@ -1045,14 +1047,15 @@ module sge_tb;
     // last-beat intervals after the first four products of each pass
     largest = 0.0;
     for (int pass = 0; pass < 3; pass++) begin
-      cycles.delete();
+      completion_cycles.delete();
       for (int index = 0; index < u_scoreboard.completion_pass.size(); index++) begin
         if (u_scoreboard.completion_pass[index] == pass)
-          cycles.push_back(u_scoreboard.completion_cycle[index]);
+          completion_cycles.push_back(u_scoreboard.completion_cycle[index]);
       end
-      if (cycles.size() != products_per_pass)
-        bench_fail($sformatf("workload pass %0d completed %0d products", pass, cycles.size()));
-      average[pass] = real'(cycles[products_per_pass - 1] - cycles[3]) / real'(products_per_pass - 4);
+      if (completion_cycles.size() != products_per_pass)
+        bench_fail($sformatf("workload pass %0d completed %0d products", pass, completion_cycles.size()));
+      average[pass] = real'(completion_cycles[products_per_pass - 1] - completion_cycles[3]) /
+                      real'(products_per_pass - 4);
       if (average[pass] > largest)
         largest = average[pass];
     end
@@ -1224,6 +1227,17 @@ module sge_tb;
     wait_idle();
     configure_streams(0, 0, 100);
     hazard_sequence();
+    wait_idle();
+
+    // LOADs that wait for their first beat, and products held by the sink
+    note_progress("stalls held streams");
+    configure_streams(100, 0, 0);
+    for (int product = 0; product < 4; product++)
+      random_product(product % 3, 17 * (product % 2), 17 * (product % 2), 500, 500, 0);
+    clock_cycles(300);
+    configure_streams(0, 0, 0);
+    clock_cycles(3000);
+    configure_streams(0, 0, 100);
     check_counts(1'b1);
   endtask
 
@@ -1234,6 +1248,7 @@ module sge_tb;
   logic [31:0] case_pair [0:15][0:3];
   int          case_count [0:15];
   logic [31:0] case_result [0:15];
+  logic [6:0]  given_fraction [0:15];
 
   function automatic void set_case(input int index, input int count, input logic [31:0] first,
                                    input logic [31:0] second, input logic [31:0] third, input logic [31:0] result);
@@ -1253,12 +1268,12 @@ module sge_tb;
     set_case(4,  2, 32'h7F40_3F80, 32'h7F40_3F80, 32'h0, 32'h7F80_0000);
     set_case(5,  1, 32'h8D80_0D80, 32'h0, 32'h0, 32'h0000_0000);
     set_case(6,  3, 32'hA040_2000, 32'h2000_2000, 32'h8000_3F80, 32'h8000_0000);
-    set_case(7,  2, 32'h2040_2000, 32'hA000_2000, 32'h0, 32'h0000_0000);
+    set_case(7,  2, 32'h20E0_2000, 32'hA0C0_2000, 32'h0, 32'h0000_0000);
     set_case(8,  2, 32'h4123_3F80, 32'hC123_3F80, 32'h0, 32'h0000_0000);
     set_case(9,  2, 32'h3F80_3F80, 32'h3380_3F80, 32'h0, 32'h3F80_0000);
     set_case(10, 3, 32'h3F80_3F80, 32'h3400_3F80, 32'h3380_3F80, 32'h3F80_0002);
     set_case(11, 2, 32'h3F80_3F80, 32'h0040_7F7F, 32'h0, 32'h3F80_0000);
-    set_case(12, 1, 32'h8000_8000, 32'h0, 32'h0, 32'h0000_0000);
+    set_case(12, 2, 32'hA0E0_2000, 32'h20C0_2000, 32'h0, 32'h8000_0000);
     set_case(13, 1, 32'h7FC0_0000, 32'h0, 32'h0, 32'h7FC0_0000);
     set_case(14, 2, 32'hFF80_3F80, 32'h3F80_3F80, 32'h0, 32'hFF80_0000);
     set_case(15, 3, 32'h7F40_3F80, 32'h7F40_3F80, 32'hFF80_3F80, 32'h7FC0_0000);
@@ -1302,6 +1317,53 @@ module sge_tb;
     given_from_matrix(b_bitmap, b_matrix);
     load_given(1, 60 + 20 * pass);
     send_product(pass, 60 + 20 * pass, 60 + 20 * pass);
+  endtask
+
+  // Row i of P holds x, a smaller y and -x, and column j of Q holds 1,
+  // a signed power of two and 1, so that C[i][j] is what is left of y after
+  // a cancellation whose depth grows with i and j. On odd rows x is a power
+  // of two, so that a negative y x 2^-t moves the sum into the binade below
+  // and the last subtraction cancels down to the guard bits.
+  task automatic cancellation_product(input int pass, input int address);
+    logic [255:0]  a_bitmap;
+    logic [255:0]  b_bitmap;
+    logic [4095:0] a_matrix;
+    logic [4095:0] b_matrix;
+    logic [15:0]   value;
+    int            row;
+    int            k;
+    int            a_element;
+    int            b_element;
+
+    a_bitmap = '0;
+    b_bitmap = '0;
+    a_matrix = '0;
+    b_matrix = '0;
+    for (int element = 0; element < 48; element++) begin
+      row = element / 3;
+      k = element % 3;
+      value = random_value(0);
+      if (k == 1)
+        value[14:7] = 8'(126 - (2 * row) % 24);
+      else
+        value = {1'b0, 8'(127 + row % 3), given_fraction[row]};
+      if (k == 2)
+        value[15] = 1'b1;
+      a_element = (pass == PASS_WGRAD) ? 16*k + row : 16*row + k;
+      a_bitmap[a_element] = 1'b1;
+      a_matrix[16*a_element +: 16] = value;
+
+      // column of Q
+      value = (k == 1) ? {1'(row % 2), 8'(127 - row % 12), 7'(random_below(2) * random_below(128))} : 16'h3F80;
+      b_element = (pass == PASS_IGRAD) ? 16*row + k : 16*k + row;
+      b_bitmap[b_element] = 1'b1;
+      b_matrix[16*b_element +: 16] = value;
+    end
+    given_from_matrix(a_bitmap, a_matrix);
+    load_given(0, address);
+    given_from_matrix(b_bitmap, b_matrix);
+    load_given(1, address);
+    send_product(pass, address, address);
   endtask
 
   localparam int VECTOR_WORDS = 4096;
@@ -1369,6 +1431,14 @@ module sge_tb;
       special_case_product(pass);
     wait_idle();
 
+    note_progress("special cancellation");
+    for (int product = 0; product < 6; product++) begin
+      for (int row = 0; row < 16; row++)
+        given_fraction[row] = (row % 2 == 1) ? 7'h00 : 7'(random_below(128));
+      cancellation_product(product % 3, 17 * (product % 2));
+    end
+    wait_idle();
+
     note_progress("special random");
     for (int product = 0; product < 9; product++)
       random_product(product % 3, 17 * (product % 2), 130 + 17 * (product % 2), 500 + 60 * product,
@@ -1383,7 +1453,7 @@ module sge_tb;
   // ===========================================================================
   // Malformed tiles, unknown descriptors, HALT_ON_ERROR and ENABLE
   // ===========================================================================
-  // Waits until accepted work has finished while later descriptors are held.
+  // Accepted work drained
   task automatic wait_drained();
     int quiet;
 
@@ -1395,7 +1465,7 @@ module sge_tb;
     end
   endtask
 
-  // Clears STATUS by a snapshot while descriptors are held, and checks the copy.
+  // CLEAR while held
   task automatic run_clear_held();
     realtime write_time;
     realtime done_time;
@@ -1639,7 +1709,7 @@ module sge_tb;
     u_ring_master.wait_response(last);
     if (u_ring_master.high_edges < 6)
       bench_fail("bench: the packet burst ended before R5");
-    if (u_ring_master.response_lost[last])
+    if (u_ring_master.response_lost[last % u_ring_master.HISTORY])
       bench_fail("bench: the last packet after a ring reset was lost");
   endtask
 
@@ -1738,11 +1808,13 @@ module sge_tb;
     handshake_names = '{"resets during a capture", "resets during a snapshot"};
     configure_streams(20, 20, 70);
 
+    // Variants: 0 core reset, 1 ring reset, 2 both with the ring reset
+    // lasting past the core reset, 3 both with the ring reset first.
     for (int handshake = 0; handshake < 2; handshake++) begin
-      for (int index = 0; index < 18; index++) begin
+      for (int index = 0; index < 20; index++) begin
         note_progress(handshake_names[handshake]);
-        variant = (index + handshake) % 3;
-        offset = 4.3 * index + 2.0 * random_fraction();
+        variant = (index + handshake) % 4;
+        offset = 4.1 * index + 2.0 * random_fraction();
 
         // random traffic first
         for (int product = 0; product < 2; product++)
@@ -1758,21 +1830,19 @@ module sge_tb;
         u_ring_master.wait_response(number);
         #(offset);
 
-        shift = 30.0 * random_fraction() - 15.0;
+        shift = (variant == 2) ? 15.0 + 10.0 * random_fraction() : 15.0 * random_fraction();
         fork
           begin
-            if (variant != 1) begin
-              if (variant == 2 && shift > 0.0)
-                #(shift);
+            if (variant == 3)
+              #(shift);
+            if (variant != 1)
               assert_core_reset();
-            end
           end
           begin
-            if (variant != 0) begin
-              if (variant == 2 && shift < 0.0)
-                #(-shift);
+            if (variant == 2)
+              #(shift);
+            if (variant != 0)
               assert_ring_reset();
-            end
           end
         join
         wait_core_reset_end();
@@ -1793,7 +1863,7 @@ module sge_tb;
         end else if (snap_config != core_config) begin
           bench_fail($sformatf("ACTIVE_CONFIG 0x%04h after a core reset, expected CONFIG 0x%04h at %0t (%s, variant %0d, CONFIG write at %0.3f ns, rst_n low at %0.3f ns, E4 at %0.3f ns, ring_rst_n low at %0.3f ns, R4 at %0.3f ns)",
                                snap_config, core_config, $time, handshake_names[handshake], variant,
-                               u_ring_master.response_time[number], core_reset_start_time, core_reset_end_time,
+                               u_ring_master.response_time[number % u_ring_master.HISTORY], core_reset_start_time, core_reset_end_time,
                                ring_reset_start_time, u_ring_master.reset_end_time));
         end
 
@@ -1868,7 +1938,7 @@ module sge_tb;
       end
       last = u_ring_master.send_access(1'b1, 8'h02, 16'h0001);
       u_ring_master.wait_response(last);
-      write_time = u_ring_master.response_time[number];
+      write_time = u_ring_master.response_time[number % u_ring_master.HISTORY];
 
       // the copy taken during the burst is a value that CONFIG held
       status = 16'h0001;

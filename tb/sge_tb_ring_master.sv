@@ -20,10 +20,12 @@ module sge_tb_ring_master
   // packets waiting to be sent, one per ring_clk cycle
   logic [31:0] send_queue [$];
 
-  // outcome of every packet, by its number in sending order
-  logic [31:0] response_data [int];
-  bit          response_lost [int];
-  realtime     response_time [int];
+  // outcome of the latest packets, by their number in sending order
+  localparam int HISTORY = 1024;
+
+  logic [31:0] response_data [0:HISTORY-1];
+  logic        response_lost [0:HISTORY-1];
+  realtime     response_time [0:HISTORY-1];
 
   logic [31:0] flight_expected;
   logic [31:0] flight_mask;
@@ -57,11 +59,11 @@ module sge_tb_ring_master
   function automatic int send(input logic [31:0] packet);
     send_queue.push_back(packet);
     packets_queued = packets_queued + 1;
-    return packets_queued - 1;
+    send = packets_queued - 1;
   endfunction
 
   function automatic int send_access(input logic write, input logic [7:0] address, input logic [15:0] data);
-    return send({1'b0, write, 6'd0, address, data});
+    send_access = send({1'b0, write, 6'd0, address, data});
   endfunction
 
   task automatic wait_response(input int number);
@@ -74,9 +76,9 @@ module sge_tb_ring_master
 
     number = send_access(write, address, data);
     wait_response(number);
-    if (response_lost[number])
+    if (response_lost[number % HISTORY])
       bench_fail("ring packet lost outside a ring reset");
-    read_data = response_data[number][15:0];
+    read_data = response_data[number % HISTORY][15:0];
   endtask
 
   task automatic write_register(input logic [7:0] address, input logic [15:0] data);
@@ -116,7 +118,7 @@ module sge_tb_ring_master
 
     flight_valid <= 1'b0;
     if (taken) begin
-      response_time[packets_taken] = $realtime;
+      response_time[packets_taken % HISTORY] = $realtime;
       expected = packet;
       mask = '1;
       if (!packet[31] && packet[29:24] != 6'd0) begin
@@ -140,11 +142,11 @@ module sge_tb_ring_master
       end
 
       if (lost) begin
-        response_lost[packets_taken] = 1'b1;
-        response_data[packets_taken] = '0;
+        response_lost[packets_taken % HISTORY] = 1'b1;
+        response_data[packets_taken % HISTORY] = '0;
         responses = responses + 1;
       end else begin
-        response_lost[packets_taken] = 1'b0;
+        response_lost[packets_taken % HISTORY] = 1'b0;
         flight_valid <= 1'b1;
         flight_expected <= expected;
         flight_mask <= mask;
@@ -176,8 +178,8 @@ module sge_tb_ring_master
     end
     // A ring reset before the packet leaves loses it.
     if (flight_valid) begin
-      response_lost[flight_number] = !ring_rst_n;
-      response_data[flight_number] = ring_out_data;
+      response_lost[flight_number % HISTORY] = !ring_rst_n;
+      response_data[flight_number % HISTORY] = ring_out_data;
       responses = responses + 1;
     end
   end

@@ -106,6 +106,7 @@ module sge_tb_scoreboard
   // Beat check
   // ---------------------------------------------------------------------------
   always @(posedge clk or negedge rst_n) begin
+    logic [8191:0] expected_product;
     logic [255:0] expected_beat;
     int           column;
     int           half;
@@ -141,7 +142,8 @@ module sge_tb_scoreboard
           bench_fail($sformatf("res_tlast %0d on beat %0d of product 0x%04h at %0t", sampled_last, beat_count + 1,
                                expected_tag[0], $time));
 
-        expected_beat = expected_result[0][256*index +: 256];
+        expected_product = expected_result[0];
+        expected_beat = expected_product[256*index +: 256];
         for (int q = 0; q < 8; q++) begin
           if (sampled_data[32*q +: 32] != expected_beat[32*q +: 32])
             bench_fail($sformatf("C[%0d][%0d] of product 0x%04h (pass %0d) is 0x%08h, expected 0x%08h at %0t",
