@@ -117,7 +117,7 @@ run that covers it, and its status (fixed in plan, test pending or covered).
      - The specification's port limits give each remaining port the BUFx2
        driver and a 5 fF load in ``func``.
      - Sign-off constraint checks
-     - test pending
+     - covered
    * - DR-10
      - A lane's two contexts read different window rows, so the P select is
        128:1 per lane and the intersection unit is about 15,000 cells rather

@@ -1,0 +1,184 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build, flow and checks of the sge block
+# -----------------------------------------------------------------------------
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+PROJECT      := $(CURDIR)
+PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+
+# =============================================================================
+# flow
+# =============================================================================
+DESIGN_JSON  ?= design.json
+FLOW_BUILD   ?= build/flow
+NUM_CORES    ?= 8
+
+KEYS         := $(FLOW_BUILD)/keys
+RESULTS      := $(FLOW_BUILD)/results/asap7/sge/base
+LOGS         := $(FLOW_BUILD)/logs/asap7/sge/base
+RTL_FILES     = $(shell $(PYTHON) flow/stage_key.py files --design $(DESIGN_JSON))
+PERIOD_PS     = $(shell $(PYTHON) flow/stage_key.py period --design $(DESIGN_JSON))
+OPENROAD     ?= openroad
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+         WORK_HOME=$(PROJECT)/$(FLOW_BUILD) \
+         PROJECT=$(PROJECT) \
+         FLOW_BUILD=$(PROJECT)/$(FLOW_BUILD) \
+         SGE_VERILOG_FILES="$(addprefix $(PROJECT)/,$(RTL_FILES))" \
+         SGE_CLOCK_PERIOD_PS=$(PERIOD_PS) \
+         NUM_CORES=$(NUM_CORES)
+
+# A key file changes only when the content of its stage's inputs does, and a
+# stage depends on its key alone (the previous result is order-only), so make
+# redoes a stage when content changes, never for a date.
+STAGE_KEY = folder=$(or $(3),$(KEYS)) && mkdir -p $$folder && \
+            $(PYTHON) flow/stage_key.py key $(1) --design $(DESIGN_JSON) --keys $(KEYS) $(2) > $$folder/$(1).new && \
+            { cmp -s $$folder/$(1).new $$folder/$(1).key && rm $$folder/$(1).new || mv $$folder/$(1).new $$folder/$(1).key; }
+
+.PHONY: kit synth floorplan place ci-flow check-floorplan report-paths flow-times FORCE
+FORCE:
+
+# Macro views, shared by every build folder
+kit: build/kit/macros.mk
+
+build/kit/kit.key: FORCE
+	@$(call STAGE_KEY,kit,,build/kit)
+
+build/kit/macros.mk: build/kit/kit.key
+	$(PYTHON) scripts/kit_setup.py build --output build/kit
+	@touch $@
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(KEYS)/yosys.key: build/kit/kit.key FORCE
+	@$(call STAGE_KEY,yosys)
+
+$(RESULTS)/1_2_yosys.v: $(KEYS)/yosys.key | build/kit/macros.mk
+	$(PYTHON) scripts/kit_setup.py check $(RTL_FILES)
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
+	$(PYTHON) scripts/kit_setup.py check $@
+
+$(KEYS)/synth.key: $(RESULTS)/1_2_yosys.v FORCE
+	@$(call STAGE_KEY,synth,--netlist $(RESULTS)/1_2_yosys.v)
+
+$(RESULTS)/1_synth.odb: $(KEYS)/synth.key
+	$(ORFS) do-1_synth
+
+# Floorplan, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
+	@$(call STAGE_KEY,floorplan)
+
+$(RESULTS)/2_1_floorplan.odb: $(KEYS)/floorplan.key | $(RESULTS)/1_synth.odb
+	$(OPENROAD) -exit -no_init -no_splash -python flow/floorplan.py \
+	    --odb $(RESULTS)/1_synth.odb --output $(FLOW_BUILD)/floorplan
+	$(ORFS) do-2_1_floorplan
+
+$(KEYS)/macro.key: $(KEYS)/floorplan.key FORCE
+	@$(call STAGE_KEY,macro)
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(KEYS)/macro.key | $(RESULTS)/2_1_floorplan.odb
+	$(ORFS) do-2_2_floorplan_macro
+
+$(KEYS)/tapcell.key: $(KEYS)/macro.key FORCE
+	@$(call STAGE_KEY,tapcell)
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(KEYS)/tapcell.key | $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(KEYS)/pdn.key: $(KEYS)/tapcell.key FORCE
+	@$(call STAGE_KEY,pdn)
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/pdn.key | $(RESULTS)/2_3_floorplan_tapcell.odb
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement
+place: $(RESULTS)/3_place.odb
+
+$(KEYS)/gp_skip_io.key: $(KEYS)/pdn.key FORCE
+	@$(call STAGE_KEY,gp_skip_io)
+
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(KEYS)/gp_skip_io.key | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(KEYS)/iop.key: $(KEYS)/gp_skip_io.key FORCE
+	@$(call STAGE_KEY,iop)
+
+$(RESULTS)/3_2_place_iop.odb: $(KEYS)/iop.key | $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS) do-3_2_place_iop
+
+$(KEYS)/gp.key: $(KEYS)/iop.key FORCE
+	@$(call STAGE_KEY,gp)
+
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/gp.key | $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(KEYS)/resize.key: $(KEYS)/gp.key FORCE
+	@$(call STAGE_KEY,resize)
+
+$(RESULTS)/3_4_place_resized.odb: $(KEYS)/resize.key | $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(KEYS)/dp.key: $(KEYS)/resize.key FORCE
+	@$(call STAGE_KEY,dp)
+
+$(RESULTS)/3_place.odb: $(KEYS)/dp.key | $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(OPENROAD) -exit -no_init -no_splash -python scripts/check_floorplan.py \
+	    --odb $@ --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk --legalized
+
+# Continuous integration: global placement and the floorplan checks
+ci-flow: $(RESULTS)/3_3_place_gp.odb check-floorplan
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(OPENROAD) -exit -no_init -no_splash -python scripts/check_floorplan.py \
+	    --odb $< --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk
+
+# Worst placed paths by group
+report-paths: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_paths.tcl | tee $(FLOW_BUILD)/reports/paths.txt
+
+# Elapsed time of each stage
+flow-times:
+	@grep -H 'Elapsed time' $(LOGS)/*.log | sed -e 's|.*/||' -e 's/\.log:Elapsed time:/ /' -e 's/\[h:\]min:sec.*//'
+
+# =============================================================================
+# test
+# =============================================================================
+SIGNOFF_JOBS ?= 4
+
+include tests/lane/Makefile
+
+.PHONY: test model opbuf bench kit-check signoff-function signoff-early
+
+# Reference and cycle models
+model:
+	$(PYTHON) -m pytest -q tests
+
+# Operand buffer latency and data
+opbuf:
+	$(MAKE) --no-print-directory -C tests/opbuf ROOT=$(PROJECT) BUILD=$(PROJECT)/build/opbuf run
+
+# Top-level testbench, every run
+bench:
+	tb/run.sh verilator
+
+# The withdrawn macro shape stops the build
+kit-check:
+	$(PYTHON) scripts/kit_setup.py check $(RTL_FILES)
+
+# Lock, design rules, the bench and its mutants, by the sign-off command
+signoff-function:
+	signoff run signoff/sge.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+test: model lane opbuf kit-check signoff-function
+
+# Constraints and taps of the placed block, by the sign-off command
+signoff-early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/sge.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
