@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# config.mk  OpenROAD-flow-scripts settings of the sge block
+# -----------------------------------------------------------------------------
+# The project Makefile passes PROJECT, FLOW_BUILD, SGE_VERILOG_FILES and
+# SGE_CLOCK_PERIOD_PS.
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export DESIGN_NAME             = sge
+export DESIGN_NICKNAME         = sge
+export PLATFORM                = asap7
+
+export VERILOG_FILES           = $(SGE_VERILOG_FILES)
+export SDC_FILE                = $(PROJECT)/constraints/func.sdc
+export SGE_SDC                 = $(PROJECT)/constraints/func.sdc
+export SGE_FLOW                = $(PROJECT)/flow
+
+include $(PROJECT)/build/kit/macros.mk
+
+# Corners for repair: slow and fast, each with the macros' typical view
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS  = $(SGE_CLOCK_PERIOD_PS)
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HDL_FRONTEND      = slang
+
+# The platform file assigns DONT_USE_CELLS after this one, so the full list is an override.
+# DFFHQx4 and DFFLQx4 have Q outputs and no scan twin, so flops map to the QN types.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+export POST_SYNTH_TCL          = $(SGE_FLOW)/post_synth.tcl
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Die and core come from flow/floorplan.py, written after synthesis.
+-include $(FLOW_BUILD)/floorplan/floorplan.mk
+
+# Signals route on M2 to M7, and M8 and M9 carry only the power grid.
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+
+export POST_FLOORPLAN_TCL      = $(SGE_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL     = $(SGE_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL    = $(SGE_FLOW)/post_macro_place.tcl
+export MACRO_ROWS_HALO_X       = 1.08
+export MACRO_ROWS_HALO_Y       = 0.54
+export PDN_TCL                 = $(SGE_FLOW)/pdn.tcl
+export POST_PDN_TCL            = $(SGE_FLOW)/check_supply.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export IO_PLACER_H             = M4 M6
+export IO_PLACER_V             = M5 M7
+export PRE_IO_PLACEMENT_TCL    = $(SGE_FLOW)/pin_place.tcl
+export PLACE_DENSITY           = 0.64
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL   = $(SGE_FLOW)/check_timing_setup.tcl
+export PRE_RESIZE_TCL          = $(SGE_FLOW)/pre_resize.tcl
+export PRE_DETAIL_PLACE_TCL    = $(SGE_FLOW)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL   = $(SGE_FLOW)/post_detail_place.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(SGE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN       = 20
+export PRE_FINAL_REPORT_TCL    = $(SGE_FLOW)/layer_rc.tcl
+export GDS_ALLOW_EMPTY         = fake.*

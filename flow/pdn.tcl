@@ -1,0 +1,46 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl  Power grid from M1 rails to M9 supply pins
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+# M8 and M9 carry only power, and the M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -layer M1 -width 0.018                  -pitch 0.54 -offset 0     -followpins
+add_pdn_stripe -layer M2 -width 0.018                  -pitch 0.54 -offset 0     -followpins
+add_pdn_stripe -layer M5 -width 0.120 -spacing 0.072   -pitch 5.4  -offset 0.300
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096   -pitch 5.4  -offset 0.513
+add_pdn_stripe -layer M7 -width 0.544 -spacing 0.320   -pitch 10.8 -offset 1.000
+add_pdn_stripe -layer M8 -width 1.600 -spacing 1.600   -pitch 21.6 -offset 2.000
+add_pdn_stripe -layer M9 -width 1.600 -spacing 1.600   -pitch 21.6 -offset 2.000
+
+add_pdn_connect -layers {M1 M2}
+add_pdn_connect -layers {M2 M5}
+add_pdn_connect -layers {M5 M6}
+
+# Default via arrays above M6 break the cut spacing of the deck, so the cut pitch is set.
+add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Macro grids
+# -----------------------------------------------------------------------------
+# The macros' supply pins are M4 stripes across their full width, reached by
+# M5 straps over each macro.
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_64x64} \
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.600
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# stage_key.py  Content keys and design facts for the flow
+# -----------------------------------------------------------------------------
+import argparse
+import hashlib
+import json
+import os
+import sys
+from pathlib import Path
+
+# Inputs of each stage
+#   stage          previous        config sections            files
+STAGES = {
+    "kit":         (None,          [],                        ["scripts/kit_setup.py"]),
+    "yosys":       ("kit",         ["Design", "Synthesis"],   ["scripts/kit_setup.py"]),
+    "synth":       (None,          ["Design"],                ["constraints/func.sdc", "flow/post_synth.tcl",
+                                                               "flow/check_constraints.tcl"]),
+    "floorplan":   ("synth",       ["Floorplan"],             ["flow/floorplan.py", "flow/post_floorplan.tcl",
+                                                               "flow/scan_swap.tcl"]),
+    "macro":       ("floorplan",   [],                        ["flow/macro_place.tcl", "flow/post_macro_place.tcl",
+                                                               "flow/place_guides.tcl", "flow/check_macros.tcl"]),
+    "tapcell":     ("macro",       [],                        []),
+    "pdn":         ("tapcell",     [],                        ["flow/pdn.tcl", "flow/check_supply.tcl"]),
+    "gp_skip_io":  ("pdn",         ["Placement"],             []),
+    "iop":         ("gp_skip_io",  [],                        ["flow/pin_place.tcl"]),
+    "gp":          ("iop",         [],                        ["flow/check_timing_setup.tcl"]),
+    "resize":      ("gp",          [],                        ["flow/pre_resize.tcl"]),
+    "dp":          ("resize",      [],                        ["flow/pre_detail_place.tcl", "flow/post_detail_place.tcl",
+                                                               "flow/check_constraints.tcl"]),
+}
+
+
+def design(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def period(path):
+    return round(design(path)["clocks"][0]["period_ns"] * 1000)
+
+
+def config_sections(text):
+    sections = {}
+    title = "Header"
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        ruled = line.startswith("# ----")
+        if ruled and index + 2 < len(lines) and lines[index + 2].startswith("# ----"):
+            title = lines[index + 1].lstrip("# ").strip()
+        sections.setdefault(title, []).append(line)
+    return {name: "\n".join(body) for name, body in sections.items()}
+
+
+def key(stage, arguments):
+    previous, sections, files = STAGES[stage]
+    digest = hashlib.sha256()
+    digest.update(stage.encode())
+    if previous:
+        folder = "build/kit" if previous == "kit" else arguments.keys
+        digest.update(Path(folder, f"{previous}.key").read_bytes())
+    config = config_sections(Path("flow/config.mk").read_text())
+    for name in sections:
+        if name not in config:
+            sys.exit(f"stage_key: flow/config.mk has no section {name}")
+        digest.update(config[name].encode())
+    inputs = list(files)
+    if stage == "yosys":
+        inputs += design(arguments.design)["files"]
+        digest.update(str(period(arguments.design)).encode())
+    if stage == "synth":
+        # The netlist's content, not the synthesis inputs, decides whether later stages are redone.
+        inputs.append(arguments.netlist)
+    if stage == "kit":
+        digest.update(os.environ.get("FLOW_HOME", "").encode())
+    for name in inputs:
+        path = Path(name)
+        if not path.is_file():
+            sys.exit(f"stage_key: input {path} of stage {stage} is missing")
+        digest.update(name.encode())
+        digest.update(path.read_bytes())
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=["files", "period", "top", "key"])
+    parser.add_argument("stage", nargs="?")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--keys", default="build/flow/keys")
+    parser.add_argument("--netlist", default="")
+    arguments = parser.parse_args()
+    if arguments.command == "files":
+        print(" ".join(design(arguments.design)["files"]))
+    elif arguments.command == "top":
+        print(design(arguments.design)["top"])
+    elif arguments.command == "period":
+        print(period(arguments.design))
+    else:
+        print(key(arguments.stage, arguments))
+
+
+if __name__ == "__main__":
+    main()

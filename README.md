@@ -15,23 +15,23 @@ run are open (see Status).
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row says otherwise. The placement
+The bench and placement figures come from the RTL of commit `1bda8be`. The placement
 figures are from the run recorded in `runs/trial-place/record.rst`. Figures
 that rest on the typical-only abstract SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | PLACED_WNS (placed, ideal clocks, estimate) | trial-place |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | WNS 0.000 ns, TNS 0, worst slack +3.4 ps (placed, ideal clocks, estimate) | trial-place |
 | Hold at SS and FF, 8 ps | >= 0 | not measured (no clock tree yet) | |
-| Ring clock | 10 ns | PLACED_RING | trial-place |
+| Ring clock | 10 ns | met, +4.5 ns (placed, estimate) | trial-place |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
 | Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) | `make opbuf` |
-| Outline | 1.2:1 | CORE_SIZE | trial-place |
-| Starting utilization (cells and macros over the core) | 56% | UTIL | trial-place |
-| SLVT share of cells | <= 28% | SLVT | trial-place |
+| Outline | 1.2:1 | core 214.5 x 178.7 um (1.20:1), die 218.8 x 183.1 um | trial-place |
+| Starting utilization (cells and macros over the core) | 56% | 56.1% at the floorplan, with scan growth | trial-place |
+| SLVT share of cells | <= 28% | 13.7% of 107,073 logic cells | trial-place |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow; not routed yet | |
 | Static IR drop per rail | <= 3% (18.9 mV) | not measured | |
-| Synthesized cells | 96,000 planned ceiling x 1.5 | SYNTH_CELLS | trial-place |
+| Synthesized cells | ceiling 1.5 x 96,000 | 109,368 cells at four lanes (planned size corrected, see below) | trial-place |
 
 ## Status
 
