@@ -603,10 +603,15 @@ the ring registers unchanged. A ring reset sets CONFIG to 0x0001, clears the
 snapshot registers, SNAP_STATUS and the ring stage, and ends any capture or
 snapshot in progress. The core keeps running with its captured configuration.
 
-The minimum low time is 2 cycles of the reset's own clock and 0 cycles of the
-other clock. Two edges are needed to carry the asserted level into the two
-plain flops. The other domain's side of each handshake needs no edge, because
-it returns to idle by itself once the reset side is cleared. A core reset ends
+The minimum low time of ``rst_n`` is 4 ``ring_clk`` cycles (40 ns, or 34
+``clk`` cycles) with both clocks running. The core side needs only two edges
+to carry the asserted level into the two plain flops, but a core reset that
+arrives just after the core raised the snapshot acknowledge must outlast the
+ring side's copy of the core-side holding register, or the core could load
+that register again during the copy. The minimum low time of ``ring_rst_n``
+is 2 ``ring_clk`` cycles (20 ns, or 17 ``clk`` cycles), of which the core
+side needs 5 ``clk`` cycles to see a request fall and drop its acknowledge.
+A core reset ends
 at E4, the fourth rising edge of ``clk`` counted from the first at which
 ``rst_n`` is sampled high, and the first transfer can be taken at E5. A ring
 reset ends at R4, counted in the same way on ``ring_clk``, and the first
@@ -633,7 +638,9 @@ with STATUS, its configuration and the four counters, and clears STATUS and
 the counters in the same cycle when CLEAR is set. The ring side copies the
 holding register into the snapshot registers when the synchronized
 acknowledge arrives. The holding register is not reset, only the request and
-acknowledge are, so a core reset does not clear a copy in transit.
+acknowledge are, so a core reset does not clear a copy in transit. The core loads it again
+only on a request that it synchronizes after its reset has ended, and the
+minimum length of ``rst_n`` covers the ring side's copy (section 7.3).
 
 The signals that cross are listed in the table below.
 
@@ -686,18 +693,22 @@ standard cells and macros over the core area. The macro area is
 plan's estimate of about 7,400 um2 of cells, the core area is
 (7,400 + 6,086) / 0.56 = 24,082 um2, that is about 170.0 x 141.7 um. The
 outline is derived from the first synthesis and fixed at RTL freeze. The
-first estimate and the derived outline are compared in the table below.
+standard cell area of the first synthesis is 13,960 um2, and swapping its
+19,024 flip-flops for scan flip-flops adds 1,387 um2. The first estimate and
+the outline derived from that synthesis (``flow/floorplan.py``) are compared
+in the table below. The die adds a 2.16 um margin on each side and measures
+218.8 x 183.1 um.
 
 .. table:: Outline
 
    ==========================  ===============  ========================
    Item                        First estimate   From the first synthesis
    ==========================  ===============  ========================
-   Standard cell area (um2)    7,400            pending
+   Standard cell area (um2)    7,400            15,347
    Macro area (um2)            6,086            6,086
-   Core area at 56% (um2)      24,082           pending
-   Core width (um)             170.0            pending
-   Core height (um)            141.7            pending
+   Core area at 56% (um2)      24,082           38,338
+   Core width (um)             170.0            214.5
+   Core height (um)            141.7            178.7
    ==========================  ===============  ========================
 
 8.2 Placement

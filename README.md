@@ -53,8 +53,12 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
 - Clock tree, routing, GDS, power grid analysis and the whole sign-off run in
   both modes.
 - Coverage of lines and branches (not yet in CI).
-- The synthesized size is about twice the planned 48,000 cells (see the
-  specification, section 6.3).
+- The synthesized size is about 2.3 times the planned 48,000 cells (see the
+  specification, section 6.3), mostly in the intersection unit.
+- `desc_ready` is formed by logic after the STATUS and queue flip-flops and
+  is the worst placed path (+3.4 ps); it is to be registered.
+- The RTL does not yet build in Icarus (an `inside` in an assertion helper),
+  so the four-state reset simulation cannot run yet.
 
 ## Operand buffer bank maps
 
