@@ -57,7 +57,7 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   specification, section 6.3), mostly in the intersection unit.
 - `desc_ready` is formed by logic after the STATUS and queue flip-flops and
   is the worst placed path (+3.4 ps); it is to be registered.
-- The RTL does not yet build in Icarus (an `inside` in an assertion helper),
+- The RTL does not yet build in Icarus (an `inside` in the logic behind two assertions),
   so the four-state reset simulation cannot run yet.
 
 ## Operand buffer bank maps
