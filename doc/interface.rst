@@ -131,7 +131,10 @@ used by the testbench.
 hold: the core is out of reset, the configuration has been captured since the
 core reset ended (section 8.3), CONFIG.ENABLE is 1 in the core's configuration,
 and not (CONFIG.HALT_ON_ERROR is 1 and any STATUS bit is set in the core).
-``desc_ready`` does not depend on ``desc_valid``.
+``desc_ready`` does not depend on ``desc_valid``. It is driven from a register,
+so it follows a change of the configuration or of STATUS one cycle later. The
+queue count and a descriptor dropped with HALT_ON_ERROR set take effect in the
+next cycle, as if the output were combinational.
 
 4 Tile stream
 =============

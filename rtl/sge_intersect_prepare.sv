@@ -344,6 +344,10 @@ module sge_intersect_prepare #(
   end
 
   // Stage 3: prefix counts, metadata word arrives
+  // The count below position k is at most k, so its upper bits are known zero
+  // and are not stored.
+  localparam logic [63:0] PREFIX_MASK = 64'hFFFF_FFFF_7777_3310;  // nibble k: 2^bits(k) - 1
+
   always_ff @(posedge clk) begin
     d3_slot   <= d2_slot;
     d3_word   <= d2_word;
@@ -352,7 +356,7 @@ module sge_intersect_prepare #(
     d3_last   <= d2_last;
     d3_bitmap <= d2_bitmap;
     d3_base   <= d2_base;
-    d3_prefix <= prefix_counts(d2_bitmap);
+    d3_prefix <= prefix_counts(d2_bitmap) & PREFIX_MASK;
   end
 
   // Offsets

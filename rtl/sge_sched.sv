@@ -105,7 +105,23 @@ module sge_sched (
   // itself also halts to keep the next descriptor out
   assign halted = cfg_halt_on_error & (status_any | event_unknown_opcode | event_unknown_pass);
 
-  assign desc_accept_ready = (count != 3'd4) & cfg_valid & cfg_enable & ~halted;
+  // desc_accept_ready is a register. It follows the queue count exactly, and a
+  // change of the configuration or of STATUS one cycle later. A dropped
+  // descriptor clears it for the next cycle, as halted does.
+  logic [2:0] count_next;
+  logic       ready_next;
+
+  assign count_next = count + 3'(enqueue) - 3'(pop);
+  assign ready_next = (count_next != 3'd4) & cfg_valid & cfg_enable
+                    & ~(halted | (cfg_halt_on_error & accept & (unknown_opcode | unknown_pass)));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      desc_accept_ready <= 1'b0;
+    else
+      desc_accept_ready <= ready_next;
+  end
+
   assign head              = queue[read_pointer];
   assign head_valid        = (count != 3'd0);
 
@@ -119,7 +135,7 @@ module sge_sched (
         write_pointer <= write_pointer + 2'd1;
       if (pop)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + 3'(enqueue) - 3'(pop);
+      count <= count_next;
     end
   end
 
@@ -231,5 +247,7 @@ module sge_sched (
 
   assert property (@(posedge clk) disable iff (reset) !product_reads_done || (tracker_valid != 4'h0));
   assert property (@(posedge clk) disable iff (reset) !load_complete || load_outstanding);
+  // The registered ready never admits a descriptor into a full queue
+  assert property (@(posedge clk) disable iff (reset) !enqueue || (count != 3'd4));
 
 endmodule

@@ -382,9 +382,12 @@ module sge_transpose (
   // Metadata is written only into the macro this product claimed, and the
   // intersection unit never releases a macro that is being written (DR-2)
   logic [1:0] claimed;
+  logic       writing;
 
-  assign claimed[0] = (state inside {STATE_READ, STATE_ROWS, STATE_WRITE, STATE_HANDOFF}) & ~macro_select & ~free[0];
-  assign claimed[1] = (state inside {STATE_READ, STATE_ROWS, STATE_WRITE, STATE_HANDOFF}) & macro_select & ~free[1];
+  assign writing    = (state == STATE_READ) | (state == STATE_ROWS)
+                    | (state == STATE_WRITE) | (state == STATE_HANDOFF);
+  assign claimed[0] = writing & ~macro_select & ~free[0];
+  assign claimed[1] = writing & macro_select & ~free[1];
 
   assert property (@(posedge clk) disable iff (reset) !write_enable[0] || claimed[0]);
   assert property (@(posedge clk) disable iff (reset) !write_enable[1] || claimed[1]);
