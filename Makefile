@@ -38,7 +38,7 @@ STAGE_KEY = folder=$(or $(3),$(KEYS)) && mkdir -p $$folder && \
             $(PYTHON) flow/stage_key.py key $(1) --design $(DESIGN_JSON) --keys $(KEYS) $(2) > $$folder/$(1).new && \
             { cmp -s $$folder/$(1).new $$folder/$(1).key && rm $$folder/$(1).new || mv $$folder/$(1).new $$folder/$(1).key; }
 
-.PHONY: kit synth floorplan place ci-flow check-floorplan report-paths flow-times FORCE
+.PHONY: kit synth floorplan place cts grt route final ci-flow check-floorplan report-paths flow-times FORCE
 FORCE:
 
 # Macro views, shared by every build folder
@@ -133,6 +133,43 @@ $(RESULTS)/3_place.odb: $(KEYS)/dp.key | $(RESULTS)/3_4_place_resized.odb
 	$(OPENROAD) -exit -no_init -no_splash -python scripts/check_floorplan.py \
 	    --odb $@ --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk --legalized
 
+# Clock tree, with hold and setup repair on the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(KEYS)/cts.key: $(KEYS)/dp.key FORCE
+	@$(call STAGE_KEY,cts)
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key | $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route, read before detailed routing
+grt: $(RESULTS)/5_1_grt.odb
+
+$(KEYS)/grt.key: $(KEYS)/cts.key FORCE
+	@$(call STAGE_KEY,grt)
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key | $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+# Detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(KEYS)/route.key: $(KEYS)/grt.key FORCE
+	@$(call STAGE_KEY,route)
+
+$(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final reports, netlist, parasitics and GDS
+final: $(RESULTS)/6_final.gds
+
+$(KEYS)/final.key: $(KEYS)/route.key FORCE
+	@$(call STAGE_KEY,final)
+
+$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
 # Continuous integration: global placement and the floorplan checks
 ci-flow: $(RESULTS)/3_3_place_gp.odb check-floorplan
 
@@ -173,9 +210,9 @@ bench:
 kit-check:
 	$(PYTHON) scripts/kit_setup.py check $(RTL_FILES)
 
-# Lock, design rules, the bench and its mutants, by the sign-off command
+# Lock, design rules, the bench, its mutants and coverage, by the sign-off command
 signoff-function:
-	signoff run signoff/sge.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/sge.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 test: model lane opbuf kit-check signoff-function
 

@@ -12,8 +12,9 @@ export DESIGN_NICKNAME         = sge
 export PLATFORM                = asap7
 
 export VERILOG_FILES           = $(SGE_VERILOG_FILES)
-export SDC_FILE                = $(PROJECT)/constraints/func.sdc
-export SGE_SDC                 = $(PROJECT)/constraints/func.sdc
+export SDC_FILE                = $(PROJECT)/constraints/flow.sdc
+export SGE_SDC                 = $(PROJECT)/constraints/flow.sdc
+export SGE_CONSTRAINTS         = $(PROJECT)/constraints
 export SGE_FLOW                = $(PROJECT)/flow
 
 include $(PROJECT)/build/kit/macros.mk
@@ -74,10 +75,25 @@ export PRE_DETAIL_PLACE_TCL    = $(SGE_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(SGE_FLOW)/post_detail_place.tcl
 
 # -----------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree
 # -----------------------------------------------------------------------------
+# One BUFx24 at the root and BUFx12f below it, on M4 to M7. The macros' clock
+# pins hang on the register tree (flow/pre_cts.tcl, flow/macro_clocks.tcl).
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER   = M4
+export PRE_CTS_TCL             = $(SGE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(SGE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN       = 20
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS     = 1
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL    = $(SGE_FLOW)/layer_rc.tcl
 export GDS_ALLOW_EMPTY         = fake.*

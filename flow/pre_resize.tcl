@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
-# pre_resize.tcl  Scan controls released for electrical repair
+# pre_resize.tcl  Scan stitching, then scan controls free for repair
 # -----------------------------------------------------------------------------
-# Case analysis holds scan_en and test_mode constant, which hides their nets
-# (one load on every scan flop or clock gate) from repair_design. They are
-# released for this stage only; the next stage reads the full constraints.
-unset_case_analysis [get_ports {scan_en test_mode}]
+source $::env(SGE_FLOW)/scan_stitch.tcl
+
+# The resizer's timing graph was built before the stitch.
+read_sdc $::env(SGE_SDC)

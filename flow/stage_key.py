@@ -14,7 +14,7 @@ from pathlib import Path
 STAGES = {
     "kit":         (None,          [],                        ["scripts/kit_setup.py"]),
     "yosys":       ("kit",         ["Design", "Synthesis"],   ["scripts/kit_setup.py"]),
-    "synth":       (None,          ["Design"],                ["constraints/func.sdc", "flow/post_synth.tcl",
+    "synth":       (None,          ["Design"],                ["constraints/func.sdc", "constraints/flow.sdc", "flow/post_synth.tcl",
                                                                "flow/check_constraints.tcl"]),
     "floorplan":   ("synth",       ["Floorplan"],             ["flow/floorplan.py", "flow/post_floorplan.tcl",
                                                                "flow/scan_swap.tcl"]),
@@ -25,9 +25,14 @@ STAGES = {
     "gp_skip_io":  ("pdn",         ["Placement"],             []),
     "iop":         ("gp_skip_io",  [],                        ["flow/pin_place.tcl"]),
     "gp":          ("iop",         [],                        ["flow/check_timing_setup.tcl"]),
-    "resize":      ("gp",          [],                        ["flow/pre_resize.tcl"]),
+    "resize":      ("gp",          [],                        ["flow/pre_resize.tcl", "flow/scan_stitch.tcl"]),
     "dp":          ("resize",      [],                        ["flow/pre_detail_place.tcl", "flow/post_detail_place.tcl",
                                                                "flow/check_constraints.tcl"]),
+    "cts":         ("dp",          ["Clock tree"],            ["flow/pre_cts.tcl", "flow/post_cts.tcl",
+                                                               "flow/macro_clocks.tcl"]),
+    "grt":         ("cts",         ["Routing"],               ["flow/post_global_route.tcl"]),
+    "route":       ("grt",         [],                        []),
+    "final":       ("route",       ["Finishing"],             ["flow/layer_rc.tcl"]),
 }
 
 

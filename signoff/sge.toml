@@ -5,10 +5,16 @@ include = "signoff/sge.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout stage can be named for a partial run on an earlier database:
+# signoff run signoff/sge.toml --only crossings -D stage=4_cts
+[vars]
+results = "build/flow/results/asap7/sge/base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/sge/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/sge/base/6_final.odb"
-gds   = "build/flow/results/asap7/sge/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,187 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains stitched by placement
+# -----------------------------------------------------------------------------
+set block    [ord::get_db_block]
+set database [ord::get_db]
+
+# Chains per clock
+set chain_count(clk)      15
+set chain_count(ring_clk) 1
+set first_chain(clk)      0
+set first_chain(ring_clk) 15
+
+# Serpentine bands, eight rows high
+set band_height [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+
+# Clock port behind a flop's clock pin, through clock gates and buffers
+proc clock_source { net } {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match ICG* [$master getName]] } {
+      return [clock_source [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+    if { [string match BUF* [$master getName]] || [string match INV* [$master getName]] } {
+      return [clock_source [[[$iterm getInst] findITerm A] getNet]]
+    }
+    utl::error FLW 920 "clock net [$net getName] is driven by [[$iterm getInst] getName], not a port or clock gate"
+  }
+  utl::error FLW 921 "clock net [$net getName] has no driver"
+}
+
+# Scan flops by clock, and synchronizer pairs
+set flops(clk)      {}
+set flops(ring_clk) {}
+array unset follower
+foreach instance [$block getInsts] {
+  if { ![string match SDF* [[$instance getMaster] getName]] } {
+    continue
+  }
+  set name [$instance getName]
+  set clock [clock_source [[$instance findITerm CLK] getNet]]
+  if { ![info exists chain_count($clock)] } {
+    utl::error FLW 922 "scan flop $name is clocked by $clock, which has no chains"
+  }
+
+  # A synchronizer's second stage follows its first stage directly, so that no chain ends on a first stage
+  # and the first stage still feeds one flip-flop only.
+  if { [regexp {^(.*/u_sync_\w+)/q([\\\[$].*)$} $name -> prefix bit] } {
+    continue
+  }
+  if { [regexp {^(.*/u_sync_\w+)/stage([\\\[$].*)$} $name -> prefix bit] } {
+    set second [$block findInst "${prefix}/q${bit}"]
+    if { $second eq "NULL" } {
+      utl::error FLW 923 "synchronizer stage $name has no second stage ${prefix}/q${bit}"
+    }
+    set follower($name) $second
+  }
+
+  set box [$instance getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set band [expr { $y / $band_height }]
+  set key [expr { $band % 2 ? -$x : $x }]
+  lappend flops($clock) [list $band $key $instance]
+}
+
+# Port net, with the buffer that buffer_ports put behind an input
+proc input_net { block port } {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [string match BUF* [$master getName]] } {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Output port: a tie drives it, perhaps through the buffer that buffer_ports added
+proc output_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 925 "net [$net getName] has no driver"
+}
+
+proc connect_output { block database port chain_net location } {
+  set net        [[$block findBTerm $port] getNet]
+  set driver_pin [output_driver $net]
+  set driver     [$driver_pin getInst]
+  if { [string match BUF* [[$driver getMaster] getName]] } {
+    set buffer  $driver
+    set tie_net [[$buffer findITerm A] getNet]
+    set tie     [[output_driver $tie_net] getInst]
+    [$buffer findITerm A] disconnect
+  } else {
+    set tie     $driver
+    set tie_net $net
+    $driver_pin disconnect
+    set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_R] ${port}_scan_buffer]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+  }
+  [$buffer findITerm A] connect $chain_net
+  if { ![string match TIE* [[$tie getMaster] getName]] } {
+    utl::error FLW 926 "$port is driven by [$tie getName], not a tie cell"
+  }
+
+  # The tie goes once it drives nothing.
+  if { $tie_net ne $net && [llength [$tie_net getITerms]] == 1 } {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  } elseif { $tie_net eq $net } {
+    odb::dbInst_destroy $tie
+  }
+}
+
+# Chains
+set chain_report {}
+foreach clock {clk ring_clk} {
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]] {
+    set instance [lindex $entry 2]
+    lappend ordered $instance
+    if { [info exists follower([$instance getName])] } {
+      lappend ordered $follower([$instance getName])
+    }
+  }
+
+  # Equal lengths; a cut never falls between a synchronizer's two stages
+  set total [llength $ordered]
+  set count $chain_count($clock)
+  set start 0
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    set end [expr { ($chain + 1) * $total / $count }]
+    if { $end < $total && [info exists follower([[lindex $ordered [expr { $end - 1 }]] getName])] } {
+      incr end
+    }
+    set members [lrange $ordered $start [expr { $end - 1 }]]
+    set start $end
+    set index [expr { $first_chain($clock) + $chain }]
+
+    set previous_net [input_net $block "scan_in\[$index\]"]
+    set names {}
+    foreach instance $members {
+      set si [$instance findITerm SI]
+      $si disconnect
+      $si connect $previous_net
+      set previous_net [[$instance findITerm QN] getNet]
+      lappend names [$instance getName]
+    }
+    set last [lindex $members end]
+    connect_output $block $database "scan_out\[$index\]" $previous_net [$last getLocation]
+
+    utl::info FLW 924 "scan chain $index on $clock: [llength $members] flops"
+    lappend chain_report [list $index $clock [llength $members] $names]
+  }
+}
+
+# Chain list for the scan flush simulation
+set file [open $::env(RESULTS_DIR)/scan_chains.json w]
+puts $file "{\"generator\": \"flow/scan_stitch.tcl\", \"chains\": \["
+set separator ""
+foreach chain $chain_report {
+  lassign $chain index clock length names
+  set quoted {}
+  foreach name $names {
+    lappend quoted "\"[string map {\\ \\\\ \" \\\"} $name]\""
+  }
+  puts -nonewline $file "$separator  {\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"length\": $length,\n   \"flops\": \[[join $quoted ", "]\]}"
+  set separator ",\n"
+}
+puts $file "\n\]}"
+close $file
