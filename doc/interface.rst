@@ -187,7 +187,7 @@ the table below.
    res_tuser[15:0]             Tag of the PRODUCT
    res_tuser[19:16]            Column j
    res_tuser[20]               Half h
-   res_tlast                   1 on the 32nd beat of the product
+   res_tlast                   1 on the 32nd beat of the product, else 0
    ==========================  ==========================================
 
 Every (column, half) pair appears exactly once in a product. The order of the

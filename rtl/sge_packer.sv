@@ -184,7 +184,9 @@ module sge_packer #(
 
   assign res_tdata = head[255:0];
   assign res_tuser = head[276:256];
-  assign res_tlast = head[277];
+  // The FIFO words have no reset, so res_tlast is forced low without a beat
+  // to keep the output known after a reset.
+  assign res_tlast = head[277] & res_valid_raw;
 
   always_ff @(posedge clk) begin
     if (reset)
