@@ -38,7 +38,7 @@ STAGE_KEY = folder=$(or $(3),$(KEYS)) && mkdir -p $$folder && \
             $(PYTHON) flow/stage_key.py key $(1) --design $(DESIGN_JSON) --keys $(KEYS) $(2) > $$folder/$(1).new && \
             { cmp -s $$folder/$(1).new $$folder/$(1).key && rm $$folder/$(1).new || mv $$folder/$(1).new $$folder/$(1).key; }
 
-.PHONY: kit synth floorplan place cts grt route final ci-flow check-floorplan report-paths flow-times FORCE
+.PHONY: kit synth floorplan place cts grt route final power-sources targets signoff ci-flow check-floorplan report-paths flow-times FORCE
 FORCE:
 
 # Macro views, shared by every build folder
@@ -170,8 +170,38 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
-# Continuous integration: global placement and the floorplan checks
-ci-flow: $(RESULTS)/3_3_place_gp.odb check-floorplan
+# Bump feed points for the IR analysis, compared with the committed copy
+power-sources: $(RESULTS)/2_floorplan.odb
+	$(OPENROAD) -exit -no_init -no_splash -python scripts/power_sources.py \
+	    --odb $< --output $(FLOW_BUILD)/power_sources.toml
+	diff signoff/power_sources.toml $(FLOW_BUILD)/power_sources.toml
+
+# Targets that the sign-off command does not measure: SLVT share, starting
+# utilization, clock insertion and skew at the port registers, read latency,
+# the IR feed points, and the scan flush and four-state reset simulations of
+# the final netlist
+targets: $(RESULTS)/6_final.gds
+	mkdir -p $(FLOW_BUILD)/targets
+	$(OPENROAD) -exit -no_init -no_splash -python scripts/vt_share.py --odb $(RESULTS)/6_final.odb \
+	    | tee $(FLOW_BUILD)/targets/vt_share.txt
+	$(OPENROAD) -exit -no_init -no_splash -python scripts/check_floorplan.py \
+	    --odb $(RESULTS)/3_3_place_gp.odb --floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk \
+	    | tee $(FLOW_BUILD)/targets/floorplan.txt
+	PORT_ODB=$(RESULTS)/6_final.odb PORT_SPEF=$(RESULTS)/6_final.spef PORT_REPORT=$(FLOW_BUILD)/targets/port_clocks.txt \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/port_clocks.tcl > $(FLOW_BUILD)/targets/port_clocks.log
+	cat $(FLOW_BUILD)/targets/port_clocks.txt
+	$(MAKE) --no-print-directory opbuf power-sources scan-flush reset-x
+
+# Every level from a clean checkout to the GDS, the own target checks, and
+# the whole sign-off run
+signoff: targets
+	signoff run signoff/sge.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+# Continuous integration: placement to the scan stitch, the floorplan checks,
+# and the scan flush and four-state reset simulations of the stitched netlist
+ci-flow: $(RESULTS)/3_4_place_resized.odb check-floorplan
+	$(MAKE) --no-print-directory scan-flush reset-x NETLIST=build/netlist/3_4_place_resized.v \
+	    NETLIST_RESULTS=$(RESULTS) CHAINS=$(RESULTS)/scan_chains.json
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	$(OPENROAD) -exit -no_init -no_splash -python scripts/check_floorplan.py \
@@ -191,6 +221,7 @@ flow-times:
 SIGNOFF_JOBS ?= 4
 
 include tests/lane/Makefile
+include tests/netlist/Makefile
 
 .PHONY: test model opbuf bench kit-check signoff-function signoff-early
 

@@ -671,15 +671,48 @@ The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and both clocks run at 10 ns. Full scan uses 16 chains,
 chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``. No chain crosses a
 domain and none ends on the first stage of a synchronizer. The flops of the
-two reset synchronizers stay off the chains. A lockup latch is inserted where
-a chain passes between clock branches whose skew in shift could break the hold
-margin. The scan flops are swapped in after the floorplan and stitched after
-global placement, and ``scan_out`` is tied low in the RTL until then.
+two reset synchronizers stay off the chains. The scan flops are swapped in
+after the floorplan and stitched after global placement
+(``flow/scan_stitch.tcl``), and ``scan_out`` is tied low in the RTL until then.
+
+The stitch keeps the flops behind one clock gate together, because the tree
+clocks a gate's registers up to about 70 ps ahead of the ungated ones and a
+shift path from one group to the other then misses hold. The groups follow a
+serpentine of bands eight rows high by their centres, the flops of each group
+follow the same serpentine, and the order is cut into chains of equal length
+(about 1,240 flops on ``clk`` and 183 on ``ring_clk``). The second stage of each synchronizer
+follows its first stage directly, so a first stage feeds one flip-flop only.
+Each chain stays within one clock tree, and the flow times the shift paths
+with ``scan_en`` free, so their hold is repaired like any other path and no
+lockup latch is needed. Every scan flop (``SDFH``) has only an inverted
+output, so a chain of length L inverts the shifted data L times. The chain
+list is written to ``scan_chains.json`` beside the layout for the scan flush
+simulation.
 
 Clock gates are ``sge_clock_gate``, a wrapper of ``ICGx1_ASAP7_75t_R`` whose
 SE pin is driven by ``test_mode`` or ``scan_en``. They are used for large
 register banks that load rarely (window rows, column registers, half-column
 registers and holding registers), each gate covering at least 16 flops.
+
+7.6 Clock tree
+--------------
+
+Each clock has one tree from its port. The root buffer is ``BUFx24`` and the
+tree below it uses ``BUFx12f`` only, in LVT like the flops. The tree is routed
+on M4 to M7 and estimated with M5's resistance (19 ohm/um) in place of the
+platform's 51 ohm/um. The tree builder would put the macros on a tree of their
+own, balanced only coarsely against the registers, so their twelve clock pins
+are taken off ``clk`` before the tree is built and each is joined to the
+nearest ungated leaf net of the register tree afterwards
+(``flow/macro_clocks.tcl``). The macros are then clocked within a few
+picoseconds of the registers around them, which the three-cycle read path and
+the macros' hold requirement both need.
+
+The 402 clock gates are sinks of the root tree, and the tree builder builds a
+subtree below each gate and balances it with the ungated registers. The SDC
+is read again once the tree is built, so that the port budgets count from the
+mean clock arrival, and then setup and hold are repaired at the slow and fast
+corners with a hold margin of 5 ps on top of the 8 ps hold uncertainty.
 
 8 Floorplan
 ===========
@@ -729,8 +762,12 @@ beside the transpose unit and the Q column gather. The intersection unit
 occupies the centre, the lanes a column further east with lane 0 to the north,
 and the packer lies along the east edge. The ring node sits in the south-east
 corner by the ring pins. The intersection unit's wiring, popcount trees and
-value selects congest, so it takes its area from the floorplan, and placement
-density limits are used there in place of a lower overall utilization.
+value selects congest, so the placement target density (0.58) is kept close
+to the core's average, which spreads the unit's selects over the core instead
+of packing them. A density guide over the centre sized for the unit alone made
+it spill into the corners at up to 84% and overflow global routing there. The
+bank channels keep a density guide of 50%, so that the bank address and slice
+capture registers find room beside the macro pins.
 
 The pins are placed by side as listed in the table below.
 
@@ -767,8 +804,12 @@ The power grid is listed by layer in the table below.
 Signals are routed on M2 to M7, and M8 and M9 carry only power. The static IR
 drop limit is 3% per rail, 18.9 mV at 0.63 V, and it belongs wholly to the
 block because the block is hardened flat with no level below it. The analysis
-feeds the grid at the M9 supply pins and uses the sustained workload's
-activity at the slow corner. The macros are counted at 5 mW for each
+uses the sustained workload's activity at the slow corner. The chip's grid is
+taken to feed each rail from a bump every 43.2 um in both directions (twice
+the M9 strap pitch), the VSS bumps offset by half a pitch from the VDD bumps,
+each bump a 16 um pad over the M9 straps of its rail. Feeding the whole grid
+from every top strap would hide most of the drop. The feed points are
+generated from the floorplan by ``scripts/power_sources.py``. The macros are counted at 5 mW for each
 ``fakeram_256x64`` and 3 mW for each ``fakeregfile_64x64``, 40 mW and 6 mW in
 all. These power figures are estimates.
 

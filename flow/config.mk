@@ -66,7 +66,11 @@ export POST_PDN_TCL            = $(SGE_FLOW)/check_supply.tcl
 export IO_PLACER_H             = M4 M6
 export IO_PLACER_V             = M5 M7
 export PRE_IO_PLACEMENT_TCL    = $(SGE_FLOW)/pin_place.tcl
-export PLACE_DENSITY           = 0.64
+# Close to the average density of about 0.50, so that the intersection unit's
+# selects spread over the core instead of packing to a higher target. At 0.64
+# with a density guide over the centre they packed to 80% in two corners, and
+# global routing overflowed there (121,669 overflow, run trial-route).
+export PLACE_DENSITY           = 0.58
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(SGE_FLOW)/check_timing_setup.tcl
@@ -85,12 +89,17 @@ export MIN_CLK_ROUTING_LAYER   = M4
 export PRE_CTS_TCL             = $(SGE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(SGE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN       = 20
+# About 19,000 shift paths run from one scan flop's QN straight to the next SI
+# pin. They meet hold at FF with the SDC's 8 ps uncertainty, and a margin of
+# 20 ps made every one of them a violation (19,504 endpoints at the tree).
+export HOLD_SLACK_MARGIN       = 5
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS     = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(SGE_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 
 # -----------------------------------------------------------------------------
 # Finishing

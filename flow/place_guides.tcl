@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# place_guides.tcl  Density guides for the bank channels and the centre
+# place_guides.tcl  Density guides for the bank channels
 # -----------------------------------------------------------------------------
 # The macro placer counts these guides as full blockages, so they are made
 # after it, from the placed macros.
@@ -37,25 +37,3 @@ foreach buffer {u_opbuf_a u_opbuf_b} {
 foreach box $channels {
   create_blockage -region $box -max_density 50
 }
-
-# The intersection unit takes the centre at a lower density than the rest of
-# the core, because its transpose wiring, popcount trees and value selects
-# congest at the block's utilization.
-set intersect_density 0.50
-set intersect_area    0.0
-foreach instance [$block getInsts] {
-  if { [string match u_intersect/* [$instance getName]] } {
-    set master [$instance getMaster]
-    set intersect_area [expr { $intersect_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu }]
-  }
-}
-if { $intersect_area == 0.0 } {
-  utl::error FLW 921 "no cell of u_intersect found for its density region"
-}
-set side [expr { sqrt($intersect_area / $intersect_density) }]
-set centre_x [expr { ($core_left + $core_right) / 2 }]
-create_blockage -region [list [expr { $centre_x - $side / 2 }] [expr { $middle - $side / 2 }] \
-                              [expr { $centre_x + $side / 2 }] [expr { $middle + $side / 2 }]] \
-                -max_density [expr { round(100 * $intersect_density) }]
-utl::info FLW 922 [format "intersection unit: %.0f um2 of cells in a %.1f um square at %.0f%% density" \
-                     $intersect_area $side [expr { 100 * $intersect_density }]]

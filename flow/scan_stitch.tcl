@@ -34,10 +34,26 @@ proc clock_source { net } {
   utl::error FLW 921 "clock net [$net getName] has no driver"
 }
 
-# Scan flops by clock, and synchronizer pairs
+# Clock gate in front of a flop, or the clock port's name for an ungated flop
+proc clock_gate { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      if { [string match ICG* [[$driver getMaster] getName]] } {
+        return [$driver getName]
+      }
+      return [clock_gate [[$driver findITerm A] getNet]]
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Scan flops by clock and clock gate, and synchronizer pairs
 set flops(clk)      {}
 set flops(ring_clk) {}
 array unset follower
+array unset members
+array unset groups
 foreach instance [$block getInsts] {
   if { ![string match SDF* [[$instance getMaster] getName]] } {
     continue
@@ -61,12 +77,47 @@ foreach instance [$block getInsts] {
     set follower($name) $second
   }
 
+  # Flops behind one clock gate stay together, because the tree puts a gate's
+  # registers about 70 ps ahead of the ungated ones and a shift path between
+  # the two then misses hold.
+  set gate [clock_gate [[$instance findITerm CLK] getNet]]
   set box [$instance getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set band [expr { $y / $band_height }]
-  set key [expr { $band % 2 ? -$x : $x }]
-  lappend flops($clock) [list $band $key $instance]
+  lappend members($clock,$gate) [list $x $y $instance]
+}
+
+# Serpentine order of a list of {x y item}
+proc serpentine { entries band_height } {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y item
+    set band [expr { int($y) / $band_height }]
+    lappend keyed [list $band [expr { $band % 2 ? -int($x) : int($x) }] $item]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Gate groups in serpentine order of their centres, each group in serpentine order
+foreach group [array names members] {
+  lassign [split $group ,] clock gate
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $members($group) {
+    set sum_x [expr { $sum_x + [lindex $entry 0] }]
+    set sum_y [expr { $sum_y + [lindex $entry 1] }]
+  }
+  set count [llength $members($group)]
+  lappend groups($clock) [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $group]
+}
+foreach clock {clk ring_clk} {
+  foreach group [serpentine $groups($clock) $band_height] {
+    lappend flops($clock) {*}[serpentine $members($group) $band_height]
+  }
 }
 
 # Port net, with the buffer that buffer_ports put behind an input
@@ -132,8 +183,7 @@ proc connect_output { block database port chain_net location } {
 set chain_report {}
 foreach clock {clk ring_clk} {
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]] {
-    set instance [lindex $entry 2]
+  foreach instance $flops($clock) {
     lappend ordered $instance
     if { [info exists follower([$instance getName])] } {
       lappend ordered $follower([$instance getName])
@@ -149,24 +199,24 @@ foreach clock {clk ring_clk} {
     if { $end < $total && [info exists follower([[lindex $ordered [expr { $end - 1 }]] getName])] } {
       incr end
     }
-    set members [lrange $ordered $start [expr { $end - 1 }]]
+    set chain_flops [lrange $ordered $start [expr { $end - 1 }]]
     set start $end
     set index [expr { $first_chain($clock) + $chain }]
 
     set previous_net [input_net $block "scan_in\[$index\]"]
     set names {}
-    foreach instance $members {
+    foreach instance $chain_flops {
       set si [$instance findITerm SI]
       $si disconnect
       $si connect $previous_net
       set previous_net [[$instance findITerm QN] getNet]
       lappend names [$instance getName]
     }
-    set last [lindex $members end]
+    set last [lindex $chain_flops end]
     connect_output $block $database "scan_out\[$index\]" $previous_net [$last getLocation]
 
-    utl::info FLW 924 "scan chain $index on $clock: [llength $members] flops"
-    lappend chain_report [list $index $clock [llength $members] $names]
+    utl::info FLW 924 "scan chain $index on $clock: [llength $chain_flops] flops"
+    lappend chain_report [list $index $clock [llength $chain_flops] $names]
   }
 }
 

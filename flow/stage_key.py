@@ -30,7 +30,8 @@ STAGES = {
                                                                "flow/check_constraints.tcl"]),
     "cts":         ("dp",          ["Clock tree"],            ["flow/pre_cts.tcl", "flow/post_cts.tcl",
                                                                "flow/macro_clocks.tcl"]),
-    "grt":         ("cts",         ["Routing"],               ["flow/post_global_route.tcl"]),
+    "grt":         ("cts",         ["Routing"],               ["flow/pre_global_route.tcl",
+                                                               "flow/post_global_route.tcl"]),
     "route":       ("grt",         [],                        []),
     "final":       ("route",       ["Finishing"],             ["flow/layer_rc.tcl"]),
 }

@@ -1,0 +1,88 @@
+.. ----------------------------------------------------------------------------
+.. record.rst  First clock tree and global route of the full block
+.. ----------------------------------------------------------------------------
+
+==========================
+Run trial-route
+==========================
+
+1 What was run
+==============
+
+The RTL of commit ffde50a was taken through scan stitching, the clock tree and
+global routing with ``make grt`` (8 threads), with the flow files of commit
+8fbfa69 and the hold margin and stitch order of section 3. Global routing was
+stopped in its extra iterations because the overflow did not fall. Detailed
+routing was not run.
+
+2 Clock tree and hold
+=====================
+
+The first tree build with a hold margin of 20 ps found 19,504 hold
+violations, nearly all on shift paths (scan flop QN to the next SI pin). The
+SI pin's hold time at FF is about -3 ps and clock to QN about 25 ps, so a
+shift path between two flops of one leaf meets hold. The misses came from the
+tree itself: a clock gate's registers were clocked about 70 ps ahead of the
+ungated registers (gate subtree 228 ps, ungated leaf 300 ps at FF on the worst
+path), and the stitch by location alone ran chains back and forth between the
+two. That build was stopped. With a 5 ps margin, repair inserted 12,183 hold
+buffers and still left 1,627 endpoints, the worst at -42.6 ps. The stitch now keeps the flops of one clock gate together
+and the margin is 5 ps on top of the 8 ps uncertainty.
+
+.. table:: Hold repair at the clock tree (FF, placement parasitics)
+
+   ====================================  ============  ==============  ============
+   Stitch and margin                     Violations    Hold buffers    Worst after
+   ====================================  ============  ==============  ============
+   By location, 20 ps                    19,504        stopped         not run
+   By location, 5 ps                     11,693        12,183          -42.6 ps
+   By clock gate, then location, 5 ps    2,307         3,820           -0.6 ps
+   ====================================  ============  ==============  ============
+
+After the tree, setup at SS had a worst slack of +5.5 ps and TNS 0.
+
+3 Global route
+==============
+
+Global routing of that tree found 121,669 overflow in 5,305 global cells
+(4,909 of them horizontal) after 20 extra iterations. The overflow is summed
+below in 20 um squares, with y upwards. All other squares have none except
+three near (140, 120) with 54 together. It lies in the north-east and
+south-east corners of the core.
+
+.. table:: Overflow by 20 um square, lower left corner given (congestion report of extra iteration 20)
+
+   ========  ========  ========  ========  ========
+   y \ x     140       160       180       200
+   ========  ========  ========  ========  ========
+   180       615       483       199       0
+   160       13,759    26,366    2,522     0
+   140       3,052     54,105    2,548     0
+   120       10        26        18        0
+   20        0         752       11,408    0
+   0         0         0         5,798     0
+   ========  ========  ========  ========  ========
+
+The cells there are the intersection unit's window and its four match
+pickers (the 128:1 value selects), packed to 60 to 84% of the area while the
+centre of the core was at about 33%. The placement had a density guide of 50%
+over a square at the centre sized for the intersection unit alone, and a
+target density of 0.64. The transpose macros and other logic share that
+square, so the unit did not fit in it and spilled into the corners, where the
+target density let it pack. The picture of the placed tree (``layout.png``)
+shows the lighter square at the centre and the dense corners.
+
+4 Changes for the next run
+==========================
+
+* The density guide over the centre is removed. The bank channel guides stay.
+* The placement target density goes from 0.64 to 0.58, close to the average
+  of about 0.51 (standard cells over the free core area after the tree), so
+  that the selects spread over the whole core.
+* Global routing keeps 25% of M2 and M3 for pin access and 15% of M4 to M7.
+
+5 Not checked
+=============
+
+Detailed routing, extraction and the sign-off checks were not run on this
+placement.
