@@ -698,9 +698,11 @@ registers and holding registers), each gate covering at least 16 flops.
 --------------
 
 Each clock has one tree from its port. The root buffer is ``BUFx24`` and the
-tree below it uses ``BUFx12f`` only, in LVT like the flops. The tree is routed
-on M4 to M7 and estimated with M5's resistance (19 ohm/um) in place of the
-platform's 51 ohm/um. The tree builder would put the macros on a tree of their
+tree below it uses ``BUFx12f`` only, in LVT like the flops. The tree is
+estimated with M5's resistance (19 ohm/um) in place of the platform's
+51 ohm/um, and its nets route on M2 to M7 like the signals. The platform's
+lowest clock layer of M4 gave every clock pin its own M4 segment, which the
+flop-dense window and select areas could not hold. The tree builder would put the macros on a tree of their
 own, balanced only coarsely against the registers, so their twelve clock pins
 are taken off ``clk`` before the tree is built and each is joined to the
 nearest ungated leaf net of the register tree afterwards

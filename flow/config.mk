@@ -81,11 +81,10 @@ export POST_DETAIL_PLACE_TCL   = $(SGE_FLOW)/post_detail_place.tcl
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# One BUFx24 at the root and BUFx12f below it, on M4 to M7. The macros' clock
-# pins hang on the register tree (flow/pre_cts.tcl, flow/macro_clocks.tcl).
+# One BUFx24 at the root and BUFx12f below it. The macros' clock pins hang on
+# the register tree (flow/pre_cts.tcl, flow/macro_clocks.tcl).
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
                                  -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
-export MIN_CLK_ROUTING_LAYER   = M4
 export PRE_CTS_TCL             = $(SGE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(SGE_FLOW)/post_cts.tcl

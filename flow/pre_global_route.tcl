@@ -6,3 +6,8 @@
 # floorplan, because the placer would read them too.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Clock nets route on M2 to M7 like signals. The platform holds them to M4 and
+# above, where every one of the 19,000 clock pins took an M4 segment, and the
+# flop-dense window and select areas overflowed (run trial-route).
+set_routing_layers -signal M2-M7 -clock M2-M7

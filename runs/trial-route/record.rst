@@ -81,6 +81,14 @@ shows the lighter square at the centre and the dense corners.
   that the selects spread over the whole core.
 * Global routing keeps 25% of M2 and M3 for pin access and 15% of M4 to M7.
 
+The next run (0.58, no centre guide) still overflowed by 91,850 at the fifth
+extra iteration, again around the window. Global routing of its stages alone
+found none after global placement, none after ten extra iterations after
+detailed placement (with the chains stitched), and a slow decline after the
+tree. The platform holds clock nets to M4 and above, so each of the 19,000
+clock pins takes an M4 segment. With clock nets on M2 to M7 the same tree gave
+7,873 overflow at the fifth extra iteration and 2,307 at the tenth.
+
 5 Not checked
 =============
 
