@@ -727,24 +727,28 @@ standard cells and macros over the core area. The macro area is
 8 x 16.72 x 42.0 + 2 x 8.36 x 28.0 = 5,617.9 + 468.2 = 6,086.1 um2. With the
 plan's estimate of about 7,400 um2 of cells, the core area is
 (7,400 + 6,086) / 0.56 = 24,082 um2, that is about 170.0 x 141.7 um. The
-outline is derived from the first synthesis and fixed at RTL freeze. The
-standard cell area of the first synthesis is 13,960 um2, and swapping its
-19,024 flip-flops for scan flip-flops adds 1,387 um2. The first estimate and
-the outline derived from that synthesis (``flow/floorplan.py``) are compared
-in the table below. The die adds a 2.16 um margin on each side and measures
-218.8 x 183.1 um.
+outline is derived from the synthesis of the frozen RTL (``flow/floorplan.py``)
+and stays fixed from RTL freeze on. That synthesis has 14,003.3 um2 of standard
+cells, and swapping its 19,017 flip-flops for scan flip-flops adds 1,386.3 um2,
+so the core needs (14,003.3 + 1,386.3 + 6,086.1) / 0.56 = 38,349 um2. At 1.2:1
+that is 215.1 x 179.3 um. The width is rounded to the placement site and the
+height to the row, which gives 215.136 x 179.280 um and 55.7% utilization. The
+die adds a 2.16 um margin on each side for the pins and measures
+219.456 x 183.600 um, 0.0403 mm2. The first estimate and the frozen outline
+are compared in the table below.
 
 .. table:: Outline
 
-   ==========================  ===============  ========================
-   Item                        First estimate   From the first synthesis
-   ==========================  ===============  ========================
-   Standard cell area (um2)    7,400            15,347
-   Macro area (um2)            6,086            6,086
-   Core area at 56% (um2)      24,082           38,338
-   Core width (um)             170.0            214.5
-   Core height (um)            141.7            178.7
-   ==========================  ===============  ========================
+   ==========================  ===============  ===========================
+   Item                        First estimate   From the frozen synthesis
+   ==========================  ===============  ===========================
+   Standard cell area (um2)    7,400            15,389.6 (with scan)
+   Macro area (um2)            6,086            6,086.1
+   Core area at 56% (um2)      24,082           38,349
+   Core width (um)             170.0            215.136
+   Core height (um)            141.7            179.280
+   Die (um)                    not derived      219.456 x 183.600
+   ==========================  ===============  ===========================
 
 8.2 Placement
 -------------

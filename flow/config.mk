@@ -98,6 +98,11 @@ export HOLD_SLACK_MARGIN       = 5
 # -----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS     = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(SGE_FLOW)/pre_global_route.tcl
+# Repair after global routing took 33 minutes and its last reroute lost what it
+# gained (setup -50 ps, hold -96 ps), so timing is repaired on the routed
+# block instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 
 # -----------------------------------------------------------------------------

@@ -13,6 +13,13 @@ read_liberty $platform/fakeram_256x64.lib
 read_liberty $platform/fakeregfile_64x64.lib
 read_db $::env(PORT_ODB)
 
+# A database without a built tree has no insertion delay to report
+set tree_buffers [llength [get_cells -quiet clkbuf_*]]
+if { $tree_buffers == 0 } {
+  puts "port_clocks: $::env(PORT_ODB) has no clock tree"
+  exit 1
+}
+
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 if { [info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne "" } {

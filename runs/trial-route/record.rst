@@ -89,7 +89,25 @@ tree. The platform holds clock nets to M4 and above, so each of the 19,000
 clock pins takes an M4 segment. With clock nets on M2 to M7 the same tree gave
 7,873 overflow at the fifth extra iteration and 2,307 at the tenth.
 
-5 Not checked
+5 Global route with clock nets on M2 to M7
+==========================================
+
+The run of commit f04558d (RTL of commit b3c93de) routed globally without
+overflow after 30 minutes and 30 extra iterations. Usage was 51% on M2, 52% on
+M3, 37% on M4, 29% on M5, 22% on M6 and 11% on M7, and the wirelength
+1,371 mm. The flow's repair on global-route parasitics then took 33 minutes:
+repair_design added about 2,000 buffers, and repair_timing met setup
+(+0.2 ps) but left the hold of window shift paths at -125 ps. After the last
+incremental route the worst slacks were -49.6 ps (setup) and -95.8 ps (hold),
+with the window's gated registers clocked at 770 ps against 437 ps at the
+match pickers they feed (355 ps of setup skew). The tree was balanced on M5's
+resistance, and the routed gate subtrees in the crowded window area came out
+far slower. The run stopped in its own report hook, which read a congestion
+file that a route without overflow does not write, so the database was not
+saved. The hook no longer reads it, the repair after global routing is
+skipped, and timing is to be repaired on the routed block.
+
+6 Not checked
 =============
 
 Detailed routing, extraction and the sign-off checks were not run on this

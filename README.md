@@ -7,31 +7,33 @@ passes, reading one operand in transposed order in each gradient pass. The
 block `sge` is closed flat on ASAP7 at 850 MHz with eight `fakeram_256x64`
 operand banks and two `fakeregfile_64x64` transpose macros.
 
-![Placed block](runs/trial-place/layout.png)
+![Placed block](runs/trial-route/layout.png)
 
-The block is **not signed off**. It has been synthesized and placed on its
-designed floorplan with scan flip-flops; clock tree, routing and the sign-off
-run are open (see Status).
+The block is **not signed off**. The RTL is frozen at commit `b3c93de`. The
+flow runs from synthesis through scan stitching, the clock tree and global
+routing without overflow; detailed routing, the GDS and the whole sign-off run
+are in progress (see Status).
 
 ## Targets and results
 
-The bench and placement figures come from the RTL of commit `1bda8be`. The placement
-figures are from the run recorded in `runs/trial-place/record.rst`. Figures
-that rest on the typical-only abstract SRAM views are estimates.
+Bench figures come from the RTL of commit `b3c93de` (`make test`). Layout
+figures name their run in `runs/`. Figures that rest on the typical-only
+abstract SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | WNS 0.000 ns, TNS 0, worst slack +3.4 ps (placed, ideal clocks, estimate) | trial-place |
-| Hold at SS and FF, 8 ps | >= 0 | not measured (no clock tree yet) | |
-| Ring clock | 10 ns | met, +4.5 ns (placed, estimate) | trial-place |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | +34.6 ps placed (ideal clocks), +11.6 ps after the tree (placement parasitics); -49.6 ps at global route | trial-route |
+| Hold at SS and FF, 8 ps | >= 0 | +4.9 ps after the tree (placement parasitics); -95.8 ps at global route | trial-route |
+| Ring clock | 10 ns | met at placement | trial-route |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
 | Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) | `make opbuf` |
-| Outline | 1.2:1 | core 214.5 x 178.7 um (1.20:1), die 218.8 x 183.1 um | trial-place |
-| Starting utilization (cells and macros over the core) | 56% | 56.1% at the floorplan, with scan growth | trial-place |
-| SLVT share of cells | <= 28% | 13.7% of 107,073 logic cells | trial-place |
-| Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow; not routed yet | |
-| Static IR drop per rail | <= 3% (18.9 mV) | not measured | |
-| Synthesized cells | ceiling 1.5 x 96,000 | 109,368 cells at four lanes (planned size corrected, see below) | trial-place |
+| Outline | 1.2:1, fixed at RTL freeze | core 215.136 x 179.280 um, die 219.456 x 183.600 um (0.0403 mm2) | `flow/floorplan.py` on the frozen synthesis |
+| Starting utilization (cells, scan growth and macros over the core) | 56% | 55.7% | `flow/floorplan.py` |
+| SLVT share of cells | <= 28% | 13.6% of 113,981 cells after the clock tree | `scripts/vt_share.py` on the tree of commit f04558d |
+| Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow | |
+| Global route overflow | 0 | 0 | trial-route |
+| Static IR drop per rail | <= 3% (18.9 mV) | not measured yet | |
+| Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells (100,541 logic cells) | signoff `size` on the placed netlist |
 
 ## Status
 
@@ -40,25 +42,28 @@ Closed:
 - Specification, interface specification and design review table (`doc/`).
 - Bit-exact reference model and cycle model (`model/`), 65 tests.
 - Full RTL (`rtl/`) and the self-checking testbench (`tb/`), ten runs passing
-  under the sign-off command, with mutants caught at the bars (two survivors,
-  listed in the run record).
+  under the sign-off command, with mutants caught at the bars (two survivors:
+  a leading-zero count node that only a zero sum reaches, and a reset value
+  that is already 0). Coverage of lines 99.6% and branches 99.4%, in `make test`.
 - Lane and operand buffer unit benches (`tests/lane`, `tests/opbuf`).
-- Constraints for `func` and `shift` (`constraints/`) and the flow through
-  detailed placement with scan flip-flops swapped in (`flow/`).
+- Scan: 16 chains (15 on `clk`, one on `ring_clk`) stitched after global
+  placement by `flow/scan_stitch.tcl`; the scan flush of every chain and the
+  four-state reset simulation in Icarus (`tests/netlist`) pass on the
+  stitched netlist and run in CI; both were seen to fail on broken copies.
+- Crossings (synchronizers, resets, held registers) and netlist equivalence
+  with the synthesized netlist pass on the placed netlist.
+- Constraints for `func` and `shift`, a flow SDC that leaves the scan
+  controls free for repair, floorplan, power grid to M9, clock tree with the
+  macro clock pins on the register tree, and global routing without overflow.
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- Scan chain stitching, scan flush simulation and the four-state reset
-  simulation.
-- Clock tree, routing, GDS, power grid analysis and the whole sign-off run in
-  both modes.
-- Coverage of lines and branches (not yet in CI).
+- Detailed routing, GDS, IR drop and the whole sign-off run in both modes.
+- Timing after global routing: the window's gated registers are clocked
+  about 330 ps later than the pickers they feed (runs/trial-route, section 5),
+  which gives setup and hold misses to be repaired on the routed block.
 - The synthesized size is about 2.3 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
-- `desc_ready` is formed by logic after the STATUS and queue flip-flops and
-  is the worst placed path (+3.4 ps); it is to be registered.
-- The RTL does not yet build in Icarus (an `inside` in the logic behind two assertions),
-  so the four-state reset simulation cannot run yet.
 
 ## Operand buffer bank maps
 
@@ -83,10 +88,13 @@ The test command is
 
 It runs the model tests (pytest), the lane and operand buffer benches, the
 check for the withdrawn macro, and the sign-off command on the lock, the design
-rules, the testbench and its mutants. `make ci-flow` runs synthesis, the
-floorplan and global placement with their checks, `make place` continues to
-detailed placement, and `make signoff-early` holds the placed block's
-constraints and taps to the limits. Results go to `build/`.
+rules, the testbench, its mutants and coverage. `make ci-flow` runs synthesis,
+the floorplan, placement and the scan stitch with their checks, then the scan
+flush and the four-state reset simulation of the stitched netlist.
+`make route` and `make final` continue to the GDS, `make targets` runs the own
+checks of the targets that the sign-off command does not measure, and
+`make signoff` rebuilds every level from a clean checkout and runs them and
+the whole sign-off. Results go to `build/`.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the
@@ -101,9 +109,9 @@ Verilog, Python 3 with pytest and numpy, GNU make.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | Top-level testbench and behavioural macro models |
 | `model/` | Reference model and cycle model |
-| `tests/` | Model tests, lane and operand buffer benches, test inputs |
+| `tests/` | Model tests, lane and operand buffer benches, netlist simulations, test inputs |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS configuration, floorplan generator and Tcl hooks |
-| `scripts/` | Kit set-up and floorplan checks |
+| `scripts/` | Kit set-up, floorplan, threshold-voltage, port clock and IR feed point scripts |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table, run records, layout picture |
