@@ -107,7 +107,43 @@ file that a route without overflow does not write, so the database was not
 saved. The hook no longer reads it, the repair after global routing is
 skipped, and timing is to be repaired on the routed block.
 
-6 Not checked
+6 Global route without repair
+=============================
+
+The run of commit 75b566d skipped the repair after global routing. Global
+routing again ended without overflow after 30 extra iterations (29 minutes).
+Read on its database with global-route parasitics at SS and FF
+(``report_checks``), the worst setup slack is -299.0 ps and the worst hold
+slack -102.7 ps. Neither comes from the tree's balance:
+
+* Setup: a gather result bit (``u_gather_p``, an ``AO21x1`` in SLVT) drives
+  48.8 fF into the window registers with a 547 ps slew, which the flow's
+  repair of slew and capacitance after global routing would have buffered.
+* Hold: a window leaf net (``value_clk`` of ``gen_slot[2].gen_value[13]``,
+  16 registers, 68 fF) reaches one register with 192 ps of wire delay and a
+  576 ps slew, so its neighbour on the chain, on the same leaf, misses hold
+  by 102.7 ps. The 16 registers behind one window clock gate hold the bits
+  of one value, and the placement spreads those bits over the pickers' bit
+  slices, so each gate's subtree spans a large part of the window.
+
+The clock pin slew limit of 60 ps at the typical corner (sign-off ``clocks``)
+cannot hold with such leaf nets. Detailed routing of this database found
+104,211 violations after its first iteration (67 minutes at 12 threads and
+44 GB) and was stopped in the second, since the remaining 19 iterations could
+not end within the working time. No GDS was written.
+
+7 Next changes
+==============
+
+* Leaf nets of the window's gate subtrees short enough for the slew limit:
+  a smaller sink cluster diameter, and the leaf nets estimated with the
+  resistance of the layers they route on.
+* The repair after global routing kept, with the flow's hold margin.
+* The scan enable timed at the shift clock in the flow SDC, since the flow
+  times it against the ring clock's crossing bound of one core period
+  (-116.5 ps on ``u_ring`` scan enables), which no mode of sign-off has.
+
+8 Not checked
 =============
 
 Detailed routing, extraction and the sign-off checks were not run on this

@@ -11,8 +11,9 @@ operand banks and two `fakeregfile_64x64` transpose macros.
 
 The block is **not signed off**. The RTL is frozen at commit `b3c93de`. The
 flow runs from synthesis through scan stitching, the clock tree and global
-routing without overflow; detailed routing, the GDS and the whole sign-off run
-are in progress (see Status).
+routing without overflow. Detailed routing of that database ended its first
+iteration with 104,211 violations and was stopped, so there is no GDS and no
+whole sign-off run yet (see Status).
 
 ## Targets and results
 
@@ -22,8 +23,8 @@ abstract SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | +34.6 ps placed (ideal clocks), +11.6 ps after the tree (placement parasitics); -49.6 ps at global route | trial-route |
-| Hold at SS and FF, 8 ps | >= 0 | +4.9 ps after the tree (placement parasitics); -95.8 ps at global route | trial-route |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | +34.6 ps placed (ideal clocks), +11.6 ps after the tree (placement parasitics); -49.6 ps at global route with repair, -299.0 ps without | trial-route |
+| Hold at SS and FF, 8 ps | >= 0 | +4.9 ps after the tree (placement parasitics); -95.8 ps at global route with repair, -102.7 ps without | trial-route |
 | Ring clock | 10 ns | met at placement | trial-route |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
 | Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) | `make opbuf` |
@@ -59,9 +60,12 @@ Closed:
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
 - Detailed routing, GDS, IR drop and the whole sign-off run in both modes.
-- Timing after global routing: the window's gated registers are clocked
-  about 330 ps later than the pickers they feed (runs/trial-route, section 5),
-  which gives setup and hold misses to be repaired on the routed block.
+- Timing at global route (runs/trial-route, sections 5 and 6): the window's
+  clock-gate subtrees span the pickers' bit slices, and their leaf nets reach
+  576 ps of slew and 192 ps of wire delay, which gives hold misses of about
+  100 ps on shift paths; without the repair after global routing, a gather
+  net with a 547 ps slew gives a setup miss of 299 ps. Detailed routing left
+  104,211 violations after its first iteration.
 - The synthesized size is about 2.3 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
 
