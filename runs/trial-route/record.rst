@@ -132,12 +132,20 @@ cannot hold with such leaf nets. Detailed routing of this database found
 44 GB) and was stopped in the second, since the remaining 19 iterations could
 not end within the working time. No GDS was written.
 
+The same tree read with placement parasitics and M3's resistance on every
+clock net has a worst clock pin slew of 52.5 ps at SS, and 76.3 ps with a sink
+cluster diameter of 20 um and 12 sinks (``clock_tree_synthesis`` on the placed
+database, 2,417 and 2,623 tree buffers). The long leaf wires therefore come
+from detours in global routing, which needed 30 extra iterations to clear the
+window area, and not from the tree's clustering.
+
 7 Next changes
 ==============
 
-* Leaf nets of the window's gate subtrees short enough for the slew limit:
-  a smaller sink cluster diameter, and the leaf nets estimated with the
-  resistance of the layers they route on.
+* A lower density over the window and the pickers, sized for them and their
+  neighbours, so that global routing clears the window without long detours.
+* Clock nets routed ahead of the signals, and the clock pin slews read at
+  global route before detailed routing starts.
 * The repair after global routing kept, with the flow's hold margin.
 * The scan enable timed at the shift clock in the flow SDC, since the flow
   times it against the ring clock's crossing bound of one core period
