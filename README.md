@@ -34,7 +34,7 @@ abstract SRAM views are estimates.
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow | |
 | Global route overflow | 0 | 0 | trial-route |
 | Static IR drop per rail | <= 3% (18.9 mV) | not measured yet | |
-| Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells (100,541 logic cells) | signoff `size` on the placed netlist |
+| Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells (100,541 logic cells) at the RTL of ffde50a, one AND gate before the freeze | signoff `size` on the placed netlist |
 
 ## Status
 
