@@ -11,3 +11,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Scan controls change only between test phases, and take a full core period
 # from the core clock so that their buffer trees stay bounded.
 set_input_delay {*}$core_reference 0 [get_ports {scan_en test_mode}]
+
+# The clk-to-ring_clk bound of the functional constraints ignores clock latency,
+# so with scan_en referenced to clk it left the scan_en tree 116.5 ps short at
+# the ring_clk scan flops (run trial-route). In the flow, the scan controls get
+# one core period from the port to any register, latency counted; sign-off holds
+# them constant in func and times them at the shift clock in shift.
+set_max_delay $core_period -from [get_ports {scan_en test_mode}]

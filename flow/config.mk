@@ -66,11 +66,19 @@ export POST_PDN_TCL            = $(SGE_FLOW)/check_supply.tcl
 export IO_PLACER_H             = M4 M6
 export IO_PLACER_V             = M5 M7
 export PRE_IO_PLACEMENT_TCL    = $(SGE_FLOW)/pin_place.tcl
-# Close to the average density of about 0.50, so that the intersection unit's
-# selects spread over the core instead of packing to a higher target. At 0.64
+# A target close to the average density, so that the intersection unit's
+# selects spread over the core instead of packing to a higher target: at 0.64
 # with a density guide over the centre they packed to 80% in two corners, and
 # global routing overflowed there (121,669 overflow, run trial-route).
-export PLACE_DENSITY           = 0.58
+# One site of padding on each side of every cell leaves room for pin access on
+# M1 and M2: the first detailed-routing iteration of run trial-route left
+# 22,782 end-of-line keep-out, 9,504 short and 4,818 spacing violations on M2
+# at a density of 0.58 without padding. The padding adds about a fifth to an
+# average cell of ten sites, so 0.62 with padding places the cells at about
+# 0.52 of each bin.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(SGE_FLOW)/check_timing_setup.tcl

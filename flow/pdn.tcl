@@ -19,8 +19,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -layer M1 -width 0.018                  -pitch 0.54 -offset 0     -followpins
 add_pdn_stripe -layer M2 -width 0.018                  -pitch 0.54 -offset 0     -followpins
-add_pdn_stripe -layer M5 -width 0.120 -spacing 0.072   -pitch 5.4  -offset 0.300
-add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096   -pitch 5.4  -offset 0.513
+# M5 and M6 share the M7 pitch of 10.8 um. Each M5 strap takes a via stack from
+# every M2 rail through M3 and M4, and at a 5.4 um pitch those stacks and the
+# crowded M3 gave 3,521 V3 and V4 cut-spacing and 7,673 M3 spacing violations in
+# the first detailed-routing iteration (run trial-route).
+add_pdn_stripe -layer M5 -width 0.120 -spacing 0.072   -pitch 10.8 -offset 0.300
+add_pdn_stripe -layer M6 -width 0.288 -spacing 0.096   -pitch 10.8 -offset 0.513
 add_pdn_stripe -layer M7 -width 0.544 -spacing 0.320   -pitch 10.8 -offset 1.000
 add_pdn_stripe -layer M8 -width 1.600 -spacing 1.600   -pitch 21.6 -offset 2.000
 add_pdn_stripe -layer M9 -width 1.600 -spacing 1.600   -pitch 21.6 -offset 2.000
