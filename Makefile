@@ -38,7 +38,7 @@ STAGE_KEY = folder=$(or $(3),$(KEYS)) && mkdir -p $$folder && \
             $(PYTHON) flow/stage_key.py key $(1) --design $(DESIGN_JSON) --keys $(KEYS) $(2) > $$folder/$(1).new && \
             { cmp -s $$folder/$(1).new $$folder/$(1).key && rm $$folder/$(1).new || mv $$folder/$(1).new $$folder/$(1).key; }
 
-.PHONY: kit synth floorplan place cts grt route final power-sources targets signoff ci-flow check-floorplan report-paths flow-times FORCE
+.PHONY: kit synth floorplan place cts grt route eco final power-sources targets signoff ci-flow check-floorplan report-paths flow-times FORCE
 FORCE:
 
 # Macro views, shared by every build folder
@@ -160,14 +160,25 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final reports, netlist, parasitics and GDS
+# Timing ECO on the routed block: extracted wires, repair at the slow and fast
+# corners, and the changed nets routed again (flow/eco.tcl). ASAP7 has no metal
+# fill, so the ECO writes the database that the final stage reads.
+eco: $(RESULTS)/6_1_fill.odb
+
+$(KEYS)/eco.key: $(KEYS)/route.key FORCE
+	@$(call STAGE_KEY,eco)
+
+$(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Final reports, netlist, parasitics and GDS
 final: $(RESULTS)/6_final.gds
 
-$(KEYS)/final.key: $(KEYS)/route.key FORCE
+$(KEYS)/final.key: $(KEYS)/eco.key FORCE
 	@$(call STAGE_KEY,final)
 
-$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.gds: $(KEYS)/final.key | $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
 # Bump feed points for the IR analysis, compared with the committed copy

@@ -768,9 +768,14 @@ beside the transpose unit and the Q column gather. The intersection unit
 occupies the centre, the lanes a column further east with lane 0 to the north,
 and the packer lies along the east edge. The ring node sits in the south-east
 corner by the ring pins. The intersection unit's wiring, popcount trees and
-value selects congest, so the placement target density (0.58) is kept close
-to the core's average, which spreads the unit's selects over the core instead
-of packing them. A density guide over the centre sized for the unit alone made
+value selects congest, so the placement target density is kept close to the
+core's average, which spreads the unit's selects over the core instead of
+packing them. Every cell is placed with one site of padding on each side, which
+leaves room on M1 and M2 for the router to reach its pins; with the padding
+counted the target density is 0.62, about 0.52 without it. The placer's
+routability mode is off: it stopped short of its target and left the window
+and the pickers at up to 88% cell area in 10 um squares, where without it the
+densest square holds 61%. A density guide over the centre sized for the unit alone made
 it spill into the corners at up to 84% and overflow global routing there. The
 bank channels keep a density guide of 50%, so that the bank address and slice
 capture registers find room beside the macro pins.
@@ -791,6 +796,21 @@ The pins are placed by side as listed in the table below.
 The west pins have about 57.7 um between the macro rows, about 0.18 um per
 pin, which is between three and four M4 tracks.
 
+8.3 Routing and ECO
+-------------------
+
+Global routing reserves 35% of M2, 30% of M3 and 15% of M4 to M7 for the
+detailed router (``flow/pre_global_route.tcl``) and routes clock and signal
+nets on M2 to M7. M2 and M3 carry the cells' pin access, so they keep the
+larger reserve, which moves long wires up to M4 to M7; a larger reserve still
+leaves overflow over the window and the pickers. Timing is not repaired at global route. The routed block
+instead goes through a scripted timing ECO (``flow/eco.tcl``, ``make eco``):
+the routed wires are extracted and read for the slow and the fast corner,
+slew and capacitance are repaired, then setup and hold with the 5 ps hold
+margin, the changed cells are legalized, and only the nets whose pins changed
+or moved lose their wires and are routed again. The ECO writes the database
+from which the final reports, the netlist and the GDS are made.
+
 9 Power and layers
 ==================
 
@@ -802,10 +822,17 @@ The power grid is listed by layer in the table below.
    Layer     Use
    ========  ===========================================================
    M1, M2    Followpins along the standard cell rows
-   M5, M6    Straps, with M5 straps over each macro to its M4 supply pins
-   M7        Straps
-   M8, M9    Straps, the M9 straps being the block's supply pins
+   M5, M6    Straps at a 10.8 um pitch, with M5 straps at 2.7 um over each
+             macro to its M4 supply pins
+   M7        Straps at a 10.8 um pitch
+   M8, M9    Straps at a 21.6 um pitch, the M9 straps being the block's
+             supply pins
    ========  ===========================================================
+
+Each M5 strap reaches every M2 rail that it crosses through a via stack on M3
+and M4. The M5 and M6 straps share the M7 pitch, since at half that pitch the
+stacks took enough of M3 and M4 to leave cut-spacing and spacing violations
+there in detailed routing.
 
 Signals are routed on M2 to M7, and M8 and M9 carry only power. The static IR
 drop limit is 3% per rail, 18.9 mV at 0.63 V, and it belongs wholly to the

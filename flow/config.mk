@@ -80,7 +80,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
-export GPL_ROUTABILITY_DRIVEN  = 1
+# The routability mode could not reach its target, reverted to the snapshot of
+# least estimated congestion and stopped at a density overflow of 0.19, which
+# left 10 um bins over the window and the pickers at 75% to 88% cell area
+# after the tree. Global routing then kept 5,194 overflowing global cells after ten extra
+# iterations there. Without it the placer spreads to the target density.
+export GPL_ROUTABILITY_DRIVEN  = 0
 export POST_GLOBAL_PLACE_TCL   = $(SGE_FLOW)/check_timing_setup.tcl
 export PRE_RESIZE_TCL          = $(SGE_FLOW)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL    = $(SGE_FLOW)/pre_detail_place.tcl

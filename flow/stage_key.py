@@ -33,7 +33,8 @@ STAGES = {
     "grt":         ("cts",         ["Routing"],               ["flow/pre_global_route.tcl",
                                                                "flow/post_global_route.tcl"]),
     "route":       ("grt",         [],                        []),
-    "final":       ("route",       ["Finishing"],             ["flow/layer_rc.tcl"]),
+    "eco":         ("route",       [],                        ["flow/eco.tcl"]),
+    "final":       ("eco",         ["Finishing"],             ["flow/layer_rc.tcl"]),
 }
 
 
@@ -58,6 +59,15 @@ def config_sections(text):
     return {name: "\n".join(body) for name, body in sections.items()}
 
 
+# Lines that hold only a comment change no result, so they are left out of
+# the keys of scripts, constraints and the flow configuration.
+SCRIPT_SUFFIXES = {".tcl", ".sdc", ".py", ".mk"}
+
+
+def without_comments(text):
+    return "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
+
+
 def key(stage, arguments):
     previous, sections, files = STAGES[stage]
     digest = hashlib.sha256()
@@ -69,7 +79,7 @@ def key(stage, arguments):
     for name in sections:
         if name not in config:
             sys.exit(f"stage_key: flow/config.mk has no section {name}")
-        digest.update(config[name].encode())
+        digest.update(without_comments(config[name]).encode())
     inputs = list(files)
     if stage == "yosys":
         inputs += design(arguments.design)["files"]
@@ -84,7 +94,10 @@ def key(stage, arguments):
         if not path.is_file():
             sys.exit(f"stage_key: input {path} of stage {stage} is missing")
         digest.update(name.encode())
-        digest.update(path.read_bytes())
+        if path.suffix in SCRIPT_SUFFIXES:
+            digest.update(without_comments(path.read_text()).encode())
+        else:
+            digest.update(path.read_bytes())
     return digest.hexdigest()
 
 

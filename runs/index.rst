@@ -23,4 +23,12 @@ first iteration with the router violations shown).
    trial-place  detailed place  0.000     0.000     not judged  not run   n/a         13,960 (synth)
    trial-route  global route    -0.050    -0.050    -0.096      0         n/a         16,641 (tree)
    trial-route  detailed route  -0.299    -41.1     -0.103      0         104,211     16,641 (tree)
+   first-route  detailed route  -0.244    -17.8     -0.064      0         41,403 (a)  not kept
+   first-route  global route    0.007 (b) 0.000 (b) 0.004 (b)   64        n/a         16,464 (tree)
    ===========  ==============  ========  ========  ==========  ========  ==========  ===============
+
+In the first-route rows, (a) is the count at 70% of the first detailed-routing
+iteration, which was stopped, and the timing beside it is at global route
+without repair (setting A of the record). (b) is timing after the tree with
+placement parasitics of setting D, whose global route stopped with 64
+overflow (GRT-0116).

@@ -7,13 +7,16 @@ passes, reading one operand in transposed order in each gradient pass. The
 block `sge` is closed flat on ASAP7 at 850 MHz with eight `fakeram_256x64`
 operand banks and two `fakeregfile_64x64` transpose macros.
 
-![Placed block](runs/trial-route/layout.png)
+![Placed block after the clock tree](runs/first-route/layout.png)
 
 The block is **not signed off**. The RTL is frozen at commit `b3c93de`. The
-flow runs from synthesis through scan stitching, the clock tree and global
-routing without overflow. Detailed routing of that database ended its first
-iteration with 104,211 violations and was stopped, so there is no GDS and no
-whole sign-off run yet (see Status).
+flow runs from synthesis through scan stitching and the clock tree to global
+routing. No detailed routing has completed: the two databases routed so far
+were stopped in their first detailed-routing iteration (104,211 and, with
+padded cells, 41,403 violations at 70% of it), and global routing with larger
+M2 and M3 reserves over an even placement has not yet ended without overflow
+(runs/first-route). So there is no GDS and no whole sign-off run yet (see
+Status).
 
 ## Targets and results
 
@@ -23,16 +26,16 @@ abstract SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | +34.6 ps placed (ideal clocks), +11.6 ps after the tree (placement parasitics); -49.6 ps at global route with repair, -299.0 ps without | trial-route |
-| Hold at SS and FF, 8 ps | >= 0 | +4.9 ps after the tree (placement parasitics); -95.8 ps at global route with repair, -102.7 ps without | trial-route |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | +48.4 ps placed (ideal clocks), +7.0 ps after the tree (placement parasitics), setting D; -243.7 ps at global route without repair, setting A | first-route |
+| Hold at SS and FF, 8 ps | >= 0 | +3.8 ps after the tree (placement parasitics), setting D; -64.1 ps at global route without repair, setting A | first-route |
 | Ring clock | 10 ns | met at placement | trial-route |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
 | Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) | `make opbuf` |
 | Outline | 1.2:1, fixed at RTL freeze | core 215.136 x 179.280 um, die 219.456 x 183.600 um (0.0403 mm2) | `flow/floorplan.py` on the frozen synthesis |
 | Starting utilization (cells, scan growth and macros over the core) | 56% | 55.7% | `flow/floorplan.py` |
-| SLVT share of cells | <= 28% | 13.6% of 113,981 cells after the clock tree | `scripts/vt_share.py` on the tree of commit f04558d |
+| SLVT share of cells | <= 28% | 13.6% of 113,981 cells after the clock tree (trial-route); 13.9% of 106,274 placed cells (first-route, setting A) | `scripts/vt_share.py`; `scripts/check_floorplan.py` |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow | |
-| Global route overflow | 0 | 0 | trial-route |
+| Global route overflow | 0 | 0 with M2/M3 reserves of 25% (setting A); 64 with 45%/35% on the even placement (setting D) | first-route |
 | Static IR drop per rail | <= 3% (18.9 mV) | not measured yet | |
 | Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells (100,541 logic cells) at the RTL of ffde50a, one AND gate before the freeze | signoff `size` on the placed netlist |
 
@@ -55,17 +58,27 @@ Closed:
   with the synthesized netlist pass on the placed netlist.
 - Constraints for `func` and `shift`, a flow SDC that leaves the scan
   controls free for repair, floorplan, power grid to M9, clock tree with the
-  macro clock pins on the register tree, and global routing without overflow.
+  macro clock pins on the register tree.
+- Placement with one site of padding a cell and the placer's routability mode
+  off, which spreads the window and the pickers to at most 61% cell area in
+  10 um squares (they reached 88% with it).
+- A scripted timing ECO stage on the routed block (`flow/eco.tcl`,
+  `make eco`), which has not run yet because no routed database exists.
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- Detailed routing, GDS, IR drop and the whole sign-off run in both modes.
-- Timing at global route (runs/trial-route, sections 5 and 6): the window's
-  clock-gate subtrees span the pickers' bit slices, and their leaf nets reach
-  576 ps of slew and 192 ps of wire delay, which gives hold misses of about
-  100 ps on shift paths; without the repair after global routing, a gather
-  net with a 547 ps slew gives a setup miss of 299 ps. Detailed routing left
-  104,211 violations after its first iteration.
+- Global routing without overflow over the even placement with M2 and M3
+  reserves large enough for detailed routing, then detailed routing, the ECO,
+  the GDS, IR drop and the whole sign-off run in both modes.
+- Timing at global route without repair (runs/first-route, setting A): a
+  gather net from `u_intersect/u_gather_p` to eight window value registers
+  (52.5 fF, 588 ps slew) gives a setup miss of 243.7 ps, shift paths between
+  window registers on different gate subtrees give hold misses of 64.1 ps,
+  and there are 2,235 slew violations, mostly on window registers' SI and D
+  pins. In run trial-route the window's clock-gate leaf nets reached 576 ps
+  of slew at global route.
+- The overflow that is left lies over the window and the pickers, whose slot
+  values feed all four pickers.
 - The synthesized size is about 2.3 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
 
@@ -95,7 +108,8 @@ check for the withdrawn macro, and the sign-off command on the lock, the design
 rules, the testbench, its mutants and coverage. `make ci-flow` runs synthesis,
 the floorplan, placement and the scan stitch with their checks, then the scan
 flush and the four-state reset simulation of the stitched netlist.
-`make route` and `make final` continue to the GDS, `make targets` runs the own
+`make route` continues through detailed routing, `make eco` runs the timing
+ECO on the routed block and `make final` makes the final reports and the GDS, `make targets` runs the own
 checks of the targets that the sign-off command does not measure, and
 `make signoff` rebuilds every level from a clean checkout and runs them and
 the whole sign-off. Results go to `build/`.
