@@ -799,11 +799,12 @@ pin, which is between three and four M4 tracks.
 8.3 Routing and ECO
 -------------------
 
-Global routing reserves 35% of M2, 30% of M3 and 15% of M4 to M7 for the
+Global routing reserves 40% of M2, 30% of M3 and 15% of M4 to M7 for the
 detailed router (``flow/pre_global_route.tcl``) and routes clock and signal
 nets on M2 to M7. M2 and M3 carry the cells' pin access, so they keep the
 larger reserve, which moves long wires up to M4 to M7; a larger reserve still
-leaves overflow over the window and the pickers. Timing is not repaired at global route. The routed block
+leaves overflow over the window and the pickers. The router may take up to
+100 extra iterations to remove the overflow. Timing is not repaired at global route. The routed block
 instead goes through a scripted timing ECO (``flow/eco.tcl``, ``make eco``):
 the routed wires are extracted and read for the slow and the fast corner,
 slew and capacitance are repaired, then setup and hold with the 5 ps hold

@@ -111,6 +111,9 @@ export HOLD_SLACK_MARGIN       = 5
 # -----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS     = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(SGE_FLOW)/pre_global_route.tcl
+# With the stock 30 extra iterations, the reserves of flow/pre_global_route.tcl
+# left 1 to 3 overflow in the window area (run first-route).
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 # Repair after global routing took 33 minutes and its last reroute lost what it
 # gained (setup -50 ps, hold -96 ps), so timing is repaired on the routed
 # block instead.

@@ -9,9 +9,11 @@
 # cells (run first-route). A larger reserve on M2 and M3 moves the longer
 # wires up to M4 to M7, which keep 15%, but the window and picker area then
 # overflows: 60% and 45% left 4,770 overflow after 20 extra iterations, and
-# 45% and 35% left 64 after 30 (run first-route). M2 keeps 35% and M3 30%.
-# Set here and not at the floorplan, because the placer would read them too.
-set_global_routing_layer_adjustment M2 0.35
+# 45% and 35% left 64 after 30, 40% and 30% left 1 and 35% and 30% left 3
+# (run first-route). M2 keeps 40% and M3 30%, and the router gets more extra
+# iterations (GLOBAL_ROUTE_ARGS in the flow configuration). Set here and not at
+# the floorplan, because the placer would read them too.
+set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 

@@ -30,5 +30,5 @@ first iteration with the router violations shown).
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
 iteration, which was stopped, and the timing beside it is at global route
 without repair (setting A of the record). (b) is timing after the tree with
-placement parasitics of setting D, whose global route stopped with 64
-overflow (GRT-0116).
+placement parasitics of the even placement (settings C to G), and the
+overflow is that of setting D (GRT-0116); settings E and F left 3 and 1.

@@ -29,14 +29,20 @@ is no routed database, no GDS and no whole sign-off run from this run.
                                                                        stopped
    D    as C, reserve M2 45%, M3 35%               global route        64 overflow after four rounds of 30
                                                                        extra iterations (GRT-0116), 87.5 min
-   E    as C, reserve M2 35%, M3 30%               global route        not finished when this record was
-                                                                       written
+   E    as C, reserve M2 35%, M3 30%               global route        3 overflow after 30 extra iterations
+                                                                       (GRT-0116), 18 minutes
+   F    as C, reserve M2 40%, M3 30%               global route        1 overflow after 30 extra iterations
+                                                                       (GRT-0116)
+   G    as F, 100 extra iterations allowed         global route        running when this record was written
    ===  =========================================  ==================  =========================================
 
 Setting A is commit de9cc68. Settings B to E differ in
 ``flow/pre_global_route.tcl`` (reserves) and ``flow/config.mk``
-(``GPL_ROUTABILITY_DRIVEN``); setting E is the flow of the commit that adds
-this record.
+(``GPL_ROUTABILITY_DRIVEN``, ``GLOBAL_ROUTE_ARGS``). Setting E is commit
+6e7a86b. Setting F ran from the database of the tree of setting C in a
+separate build folder at 2 threads, with a copy of
+``flow/pre_global_route.tcl`` that differs only in the M2 reserve. Setting G
+is the flow of the commit that adds these rows.
 
 2 Setting A: padding and power grid pitch
 =========================================
@@ -134,7 +140,11 @@ stopped with::
 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-Setting E keeps 35% on M2 and 30% on M3.
+With 35% on M2 and 30% on M3 (setting E) and 40% and 30% (setting F), the
+first round of 30 extra iterations ended with 3 and 1 overflow, on M4 and M6
+and on M6, both stopping with GRT-0116. Usage at the end of setting F: M2
+55.6%, M3 58.2%, M4 45.1%, M5 32.6%, M6 24.9%, M7 12.9% (1,469,311 um).
+Setting G keeps the reserves of F and allows 100 extra iterations.
 
 6 Layout picture
 ================

@@ -35,7 +35,7 @@ abstract SRAM views are estimates.
 | Starting utilization (cells, scan growth and macros over the core) | 56% | 55.7% | `flow/floorplan.py` |
 | SLVT share of cells | <= 28% | 13.6% of 113,981 cells after the clock tree (trial-route); 13.9% of 106,274 placed cells (first-route, setting A) | `scripts/vt_share.py`; `scripts/check_floorplan.py` |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow | |
-| Global route overflow | 0 | 0 with M2/M3 reserves of 25% (setting A); 64 with 45%/35% on the even placement (setting D) | first-route |
+| Global route overflow | 0 | 0 with M2/M3 reserves of 25% (setting A); on the even placement 64 with 45%/35% (D), 3 with 35%/30% (E), 1 with 40%/30% (F) | first-route |
 | Static IR drop per rail | <= 3% (18.9 mV) | not measured yet | |
 | Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells (100,541 logic cells) at the RTL of ffde50a, one AND gate before the freeze | signoff `size` on the placed netlist |
 
