@@ -25,6 +25,7 @@ first iteration with the router violations shown).
    trial-route  detailed route  -0.299    -41.1     -0.103      0         104,211     16,641 (tree)
    first-route  detailed route  -0.244    -17.8     -0.064      0         41,403 (a)  not kept
    first-route  global route    0.007 (b) 0.000 (b) 0.004 (b)   64        n/a         16,464 (tree)
+   first-route  detailed route  -0.446    -50.0     -0.362      0         70,411 (c)  16,464 (tree)
    ===========  ==============  ========  ========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -32,3 +33,6 @@ iteration, which was stopped, and the timing beside it is at global route
 without repair (setting A of the record). (b) is timing after the tree with
 placement parasitics of the even placement (settings C to G), and the
 overflow is that of setting D (GRT-0116); settings E and F left 3 and 1.
+(c) is the count after the first detailed-routing iteration of setting G,
+whose timing beside it is at global route without repair; its second
+iteration was stopped at 60% with 49,437.

@@ -10,10 +10,10 @@ Run first-route
 ==============
 
 The frozen RTL (commit b3c93de) was taken from synthesis to global routing
-with ``make grt`` and ``make route`` at 12 threads (10 threads for the last
-global route), in ``build/flow``, with four successive settings. Each was
-judged at global route or in the first detailed-routing iteration, and
-stopped when it did not converge. No detailed routing was completed, so there
+with ``make grt`` and ``make route`` at 12 threads (10 threads for settings E
+and G), in ``build/flow``, with seven successive settings. Each was judged at
+global route or in the first detailed-routing iterations, and stopped when it
+did not converge. No detailed routing was completed, so there
 is no routed database, no GDS and no whole sign-off run from this run.
 
 .. table:: Settings and results
@@ -33,7 +33,9 @@ is no routed database, no GDS and no whole sign-off run from this run.
                                                                        (GRT-0116), 18 minutes
    F    as C, reserve M2 40%, M3 30%               global route        1 overflow after 30 extra iterations
                                                                        (GRT-0116)
-   G    as F, 100 extra iterations allowed         global route        running when this record was written
+   G    as F, 100 extra iterations allowed         detailed route,     0 overflow after 32 extra iterations;
+                                                   iteration 1 (60%)   70,411 violations after iteration 0,
+                                                                       49,437 at 60% of iteration 1, stopped
    ===  =========================================  ==================  =========================================
 
 Setting A is commit de9cc68. Settings B to E differ in
@@ -146,13 +148,35 @@ and on M6, both stopping with GRT-0116. Usage at the end of setting F: M2
 55.6%, M3 58.2%, M4 45.1%, M5 32.6%, M6 24.9%, M7 12.9% (1,469,311 um).
 Setting G keeps the reserves of F and allows 100 extra iterations.
 
-6 Layout picture
+6 Setting G: global route without overflow and the first detailed iterations
+============================================================================
+
+Global routing ended without overflow after 32 extra iterations (27.6
+minutes): usage M2 55.6% of what the reserve left, M3 57.4%, M4 43.4%, M5
+32.2%, M6 25.0%, M7 12.9%, 1,470,174 um. Timing at global route without
+repair (SS setup, FF hold): setup -446.3 ps, TNS -50.0 ns, hold -362.4 ps.
+These paths were not read before the routing was stopped.
+
+Detailed routing at 10 threads ended iteration 0 after 65.8 minutes with
+70,411 violations (trial-route: 104,211 after 71 minutes at 12 threads),
+35,951 of them on M2 (17,343 end-of-line keep-out) and 16,633 on M3::
+
+    [INFO DRT-0199]   Number of violations = 70411.
+    [INFO DRT-0267] cpu time = 10:35:45, elapsed time = 01:05:46, memory = 38379.86 (MB), peak = 41107.39 (MB)
+
+Iteration 1 reached 49,437 violations at 60% after 49.8 minutes, with 45 GB of
+the machine's 47 GB in use. The routing was stopped there, since the other
+18 iterations could not end in the working time and the memory was nearly
+exhausted. The reserves and the even placement cut the first iteration's
+violations by a third, but M2 pin access still dominates them.
+
+7 Layout picture
 ================
 
 ``layout.png`` shows the placement of setting C after the tree
 (``scripts/layout_picture.tcl`` on ``4_cts.odb``).
 
-7 What was not run
+8 What was not run
 ==================
 
 Detailed routing to the end, the timing ECO (``flow/eco.tcl``), the final

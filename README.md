@@ -11,12 +11,12 @@ operand banks and two `fakeregfile_64x64` transpose macros.
 
 The block is **not signed off**. The RTL is frozen at commit `b3c93de`. The
 flow runs from synthesis through scan stitching and the clock tree to global
-routing. No detailed routing has completed: the two databases routed so far
-were stopped in their first detailed-routing iteration (104,211 and, with
-padded cells, 41,403 violations at 70% of it), and global routing with larger
-M2 and M3 reserves over an even placement has not yet ended without overflow
-(runs/first-route). So there is no GDS and no whole sign-off run yet (see
-Status).
+routing without overflow. No detailed routing has completed: the latest
+database (even placement, 40% and 30% reserves on M2 and M3) ended the first
+detailed-routing iteration with 70,411 violations, 104,211 in the trial, and
+was stopped in the second at 60% with 49,437 and 45 GB of memory in use
+(runs/first-route, setting G). So there is no GDS and no whole sign-off run
+yet (see Status).
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ abstract SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | +48.4 ps placed (ideal clocks), +7.0 ps after the tree (placement parasitics), setting D; -243.7 ps at global route without repair, setting A | first-route |
-| Hold at SS and FF, 8 ps | >= 0 | +3.8 ps after the tree (placement parasitics), setting D; -64.1 ps at global route without repair, setting A | first-route |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | +48.4 ps placed (ideal clocks), +7.0 ps after the tree (placement parasitics), settings C to G; -446.3 ps (TNS -50.0 ns) at global route without repair, setting G | first-route |
+| Hold at SS and FF, 8 ps | >= 0 | +3.8 ps after the tree (placement parasitics), settings C to G; -362.4 ps at global route without repair, setting G | first-route |
 | Ring clock | 10 ns | met at placement | trial-route |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
 | Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) | `make opbuf` |
@@ -35,7 +35,7 @@ abstract SRAM views are estimates.
 | Starting utilization (cells, scan growth and macros over the core) | 56% | 55.7% | `flow/floorplan.py` |
 | SLVT share of cells | <= 28% | 13.6% of 113,981 cells after the clock tree (trial-route); 13.9% of 106,274 placed cells (first-route, setting A) | `scripts/vt_share.py`; `scripts/check_floorplan.py` |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow | |
-| Global route overflow | 0 | 0 with M2/M3 reserves of 25% (setting A); on the even placement 64 with 45%/35% (D), 3 with 35%/30% (E), 1 with 40%/30% (F) | first-route |
+| Global route overflow | 0 | 0 with 40%/30% M2/M3 reserves and 100 extra iterations (setting G); 0 with 25% (A); 64 with 45%/35% (D), 3 with 35%/30% (E), 1 with 40%/30% (F) after 30 | first-route |
 | Static IR drop per rail | <= 3% (18.9 mV) | not measured yet | |
 | Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells (100,541 logic cells) at the RTL of ffde50a, one AND gate before the freeze | signoff `size` on the placed netlist |
 
@@ -67,9 +67,12 @@ Closed:
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- Global routing without overflow over the even placement with M2 and M3
-  reserves large enough for detailed routing, then detailed routing, the ECO,
-  the GDS, IR drop and the whole sign-off run in both modes.
+- Detailed routing: 70,411 violations after the first iteration of setting G,
+  about half of them on M2 (end-of-line keep-out), 45 GB of memory in the
+  second; then the ECO, the GDS, IR drop and the whole sign-off run in both
+  modes.
+- Timing at global route of setting G without repair (setup -446.3 ps, hold
+  -362.4 ps) has not been read path by path.
 - Timing at global route without repair (runs/first-route, setting A): a
   gather net from `u_intersect/u_gather_p` to eight window value registers
   (52.5 fF, 588 ps slew) gives a setup miss of 243.7 ps, shift paths between
@@ -77,8 +80,8 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   and there are 2,235 slew violations, mostly on window registers' SI and D
   pins. In run trial-route the window's clock-gate leaf nets reached 576 ps
   of slew at global route.
-- The overflow that is left lies over the window and the pickers, whose slot
-  values feed all four pickers.
+- Global routing needs 32 extra iterations over the window and the pickers,
+  whose slot values feed all four pickers.
 - The synthesized size is about 2.3 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
 
