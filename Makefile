@@ -162,14 +162,21 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 
 # Timing ECO on the routed block: extracted wires, repair at the slow and fast
 # corners, and the changed nets routed again (flow/eco.tcl). ASAP7 has no metal
-# fill, so the ECO writes the database that the final stage reads.
+# fill, so the ECO writes the database that the final stage reads. With ECO=0
+# the routed database goes to the final stage as it is.
+ECO          ?= 1
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
-	@$(call STAGE_KEY,eco)
+	@$(call STAGE_KEY,eco,--eco $(ECO))
 
 $(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
+ifeq ($(ECO),1)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+else
+	cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+endif
 
 # Final reports, netlist, parasitics and GDS
 final: $(RESULTS)/6_final.gds

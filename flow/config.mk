@@ -118,8 +118,23 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -congestion_report_i
 # gained (setup -50 ps, hold -96 ps), so timing is repaired on the routed
 # block instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 20
 export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+# The routing stage saves its database after five iterations of the detailed
+# router, and the ECO stage continues the repair on it. The first iteration
+# alone took 66 minutes at 10 threads and peaked at 41 GB (run first-route,
+# setting G).
+export DETAILED_ROUTE_END_ITERATION = 5
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Iterations of the detailed router after the timing ECO, which also repairs
+# what the routing stage left.
+export ECO_ROUTE_END_ITERATION = 20
 
 # -----------------------------------------------------------------------------
 # Finishing

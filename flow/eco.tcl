@@ -100,9 +100,7 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 detailed_route {*}$route_args
 
 # The rerouted nets can break antenna rules again: one round of diodes, then

@@ -32,8 +32,8 @@ STAGES = {
                                                                "flow/macro_clocks.tcl"]),
     "grt":         ("cts",         ["Routing"],               ["flow/pre_global_route.tcl",
                                                                "flow/post_global_route.tcl"]),
-    "route":       ("grt",         [],                        []),
-    "eco":         ("route",       [],                        ["flow/eco.tcl"]),
+    "route":       ("grt",         ["Detailed routing"],      []),
+    "eco":         ("route",       ["ECO"],                   ["flow/eco.tcl"]),
     "final":       ("eco",         ["Finishing"],             ["flow/layer_rc.tcl"]),
 }
 
@@ -89,6 +89,9 @@ def key(stage, arguments):
         inputs.append(arguments.netlist)
     if stage == "kit":
         digest.update(os.environ.get("FLOW_HOME", "").encode())
+    if stage == "eco":
+        # Whether the timing ECO runs or the routed database is taken as it is
+        digest.update(f"eco={arguments.eco}".encode())
     for name in inputs:
         path = Path(name)
         if not path.is_file():
@@ -108,6 +111,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--keys", default="build/flow/keys")
     parser.add_argument("--netlist", default="")
+    parser.add_argument("--eco", choices=["0", "1"], default="1")
     arguments = parser.parse_args()
     if arguments.command == "files":
         print(" ".join(design(arguments.design)["files"]))
