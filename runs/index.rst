@@ -26,6 +26,7 @@ first iteration with the router violations shown).
    first-route  detailed route  -0.244    -17.8     -0.064      0         41,403 (a)  not kept
    first-route  global route    0.007 (b) 0.000 (b) 0.004 (b)   64        n/a         16,464 (tree)
    first-route  detailed route  -0.446    -50.0     -0.362      0         70,411 (c)  16,464 (tree)
+   first-pass   detailed route  -0.446    -50.0     -0.362      0         29,448 (d)  16,464 (tree)
    ===========  ==============  ========  ========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -36,3 +37,6 @@ overflow is that of setting D (GRT-0116); settings E and F left 3 and 1.
 (c) is the count after the first detailed-routing iteration of setting G,
 whose timing beside it is at global route without repair; its second
 iteration was stopped at 60% with 49,437.
+(d) is the count after iteration 2 of the detailed router on the same global
+route (setting G), whose timing beside it is again at global route without
+repair; iterations 3 and 4 were still running when the row was written.

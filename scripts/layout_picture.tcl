@@ -22,7 +22,12 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+# Routed wires are drawn only when PICTURE_ROUTING is 1
+if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING) == 1} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+} else {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true

@@ -11,12 +11,14 @@ operand banks and two `fakeregfile_64x64` transpose macros.
 
 The block is **not signed off**. The RTL is frozen at commit `b3c93de`. The
 flow runs from synthesis through scan stitching and the clock tree to global
-routing without overflow. No detailed routing has completed: the latest
-database (even placement, 40% and 30% reserves on M2 and M3) ended the first
-detailed-routing iteration with 70,411 violations, 104,211 in the trial, and
-was stopped in the second at 60% with 49,437 and 45 GB of memory in use
-(runs/first-route, setting G). So there is no GDS and no whole sign-off run
-yet (see Status).
+routing without overflow. No detailed routing has completed yet: the latest
+run (runs/first-pass, on the global route of setting G of runs/first-route)
+left 70,411, 30,388 and 29,448 violations after the detailed router's
+iterations 0 to 2 and was still in its last two iterations when these figures
+were written, so there is no GDS and no whole sign-off run yet (see Status).
+The cause of the window's congestion and of its clock-net detours has been
+traced to a knot of the window's 136 clock gates and their BUFx24 buffers
+(runs/first-pass, section 5).
 
 ## Targets and results
 
@@ -67,12 +69,20 @@ Closed:
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- Detailed routing: 70,411 violations after the first iteration of setting G,
-  about half of them on M2 (end-of-line keep-out), 45 GB of memory in the
-  second; then the ECO, the GDS, IR drop and the whole sign-off run in both
-  modes.
-- Timing at global route of setting G without repair (setup -446.3 ps, hold
-  -362.4 ps) has not been read path by path.
+- Detailed routing: 70,411, 30,388 and 29,448 violations after iterations 0
+  to 2 of setting G (runs/first-pass), up to 48 GB of memory; then the ECO,
+  the GDS, IR drop and the whole sign-off run in both modes.
+- The window's clock gates (128 value gates and 8 row gates) and their
+  BUFx24 roots and leaf drivers sit together in a 20 x 20 um knot, while each
+  value's 16 registers spread over the whole window, so about 272 leaf clock
+  nets cross the window from the knot. A density guide over the intersection
+  unit (setting H) left the knot and made global routing worse (49 markers
+  after 40 extra iterations). Not yet tried: the gates moved to the middle of
+  their registers before the tree is built.
+- Timing at global route of setting G without repair: setup -446.3 ps on a
+  picker net of 89.5 fF whose wire adds 699 ps, hold -362.4 ps at a window
+  register whose clock pin sees 1,187.5 ps of slew on a gated leaf net
+  (runs/first-pass, section 3).
 - Timing at global route without repair (runs/first-route, setting A): a
   gather net from `u_intersect/u_gather_p` to eight window value registers
   (52.5 fF, 588 ps slew) gives a setup miss of 243.7 ps, shift paths between
@@ -111,8 +121,9 @@ check for the withdrawn macro, and the sign-off command on the lock, the design
 rules, the testbench, its mutants and coverage. `make ci-flow` runs synthesis,
 the floorplan, placement and the scan stitch with their checks, then the scan
 flush and the four-state reset simulation of the stitched netlist.
-`make route` continues through detailed routing, `make eco` runs the timing
-ECO on the routed block and `make final` makes the final reports and the GDS, `make targets` runs the own
+`make route` continues through detailed routing (five iterations of the
+router), `make eco` runs the timing ECO on the routed block and `make final`
+makes the final reports and the GDS (`make final ECO=0` without the ECO), `make targets` runs the own
 checks of the targets that the sign-off command does not measure, and
 `make signoff` rebuilds every level from a clean checkout and runs them and
 the whole sign-off. Results go to `build/`.
