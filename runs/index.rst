@@ -39,4 +39,5 @@ whose timing beside it is at global route without repair; its second
 iteration was stopped at 60% with 49,437.
 (d) is the count after iteration 2 of the detailed router on the same global
 route (setting G), whose timing beside it is again at global route without
-repair; iterations 3 and 4 were still running when the row was written.
+repair; iteration 3 was stopped at 30% with 26,045, so there is no routed
+database.

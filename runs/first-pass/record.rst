@@ -14,10 +14,10 @@ commit b3c93de, flow of commit 63c7ccc) was routed in detail with the flow
 of commit 44967d6, which saves the routed database after five iterations of
 the detailed router (``make route``, 14 threads, in ``build/flow``). The
 global route was not run again: the flow changes after 63c7ccc touch only
-detailed routing and the ECO. The routed database is to go to the final
+detailed routing and the ECO. The routed database was to go to the final
 stage without the timing ECO (``make final ECO=0``), followed by ``make
-targets`` and the whole sign-off run. When this record was written, the
-router was in iteration 3 of its five.
+targets`` and the whole sign-off run. The routing was stopped in iteration 3
+of its five (section 2), so none of these ran.
 
 While the routing ran, the global route of setting G was read net by net,
 and one placement change (setting H) was taken to global route in a
@@ -39,13 +39,12 @@ use.
    0          70,411      51.6 min      42.8 GB      (a)
    1          30,388      95.2 min      47.8 GB      setting H ran beside it at one thread
    2          29,448      101.9 min     47.8 GB
-   3, 4       running     (b)
+   3          26,045 (b)  39.4 min (b)  47.8 GB      stopped
    =========  ==========  ============  ===========  =====================
 
 The router numbers its iterations from 0. Peak memory is the process's peak
 up to the end of the iteration. (a) The same count as at 10 threads in run
-first-route. (b) Iteration 3 had reached 20% after 8 minutes when this record
-was written.
+first-route. (b) At 30% of iteration 3, where the routing was stopped.
 
 The router's own lines after iteration 1::
 
@@ -61,9 +60,10 @@ The router's own lines after iteration 1::
 
 (the corner-spacing row, with 4 violations, is left out here). Iteration 1
 more than halved the count of iteration 0, and iteration 2 changed it
-little (29,448). The last two iterations repair only around the violations.
-The routed database, the final reports, the GDS, ``make targets`` and the
-whole sign-off run come after them and are not in this record.
+little (29,448). Iteration 3 reached 30% after 39.4 minutes with 26,045.
+At that rate iterations 3 and 4 would have ended after the working time, and
+the routed database is written only at the end of the last iteration, so the
+routing was stopped. There is no routed database from this run.
 
 3 Global route of setting G, read net by net
 ============================================
@@ -137,9 +137,18 @@ window's congestion, and they are the cause of the clock-net detours at
 global route (a leaf net with 9 pins and a 71 um half perimeter had 641 um
 of guides) and of the -362.4 ps hold miss of setting G.
 
-Not yet tried: moving each window clock gate, with its root buffer, to the
-middle of its registers before the tree is built, so that the enable net
-grows instead of two leaf clock nets from the knot; keeping each value's
+The tree builder's log gives a one-level tree of three buffers for each
+gated net of 16 registers (272 such nets in the design, the window's among
+them). Such a tree starts from the middle of its registers' spread, and
+every window value spreads over the whole window, so the root and both leaf
+drivers of every value land near the middle of the window. A run of the tree
+stage with ``-sink_clustering_size 8 -sink_clustering_max_diameter 20`` added
+to the tree's arguments, on the same placement in a separate build folder,
+again built three buffers for each of the 272 nets and left the knot as it
+was (326 um2, 93.2 um2 of BUFx24); its global route was stopped.
+
+Not yet tried: a tree of the window's gated nets built by script, with leaf
+drivers at local groups of each value's registers; keeping each value's
 bits together; a smaller root buffer for gated nets; or no double-spacing
 rule on the window's root-to-leaf nets.
 
@@ -148,16 +157,17 @@ rule on the window's root-to-leaf nets.
 
 Setting G's placement after the tree is the one in the picture of run
 first-route (``runs/first-route/layout.png``); the knot is the round, solidly
-filled area in its upper right quarter. No new picture was drawn, since the
-routed database did not exist when this record was written.
+filled area in its upper right quarter. No new picture was drawn, since there
+is no routed database.
 
 7 What was not run
 ==================
 
-The end of detailed routing, the timing ECO, the final reports, the GDS,
+The last two iterations of detailed routing, the timing ECO, the final reports, the GDS,
 ``make targets`` and the whole sign-off run in both modes. Of the sign-off
 checks, only ``gatesim`` ran in this pass, on the netlist of the tree stage
 (``signoff run signoff/sge.toml --only gatesim -D stage=4_cts``): 20 of 21
 items passed in 1,095 s, and the 21st failed only because a pending row
 (no final netlist) no longer had anything to cover. Setting H was not taken
-past global route, and no fix of the knot has been tried.
+past global route, and of the fixes of the knot only the clustering
+arguments above were tried.

@@ -14,8 +14,9 @@ flow runs from synthesis through scan stitching and the clock tree to global
 routing without overflow. No detailed routing has completed yet: the latest
 run (runs/first-pass, on the global route of setting G of runs/first-route)
 left 70,411, 30,388 and 29,448 violations after the detailed router's
-iterations 0 to 2 and was still in its last two iterations when these figures
-were written, so there is no GDS and no whole sign-off run yet (see Status).
+iterations 0 to 2 and was stopped in iteration 3 of five (26,045 at 30%),
+since it could not end in the working time. So there is no routed database,
+no GDS and no whole sign-off run yet (see Status).
 The cause of the window's congestion and of its clock-net detours has been
 traced to a knot of the window's 136 clock gates and their BUFx24 buffers
 (runs/first-pass, section 5).
@@ -70,15 +71,19 @@ Closed:
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
 - Detailed routing: 70,411, 30,388 and 29,448 violations after iterations 0
-  to 2 of setting G (runs/first-pass), up to 48 GB of memory; then the ECO,
-  the GDS, IR drop and the whole sign-off run in both modes.
+  to 2 of setting G, stopped at 30% of iteration 3 with 26,045 (runs/first-pass),
+  about 100 minutes an iteration at 14 threads and up to 48 GB of memory;
+  then the ECO, the GDS, IR drop and the whole sign-off run in both modes.
 - The window's clock gates (128 value gates and 8 row gates) and their
   BUFx24 roots and leaf drivers sit together in a 20 x 20 um knot, while each
   value's 16 registers spread over the whole window, so about 272 leaf clock
   nets cross the window from the knot. A density guide over the intersection
   unit (setting H) left the knot and made global routing worse (49 markers
-  after 40 extra iterations). Not yet tried: the gates moved to the middle of
-  their registers before the tree is built.
+  after 40 extra iterations). The tree builder puts a one-level H-tree over
+  each gated net's registers, so every value's buffers land near the middle
+  of the window; sink-clustering arguments did not change that. Not yet
+  tried: a scripted tree for these nets with leaf drivers at local groups of
+  registers.
 - Timing at global route of setting G without repair: setup -446.3 ps on a
   picker net of 89.5 fF whose wire adds 699 ps, hold -362.4 ps at a window
   register whose clock pin sees 1,187.5 ps of slew on a gated leaf net
