@@ -132,8 +132,8 @@ design has 1,652 BUFx24 and 807 BUFx12f clock buffers in all (counted by
 instance name and master in an OpenROAD session on ``4_cts.odb``, as were the
 136 root-to-leaf nets with the rule) (722 um2, 4.4%
 of the cell area, for the BUFx24 alone). The markers of setting H all lie
-in and around the knot, so these nets are the likeliest cause of the
-window's congestion, and they are the cause of the clock-net detours at
+in and around the knot, so these nets were the first suspect for the
+window's congestion (but see below). They are the nets of the clock detours at
 global route (a leaf net with 9 pins and a 71 um half perimeter had 641 um
 of guides) and of the -362.4 ps hold miss of setting G.
 
@@ -147,9 +147,22 @@ to the tree's arguments, on the same placement in a separate build folder,
 again built three buffers for each of the 272 nets and left the knot as it
 was (326 um2, 93.2 um2 of BUFx24); its global route was stopped.
 
-Not yet tried: a tree of the window's gated nets built by script, with leaf
-drivers at local groups of each value's registers; keeping each value's
-bits together; a smaller root buffer for gated nets; or no double-spacing
+The trees were then rebuilt by script on setting G's tree-stage database
+(``scripts/congestion/window_tree.tcl``): for each value gate, a BUFx12f
+root and four BUFx12f leaf drivers, each at the centre of a quarter of the
+value's registers. The knot fell from 326 to 272 um2 of cells. With the
+double-spacing rule left on the root nets, which now cross the window,
+global routing kept 5,822 congestion markers after 40 extra iterations, and
+was stopped. With the rule taken off them it kept 258, 35 and 1 after 10, 20
+and 30 and ended without overflow after 44 (58 minutes at 7 threads; setting
+G: 219, 26, 3, none after 32), with 1,491,199 um of wire (setting G:
+1,470,174). Timing at global route without repair: setup -485.6 ps, TNS
+-58.3 ns, hold -335.0 ps (setting G, by the same report: -446.3 ps, -50.2 ns, -362.4 ps). So
+the clock trees are not what fills the window's tracks, and rebuilding them
+gains nothing at global route; the window's data nets are the likelier
+cause.
+
+Not yet tried: keeping each value's bits together; a smaller root buffer for gated nets; or no double-spacing
 rule on the window's root-to-leaf nets.
 
 6 Layout picture
@@ -170,4 +183,4 @@ checks, only ``gatesim`` ran in this pass, on the netlist of the tree stage
 items passed in 1,095 s, and the 21st failed only because a pending row
 (no final netlist) no longer had anything to cover. Setting H was not taken
 past global route, and of the fixes of the knot only the clustering
-arguments above were tried.
+arguments and the scripted trees above were tried.

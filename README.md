@@ -17,9 +17,10 @@ left 70,411, 30,388 and 29,448 violations after the detailed router's
 iterations 0 to 2 and was stopped in iteration 3 of five (26,045 at 30%),
 since it could not end in the working time. So there is no routed database,
 no GDS and no whole sign-off run yet (see Status).
-The cause of the window's congestion and of its clock-net detours has been
-traced to a knot of the window's 136 clock gates and their BUFx24 buffers
-(runs/first-pass, section 5).
+The window's clock gates and their BUFx24 buffers gather in a knot at its
+middle, but rebuilding their trees did not ease global routing, so the
+window's data nets are the likelier cause of its congestion (runs/first-pass,
+section 5).
 
 ## Targets and results
 
@@ -81,9 +82,10 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   unit (setting H) left the knot and made global routing worse (49 markers
   after 40 extra iterations). The tree builder puts a one-level H-tree over
   each gated net's registers, so every value's buffers land near the middle
-  of the window; sink-clustering arguments did not change that. Not yet
-  tried: a scripted tree for these nets with leaf drivers at local groups of
-  registers.
+  of the window; sink-clustering arguments did not change that, and trees
+  rebuilt by script with leaf drivers at quarters of each value's registers
+  did not ease global routing or timing (runs/first-pass, section 5); the
+  window's data nets are the likelier cause.
 - Timing at global route of setting G without repair: setup -446.3 ps on a
   picker net of 89.5 fF whose wire adds 699 ps, hold -362.4 ps at a window
   register whose clock pin sees 1,187.5 ps of slew on a gated leaf net
