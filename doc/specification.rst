@@ -812,9 +812,11 @@ margin, the changed cells are legalized, and only the nets whose pins changed
 or moved lose their wires and are routed again. The ECO writes the database
 from which the final reports, the netlist and the GDS are made.
 
-The detailed router saves the routed database after five iterations
-(``make route``), and the ECO's own routing continues the repair for up to
-20 more. With ``make final ECO=0`` the routed database goes to the final
+The detailed router saves the routed database after its iterations 0 and
+1 (``make route``), and the ECO's own routing continues the repair for up to
+21 more iterations (0 to 20). Iteration 1 took about twice as long as iteration 0 and cut the
+violations from 70,411 to 30,388, and iteration 2 took as long again for
+29,448 (run first-pass). With ``make final ECO=0`` the routed database goes to the final
 stage without the ECO, which serves a first pass through the GDS and the
 sign-off when the ECO's run time does not fit.
 

@@ -123,16 +123,19 @@ export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 # -----------------------------------------------------------------------------
 # Detailed routing
 # -----------------------------------------------------------------------------
-# The routing stage saves its database after five iterations of the detailed
-# router, and the ECO stage continues the repair on it. The first iteration
-# alone took 66 minutes at 10 threads and peaked at 41 GB (run first-route,
-# setting G).
-export DETAILED_ROUTE_END_ITERATION = 5
+# The routing stage saves its database after the detailed router's
+# iterations 0 and 1 (the router's end iteration is the last one it runs), and
+# the ECO stage continues the repair on it. At 14 threads iteration 0 took 43
+# to 52 minutes and left 70,411 violations, iteration 1 took 95 minutes and
+# left 30,388, and iteration 2 took 102 and left 29,448 (run first-pass), so
+# later iterations gain little for their time. The router writes its database
+# only after its last iteration.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
-# Iterations of the detailed router after the timing ECO, which also repairs
+# Last iteration of the detailed router after the timing ECO (it runs 0 to 20), which also repairs
 # what the routing stage left.
 export ECO_ROUTE_END_ITERATION = 20
 
