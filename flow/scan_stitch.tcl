@@ -160,7 +160,10 @@ proc connect_output { block database port chain_net location } {
     set tie     $driver
     set tie_net $net
     $driver_pin disconnect
-    set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_R] ${port}_scan_buffer]
+    # A bracket in an instance name is lost on the SPEF round trip (STA-1648),
+    # which left the port nets without parasitics, so the index takes an underscore.
+    set name   scan_buffer_[string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_R] $name]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
