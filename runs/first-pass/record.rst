@@ -11,13 +11,15 @@ Run first-pass
 
 The global-routed database of setting G of run first-route (frozen RTL of
 commit b3c93de, flow of commit 63c7ccc) was routed in detail with the flow
-of commit 44967d6, which saves the routed database after five iterations of
-the detailed router (``make route``, 14 threads, in ``build/flow``). The
+of commit 44967d6, which sets the detailed router's end iteration to 5
+(``make route``, 14 threads, in ``build/flow``). The end iteration is the
+last one the router runs, so that setting means six iterations, 0 to 5, and
+not five as this record first said. The
 global route was not run again: the flow changes after 63c7ccc touch only
 detailed routing and the ECO. The routed database was to go to the final
 stage without the timing ECO (``make final ECO=0``), followed by ``make
 targets`` and the whole sign-off run. The routing was stopped in iteration 3
-of its five (section 2), so none of these ran.
+of its six (section 2), so none of these ran.
 
 While the routing ran, the global route of setting G was read net by net,
 and one placement change (setting H) was taken to global route in a
@@ -61,7 +63,7 @@ The router's own lines after iteration 1::
 (the corner-spacing row, with 4 violations, is left out here). Iteration 1
 more than halved the count of iteration 0, and iteration 2 changed it
 little (29,448). Iteration 3 reached 30% after 39.4 minutes with 26,045.
-At that rate iterations 3 and 4 would have ended after the working time, and
+At that rate iterations 3 to 5 would have ended after the working time, and
 the routed database is written only at the end of the last iteration, so the
 routing was stopped. There is no routed database from this run.
 
@@ -176,7 +178,7 @@ is no routed database.
 7 What was not run
 ==================
 
-The last two iterations of detailed routing, the timing ECO, the final reports, the GDS,
+The last three iterations of detailed routing, the timing ECO, the final reports, the GDS,
 ``make targets`` and the whole sign-off run in both modes. Of the sign-off
 checks, only ``gatesim`` ran in this pass, on the netlist of the tree stage
 (``signoff run signoff/sge.toml --only gatesim -D stage=4_cts``): 20 of 21
