@@ -163,8 +163,9 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # Timing ECO on the routed block: extracted wires, repair at the slow and fast
 # corners, and the changed nets routed again (flow/eco.tcl). ASAP7 has no metal
 # fill, so the ECO writes the database that the final stage reads. With ECO=0
-# the routed database goes to the final stage as it is.
-ECO          ?= 1
+# the routed database goes to the final stage as it is. That is the default
+# until the ECO has run on a routed block; ECO=1 runs it.
+ECO          ?= 0
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE

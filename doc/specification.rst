@@ -805,7 +805,7 @@ nets on M2 to M7. M2 and M3 carry the cells' pin access, so they keep the
 larger reserve, which moves long wires up to M4 to M7; a larger reserve still
 leaves overflow over the window and the pickers. The router may take up to
 100 extra iterations to remove the overflow. Timing is not repaired at global route. The routed block
-instead goes through a scripted timing ECO (``flow/eco.tcl``, ``make eco``):
+instead goes through a scripted timing ECO (``flow/eco.tcl``, ``make eco ECO=1``):
 the routed wires are extracted and read for the slow and the fast corner,
 slew and capacitance are repaired, then setup and hold with the 5 ps hold
 margin, the changed cells are legalized, and only the nets whose pins changed
@@ -816,9 +816,10 @@ The detailed router saves the routed database after its iterations 0 and
 1 (``make route``), and the ECO's own routing continues the repair for up to
 21 more iterations (0 to 20). Iteration 1 took about twice as long as iteration 0 and cut the
 violations from 70,411 to 30,388, and iteration 2 took as long again for
-29,448 (run first-pass). With ``make final ECO=0`` the routed database goes to the final
-stage without the ECO, which serves a first pass through the GDS and the
-sign-off when the ECO's run time does not fit.
+29,448 (run first-pass). By default (``ECO=0``) the routed database goes
+to the final stage without the ECO, as in run first-signoff, and ``make
+final ECO=1`` runs the ECO first. The ECO has not yet run on a routed
+block.
 
 9 Power and layers
 ==================
