@@ -17,17 +17,18 @@ first iteration with the router violations shown).
 
 .. table:: Runs
 
-   ===========  ==============  ========  ========  ==========  ========  ==========  ===============
-   Run          Stage reached   WNS (ns)  TNS (ns)  Hold (ns)   Overflow  Violations  Cell area (um2)
-   ===========  ==============  ========  ========  ==========  ========  ==========  ===============
-   trial-place  detailed place  0.000     0.000     not judged  not run   n/a         13,960 (synth)
-   trial-route  global route    -0.050    -0.050    -0.096      0         n/a         16,641 (tree)
-   trial-route  detailed route  -0.299    -41.1     -0.103      0         104,211     16,641 (tree)
-   first-route  detailed route  -0.244    -17.8     -0.064      0         41,403 (a)  not kept
-   first-route  global route    0.007 (b) 0.000 (b) 0.004 (b)   64        n/a         16,464 (tree)
-   first-route  detailed route  -0.446    -50.0     -0.362      0         70,411 (c)  16,464 (tree)
-   first-pass   detailed route  -0.446    -50.0     -0.362      0         29,448 (d)  16,464 (tree)
-   ===========  ==============  ========  ========  ==========  ========  ==========  ===============
+   =============  ==============  =========  =========  ==========  ========  ==========  ===============
+   Run            Stage reached   WNS (ns)   TNS (ns)   Hold (ns)   Overflow  Violations  Cell area (um2)
+   =============  ==============  =========  =========  ==========  ========  ==========  ===============
+   trial-place    detailed place  0.000      0.000      not judged  not run   n/a         13,960 (synth)
+   trial-route    global route    -0.050     -0.050     -0.096      0         n/a         16,641 (tree)
+   trial-route    detailed route  -0.299     -41.1      -0.103      0         104,211     16,641 (tree)
+   first-route    detailed route  -0.244     -17.8      -0.064      0         41,403 (a)  not kept
+   first-route    global route    0.007 (b)  0.000 (b)  0.004 (b)   64        n/a         16,464 (tree)
+   first-route    detailed route  -0.446     -50.0      -0.362      0         70,411 (c)  16,464 (tree)
+   first-pass     detailed route  -0.446     -50.0      -0.362      0         29,448 (d)  16,464 (tree)
+   first-signoff  final, GDS      -0.675     -90.3      -0.347      0         30,388 (e)  16,476 (final)
+   =============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
 iteration, which was stopped, and the timing beside it is at global route
@@ -41,3 +42,7 @@ iteration was stopped at 60% with 49,437.
 route (setting G), whose timing beside it is again at global route without
 repair; iteration 3 was stopped at 30% with 26,045, so there is no routed
 database.
+(e) is the count after iterations 0 and 1 of the detailed router on a new
+build of setting G. Its timing is that of the whole sign-off run on the
+routed block without the timing ECO (setup at SS in func, hold the worst of
+both modes at SS, TT and FF).
