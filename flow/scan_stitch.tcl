@@ -120,8 +120,8 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# Port net, with the buffer that buffer_ports put behind an input
-proc input_net { block port } {
+# Port net, behind the buffer that buffer_ports put after an input or a new one
+proc input_net { block database port location } {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   if { $net eq "NULL" } {
@@ -134,7 +134,16 @@ proc input_net { block port } {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  return $net
+
+  # An unread scan input has no port buffer, so one is added at the chain's first flop.
+  set name   scan_buffer_[string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [$database findMaster BUFx2_ASAP7_75t_R] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set chain_net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $chain_net
+  return $chain_net
 }
 
 # Output port: a tie drives it, perhaps through the buffer that buffer_ports added
@@ -206,7 +215,7 @@ foreach clock {clk ring_clk} {
     set start $end
     set index [expr { $first_chain($clock) + $chain }]
 
-    set previous_net [input_net $block "scan_in\[$index\]"]
+    set previous_net [input_net $block $database "scan_in\[$index\]" [[lindex $chain_flops 0] getLocation]]
     set names {}
     foreach instance $chain_flops {
       set si [$instance findITerm SI]
