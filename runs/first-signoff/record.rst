@@ -206,9 +206,15 @@ The other misses:
 * lvs: 770 shorts, the same routing faults seen in the GDS.
 * ir: static drop at SS with the sustained workload's activity and the
   stated macro power, 8.56% (54 mV) on VDD and 6.28% (39.6 mV) on VSS, worst
-  at bank 0 of operand buffer B, against a 3% limit. The power grid reaches
-  each bank through M5 straps over its M4 pins. These figures are estimates,
-  since the macro power is a stated figure.
+  at bank 0 of operand buffer B, against a 3% limit. These figures are
+  estimates, since the macro power is a stated figure. The worst VDD drop
+  per 20 um square (from the check's ``ir/VDD.voltage.csv``) is 8 to 15 mV
+  over the east half of the die and 30 to 54 mV over the west third, where
+  the eight banks draw 40 mW of the 96.8 mW through their M4 pins and the
+  operand buffers' logic sits between them; standard cells there drop up to
+  48 mV (at x 31.6 um, y 4.1 um). The feed points follow the same bump
+  pattern across the die, so the likely cause is the current of the west third on a
+  grid that reaches the banks only through M5 straps, not a missing bump.
 * electrical: 4,816 pins over the slew limit and 384 over the capacitance
   limit at SS, most of them window register pins, and 7 ``scan_in`` ports
   that reach their first scan flop with no buffer.
@@ -254,7 +260,9 @@ pixels and 64 colours by ImageMagick (``convert -resize 600x -colors 64``).
 7 What was not run
 ==================
 
-The timing ECO (``make eco``) and the detailed router's later iterations.
+The timing ECO (``make final ECO=1``) and the detailed router's later
+iterations. The scan stitch's later change, a buffer behind every scan input
+that has none, is not in this run.
 The sign-off's DRC ran on 84 of the die's 418 windows, which the command
 draws itself. The flow's own final report (``6_report``) read its SPEF with
 the same bracket warnings for the scan-out buffers. No fix of the window's

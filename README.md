@@ -91,8 +91,12 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
 - `rtl`: 4 lane tag registers differ from the RTL, through tag bits that hold
   a picker's lane index, which synthesis removes as constants while the RTL's
   unreset copies start at random.
-- `sdc`: the scan ports have no budget in `func`, and 7 `scan_in` ports reach
-  their first scan flop with no buffer (`electrical`).
+- `sdc`: the scan ports have no budget in `func`.
+- In run first-signoff 7 `scan_in` ports reach their first scan flop with
+  no buffer (`electrical`). `flow/scan_stitch.tcl` now adds a buffer at the
+  first flop of every chain whose input has none; the scan flush and the
+  four-state reset simulation pass on the stitched netlist, but the change has
+  not yet been routed.
 - `flow/scan_stitch.tcl` now names the scan-out buffers without brackets,
   which the SPEF round trip loses; run first-signoff predates that and was
   renamed once by its own script. The change has run through the scan stitch
