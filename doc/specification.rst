@@ -818,8 +818,8 @@ The detailed router saves the routed database after its iterations 0 and
 violations from 70,411 to 30,388, and iteration 2 took as long again for
 29,448 (run first-pass). By default (``ECO=0``) the routed database goes
 to the final stage without the ECO, as in run first-signoff, and ``make
-final ECO=1`` runs the ECO first. The ECO has not yet run on a routed
-block.
+final ECO=1`` runs the ECO first. The ECO has not yet run to its end on a
+routed block.
 
 9 Power and layers
 ==================

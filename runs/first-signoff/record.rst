@@ -257,11 +257,39 @@ Clock arrival at the port registers (SS, extracted, ``scripts/port_clocks.tcl``)
 ``scripts/layout_picture.tcl`` with ``PICTURE_ROUTING=1`` and reduced to 600
 pixels and 64 colours by ImageMagick (``convert -resize 600x -colors 64``).
 
-7 What was not run
+7 Timing ECO trial
 ==================
 
-The timing ECO (``make final ECO=1``) and the detailed router's later
-iterations. The scan stitch's later change, a buffer behind every scan input
+After the recorded run, the timing ECO of the committed flow
+(``flow/eco.tcl``, the stage that ``make final ECO=1`` runs) was started on
+this run's routed database in a separate build folder at 6 threads. Its
+timing of the routed block before any change equals the sign-off run's::
+
+    == routed, before the ECO
+    slow   setup WNS   -674.94 ps  TNS    -90342.49 ps  hold WNS   -345.94 ps  TNS     -7676.85 ps
+    fast   setup WNS   -158.44 ps  TNS      -576.97 ps  hold WNS   -339.95 ps  TNS    -16113.25 ps
+
+Its repair, with the parasitics of the changed nets estimated again::
+
+    [INFO RSZ-0034] Found 1111 slew violations.
+    [INFO RSZ-0038] Inserted 127 buffers in 1111 nets.
+        final |       0 |     425 |        0 |     11 |   119 |    +0.0% |    0.920 |   -28026.3 |        0.0 |      0 | ...
+    [INFO RSZ-0046] Found 1228 endpoints with hold violations.
+        final |      58 |       7 |            0 |    +0.5% | -222.513 | -3958.067 | u_intersect/u_window/gen_slot[5].gen_value[5].value[0]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    eco: 11857 nets to route again
+
+So setup repair reached +0.9 ps from the 397 endpoints that remained after
+the slew repair, and hold repair left -222.5 ps (TNS -3.96 ns) at window
+registers, whose clock pins sit on the gated leaf nets with the large slew.
+The detailed routing of the 11,857 changed nets had not ended when this
+record was written, so the ECO has no routed figures and is not judged here.
+
+8 What was not run
+==================
+
+The end of the timing ECO (its detailed routing, section 7) and the
+detailed router's later iterations. The scan stitch's later change, a buffer behind every scan input
 that has none, is not in this run.
 The sign-off's DRC ran on 84 of the die's 418 windows, which the command
 draws itself. The flow's own final report (``6_report``) read its SPEF with

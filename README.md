@@ -81,10 +81,13 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   sampled windows and 770 shorts in LVS. They lie mostly over the window and
   the pickers, whose four pickers share the window's tracks (runs/first-signoff).
 - Timing, slew and capacitance: the timing ECO (`flow/eco.tcl`, `make final ECO=1`)
-  has not run, so the routed block misses setup by 674.9 ps at SS on a picker
+  has not run to its end, so the routed block misses setup by 674.9 ps at SS on a picker
   path and hold by up to 347.1 ps on window shift paths, and the window's
   gated clock nets, which start from a knot of clock gates and BUFx24
-  buffers (runs/first-pass, section 5), reach 1,142.8 ps of slew.
+  buffers (runs/first-pass, section 5), reach 1,142.8 ps of slew. In a trial
+  of the ECO on the routed block its repair reached +0.9 ps of setup and left
+  -222.5 ps of hold at window registers before its routing
+  (runs/first-signoff, section 7).
 - IR drop: 8.56% on VDD and 6.28% on VSS at the supply pins of a corner
   bank of operand buffer B, which the grid reaches only through M5 straps
   over its M4 pins.
@@ -133,7 +136,8 @@ flush and the four-state reset simulation of the stitched netlist.
 `make route` continues through detailed routing (the router's iterations 0
 and 1), and `make final` makes the final reports and the GDS from the routed
 database. `make final ECO=1` puts the timing ECO (`flow/eco.tcl`) on the
-routed block first, which has not run yet, so it is not the default.
+routed block first. The ECO has not yet run to its end, so it is not the
+default.
 `make targets` runs the own checks of the targets that the sign-off command
 does not measure, and `make signoff` rebuilds every level from a clean
 checkout and runs them and the whole sign-off. Results go to `build/`.
