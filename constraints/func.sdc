@@ -103,11 +103,18 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # -----------------------------------------------------------------------------
 # Test ports
 # -----------------------------------------------------------------------------
-# Functional mode gives the test ports no budget. Chains 0 to 14 are clocked
-# by clk and chain 15 by ring_clk, and zero delays keep them constrained.
+# The scan ports are static in functional use; the func limits hold them to
+# half of their own clock's period, which the delays below take in full (an
+# external source or sink may use the other half). Chains 0 to 14 are clocked
+# by clk and chain 15 by ring_clk.
 set core_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
-set_input_delay  {*}$core_reference 0 [get_ports $core_chains]
-set_input_delay  {*}$ring_reference 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$core_reference 0 [get_ports [string map {scan_in scan_out} $core_chains]]
-set_output_delay {*}$ring_reference 0 [get_ports {scan_out[15]}]
+set core_scan_outs [string map {scan_in scan_out} $core_chains]
+set_input_delay  {*}$core_reference -min 0                         [get_ports $core_chains]
+set_input_delay  {*}$core_reference -max [expr {$core_period / 2}] [get_ports $core_chains]
+set_input_delay  {*}$ring_reference -min 0                         [get_ports {scan_in[15]}]
+set_input_delay  {*}$ring_reference -max [expr {$ring_period / 2}] [get_ports {scan_in[15]}]
+set_output_delay {*}$core_reference -min 0                         [get_ports $core_scan_outs]
+set_output_delay {*}$core_reference -max [expr {$core_period / 2}] [get_ports $core_scan_outs]
+set_output_delay {*}$ring_reference -min 0                         [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_reference -max [expr {$ring_period / 2}] [get_ports {scan_out[15]}]

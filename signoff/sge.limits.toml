@@ -73,7 +73,22 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Clocks, resets and test ports in func: drive and load only
+# Scan ports in func: static in functional use, held to half of their clock's period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, resets and mode ports in func: drive and load only
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -93,3 +108,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_tile_cycles"
 max = 320
+
+# Outline fixed at RTL freeze: die 219.456 x 183.600 um (1.2:1 core at 56% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 40292.2
