@@ -9,6 +9,7 @@
     "rtl/sge_intersect_gather.sv",
     "rtl/sge_intersect_picker.sv",
     "rtl/sge_intersect_prepare.sv",
+    "rtl/sge_intersect_select.sv",
     "rtl/sge_intersect_window.sv",
     "rtl/sge_lane.sv",
     "rtl/sge_leading_zeros.sv",

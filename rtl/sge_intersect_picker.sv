@@ -74,7 +74,7 @@ module sge_intersect_picker #(
   logic [1:0][15:0]  context_mask;
   logic [1:0]        context_first;
   logic [1:0][3:0]   context_row;
-  logic [1:0][3:0]   context_column;
+  logic [1:0][1:0]   context_group;
   logic [1:0][1:0]   context_pid;
 
   logic              buffer_pointer;
@@ -129,7 +129,7 @@ module sge_intersect_picker #(
       context_mask[take_context]   <= slot_bitmap[slot] & buffer_bitmap[buffer_pointer];
       context_first[take_context]  <= 1'b1;
       context_row[take_context]    <= row_number;
-      context_column[take_context] <= column;
+      context_group[take_context]  <= row_group[1:0];
       context_pid[take_context]    <= row_pid;
     end
     if (pick_valid) begin
@@ -182,7 +182,9 @@ module sge_intersect_picker #(
   logic [7:0]           select_slot;
   logic [15:0]          select_pick;
   logic                 select_buffer;
-  logic [TAG_WIDTH-1:0] select_tag;
+  logic [1:0]           select_pid;
+  logic [1:0]           select_group;
+  logic [3:0]           select_row;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -198,7 +200,9 @@ module sge_intersect_picker #(
     select_slot    <= 8'd1 << context_slot[pick_context];
     select_pick    <= pick;
     select_buffer  <= context_buffer[pick_context];
-    select_tag     <= TAG_WIDTH'({context_pid[pick_context], context_column[pick_context], context_row[pick_context]});
+    select_pid     <= context_pid[pick_context];
+    select_group   <= context_group[pick_context];
+    select_row     <= context_row[pick_context];
   end
 
   // A column register is released once its sixteenth row is taken and no
@@ -218,27 +222,21 @@ module sge_intersect_picker #(
   logic [15:0] select_q;
 
   for (genvar row = 0; row < 8; row++) begin : gen_row_select
-    logic [255:0] values;
-
-    assign values = slot_values[row];
-
-    always_comb begin
-      row_select[row] = '0;
-      for (int k = 0; k < 16; k++)
-        row_select[row] = row_select[row] | ({16{select_slot[row] && select_pick[k]}} & values[16*k +: 16]);
-    end
+    sge_intersect_select u_select (
+      .enable   (select_slot[row]),
+      .pick     (select_pick),
+      .values   (slot_values[row]),
+      .selected (row_select[row])
+    );
   end
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_column_select
-    logic [255:0] values;
-
-    assign values = buffer_values[buffer];
-
-    always_comb begin
-      column_select[buffer] = '0;
-      for (int k = 0; k < 16; k++)
-        column_select[buffer] = column_select[buffer] | ({16{select_buffer == 1'(buffer) && select_pick[k]}} & values[16*k +: 16]);
-    end
+    sge_intersect_select u_select (
+      .enable   (select_buffer == 1'(buffer)),
+      .pick     (select_pick),
+      .values   (buffer_values[buffer]),
+      .selected (column_select[buffer])
+    );
   end
 
   always_comb begin
@@ -253,6 +251,10 @@ module sge_intersect_picker #(
   // Issue registers
   // ===========================================================================
 
+  logic [1:0] issue_pid;
+  logic [1:0] issue_group;
+  logic [3:0] issue_row;
+
   always_ff @(posedge clk) begin
     if (reset)
       issue_valid <= 1'b0;
@@ -266,7 +268,20 @@ module sge_intersect_picker #(
     issue_last    <= select_last;
     issue_p       <= select_p;
     issue_q       <= select_q;
-    issue_tag     <= select_tag;
+    issue_pid     <= select_pid;
+    issue_group   <= select_group;
+    issue_row     <= select_row;
+  end
+
+  // The column is rebuilt from the row group, so that no register holds the
+  // lane index. A row group fits two bits for four lanes or more.
+  logic [7:0] issue_column;
+
+  assign issue_column = 8'(issue_group) * 8'(LANES) + 8'(LANE_INDEX);
+  assign issue_tag    = TAG_WIDTH'({issue_pid, issue_column[3:0], issue_row});
+
+  if (LANES < 4) begin : gen_lanes_check
+    $error("sge_intersect_picker: a row group needs more than two bits below four lanes");
   end
 
   // ===========================================================================
