@@ -94,10 +94,13 @@ export POST_DETAIL_PLACE_TCL   = $(SGE_FLOW)/post_detail_place.tcl
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# One BUFx24 at the root and BUFx12f below it. The macros' clock pins hang on
-# the register tree (flow/pre_cts.tcl, flow/macro_clocks.tcl).
+# BUFx12f at the roots and below them. The tree builder treats every clock
+# gate's output as a root of its own, so a BUFx24 root buffer put 402 of them
+# beside the gates (about 300 in the two 20 um squares at the window's centre,
+# run first-signoff). The macros' clock pins hang on the register tree
+# (flow/pre_cts.tcl, flow/macro_clocks.tcl).
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
-                                 -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
+                                 -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL             = $(SGE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(SGE_FLOW)/post_cts.tcl

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.py  Die and core from the synthesized area
+# floorplan.py  Die and core of the frozen outline
 # -----------------------------------------------------------------------------
 import argparse
 import json
@@ -15,6 +15,11 @@ ASPECT        = 1.2          # width over height
 ROW_PAIR_UM   = 0.54         # two rows keep VDD and VSS rails alternating
 SITE_UM       = 0.054
 MARGIN_UM     = 2.16         # core to die, on the row, site and M4/M5 track grids
+
+# The outline was fixed at RTL freeze from the frozen netlist (56% of its cells,
+# scan twins and macros at 1.2:1), so later netlists keep it and report their
+# own utilization.
+FROZEN_CORE_UM = (215.136, 179.280)
 
 # Plain flops and their scan twins; the swap after the floorplan grows them.
 PLAIN_FLOP    = re.compile(r"^DFF([HL])Q(N?)x(\d)_ASAP7_75t_(\w+)$")
@@ -63,10 +68,10 @@ def main():
             scan_growth += area(twin) - area(master)
             flops += 1
 
-    # Core at 56% of standard cells, scan twins and macros
-    core_target = (cell_area + scan_growth + macro_area) / UTILIZATION
-    height = snap_up(math.sqrt(core_target / ASPECT), ROW_PAIR_UM)
-    width = snap_up(height * ASPECT, SITE_UM)
+    # Core of the frozen outline, on the row pair and site grids
+    width, height = FROZEN_CORE_UM
+    if abs(snap_up(height, ROW_PAIR_UM) - height) > 1e-6 or abs(snap_up(width, SITE_UM) - width) > 1e-6:
+        sys.exit(f"floorplan: core {width} x {height} um is off the row or site grid")
     core = (MARGIN_UM, MARGIN_UM, MARGIN_UM + width, MARGIN_UM + height)
     die = (0.0, 0.0, width + 2 * MARGIN_UM, height + 2 * MARGIN_UM)
     utilization = (cell_area + scan_growth + macro_area) / (width * height)

@@ -25,3 +25,45 @@ if { [llength $::macro_clock_pins] != 12 } {
   utl::error FLW 930 "expected 12 macro clock pins on clk, found [llength $::macro_clock_pins]"
 }
 utl::info FLW 931 "[llength $::macro_clock_pins] macro clock pins taken off clk for the tree"
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# The placer leaves each clock gate beside its enable logic, on average 27 um
+# from the centre of its registers, and the tree builder starts the gated tree
+# at the gate. So every gate moves to the centre of its registers' box first.
+set block [ord::get_db_block]
+set moved_gates 0
+foreach instance [$block getInsts] {
+  if { ![string match ICG* [[$instance getMaster] getName]] } {
+    continue
+  }
+  set gated [[$instance findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set master [$instance getMaster]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2 }]
+  $instance setLocation [expr { int($x) }] [expr { int($y) }]
+  incr moved_gates
+}
+utl::info FLW 932 "$moved_gates clock gates moved to the centre of their registers"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement

@@ -77,14 +77,21 @@ foreach instance [$block getInsts] {
     set follower($name) $second
   }
 
-  # Flops behind one clock gate stay together, because the tree puts a gate's
-  # registers about 70 ps ahead of the ungated ones and a shift path between
-  # the two then misses hold.
+  # Gated and ungated flops of a unit form separate groups, because the tree
+  # puts gated registers about 70 ps ahead of the ungated ones and a shift
+  # path between the two then misses hold. The gates of one unit stay in one
+  # group: a window value gate's 16 registers lie across its slot's select
+  # trees, so chains kept to one gate hopped 21.5 um a flop there.
   set gate [clock_gate [[$instance findITerm CLK] getNet]]
+  set kind [expr { $gate eq $clock ? "free" : "gated" }]
+  set unit [join [lrange [split $name /] 0 end-1] /]
+  if { [llength [split $name /]] > 2 } {
+    set unit [join [lrange [split $name /] 0 1] /]
+  }
   set box [$instance getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  lappend members($clock,$gate) [list $x $y $instance]
+  lappend members($clock,$unit:$kind) [list $x $y $instance]
 }
 
 # Serpentine order of a list of {x y item}
@@ -102,9 +109,9 @@ proc serpentine { entries band_height } {
   return $ordered
 }
 
-# Gate groups in serpentine order of their centres, each group in serpentine order
+# Groups in serpentine order of their centres, each group in serpentine order
 foreach group [array names members] {
-  lassign [split $group ,] clock gate
+  set clock [lindex [split $group ,] 0]
   set sum_x 0.0
   set sum_y 0.0
   foreach entry $members($group) {
