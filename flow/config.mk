@@ -66,10 +66,10 @@ export POST_PDN_TCL            = $(SGE_FLOW)/check_supply.tcl
 export IO_PLACER_H             = M4 M6
 export IO_PLACER_V             = M5 M7
 export PRE_IO_PLACEMENT_TCL    = $(SGE_FLOW)/pin_place.tcl
-# A target close to the average density, so that the intersection unit's
-# selects spread over the core instead of packing to a higher target: at 0.64
-# with a density guide over the centre they packed to 80% in two corners, and
-# global routing overflowed there (121,669 overflow, run trial-route).
+# A target close to the average density, so that the intersection unit does
+# not pack to a higher target: at 0.64 with a density guide over the centre it
+# packed to 80% in two corners, and global routing overflowed there (121,669
+# overflow, run trial-route).
 # One site of padding on each side of every cell leaves room for pin access on
 # M1 and M2: the first detailed-routing iteration of run trial-route left
 # 22,782 end-of-line keep-out, 9,504 short and 4,818 spacing violations on M2
