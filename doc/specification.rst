@@ -293,8 +293,18 @@ contexts on alternate cycles. For each element the picker ANDs the row bitmap
 with the column bitmap and takes the matched k in ascending order. The P value
 is selected by the popcount of the row bitmap below k and the Q value by the
 popcount of the column bitmap below k. Because the two contexts of a lane work
-on different window rows, the P select is 128:1 per lane. An element with no
-match is issued as one pair with first and last set and both values +0.0.
+on different window rows, the P select is 128:1 per lane. It is built as one
+16:1 select for each window row, held in a module of its own
+(``sge_intersect_select``) so that synthesis reduces it within the row, and an
+eight-input OR of the row results. The Q select is built the same way from one
+16:1 select for each of the two column registers. An element with no match is
+issued as one pair with first and last set and both values +0.0.
+
+The issue tag carries the P id, the column and the row. Only the row group is
+stored in the picker's context, select and issue registers, and the column
+(group x LANES + lane) is formed at the tag output, so that no register holds
+the lane index as a constant. The group fits two bits for every lane count
+from 4 to 6.
 
 A window row is released once every lane that needs it has finished it, so
 lanes can drift up to eight rows apart, across group and product boundaries.
@@ -727,8 +737,8 @@ standard cells and macros over the core area. The macro area is
 8 x 16.72 x 42.0 + 2 x 8.36 x 28.0 = 5,617.9 + 468.2 = 6,086.1 um2. With the
 plan's estimate of about 7,400 um2 of cells, the core area is
 (7,400 + 6,086) / 0.56 = 24,082 um2, that is about 170.0 x 141.7 um. The
-outline is derived from the synthesis of the frozen RTL (``flow/floorplan.py``)
-and stays fixed from RTL freeze on. That synthesis has 14,003.3 um2 of standard
+outline is derived from the synthesis of the frozen RTL and stays fixed from
+RTL freeze on (``flow/floorplan.py`` writes it for every later netlist). That synthesis has 14,003.3 um2 of standard
 cells, and swapping its 19,017 flip-flops for scan flip-flops adds 1,386.3 um2,
 so the core needs (14,003.3 + 1,386.3 + 6,086.1) / 0.56 = 38,349 um2. At 1.2:1
 that is 215.1 x 179.3 um. The width is rounded to the placement site and the
@@ -824,37 +834,123 @@ routed block.
 9 Power and layers
 ==================
 
-The power grid is listed by layer in the table below.
+9.1 Grid
+--------
+
+Signals are routed on M2 to M7, and M8 and M9 carry only power. The power grid
+is listed by layer in the table below, with widths and pitches in um. The
+pitch is that of one rail, and the VDD and VSS straps of a layer alternate.
 
 .. table:: Power grid
 
-   ========  ===========================================================
-   Layer     Use
-   ========  ===========================================================
-   M1, M2    Followpins along the standard cell rows
-   M5, M6    Straps at a 10.8 um pitch, with M5 straps at 2.7 um over each
-             macro to its M4 supply pins
-   M7        Straps at a 10.8 um pitch
-   M8, M9    Straps at a 21.6 um pitch, the M9 straps being the block's
-             supply pins
-   ========  ===========================================================
+   ======  ======  =====  =====  ==================================================
+   Layer   Grid    Width  Pitch  Use
+   ======  ======  =====  =====  ==================================================
+   M1, M2  Core    0.018  0.54   Followpins along the standard cell rows
+   M5      Core    0.120  10.8   Via stack to every M2 rail it crosses
+   M6      Core    0.288  10.8   Straps
+   M7      Core    0.544  10.8   Straps
+   M5      Macro   0.120  2.7    Vias to the macros' M4 supply pins
+   M6      Macro   0.288  5.4    Straps
+   M7      Macro   0.544  5.4    Vias to M8
+   M8      Core    1.600  5.4    Straps
+   M9      Core    1.600  5.4    Straps, the block's supply pins
+   ======  ======  =====  =====  ==================================================
 
-Each M5 strap reaches every M2 rail that it crosses through a via stack on M3
-and M4. The M5 and M6 straps share the M7 pitch, since at half that pitch the
-stacks took enough of M3 and M4 to leave cut-spacing and spacing violations
-there in detailed routing.
+The macro grid covers each macro and a 1 um halo around it, where it replaces
+the core grid's M5 to M7. Each M5 strap of the core grid reaches every M2 rail
+that it crosses through a via stack on M3 and M4. The core M5 and M6 straps
+share the M7 pitch, since at half that pitch the stacks took enough of M3 and
+M4 to leave cut-spacing and spacing violations there in detailed routing. M2
+to M4 carry no straps, and outside the macros M5 to M7 hold the same straps as
+the grid of run first-signoff (the first grid), so the congested east half
+loses no signal tracks. M8 and M9 take no signal tracks, so each of them is
+59% metal. The via arrays from M6 to M8 use a cut pitch of 0.078 um and those
+from M8 to M9 0.114 um, which the sign-off deck accepts.
 
-Signals are routed on M2 to M7, and M8 and M9 carry only power. The static IR
-drop limit is 3% per rail, 18.9 mV at 0.63 V, and it belongs wholly to the
-block because the block is hardened flat with no level below it. The analysis
-uses the sustained workload's activity at the slow corner. The chip's grid is
-taken to feed each rail from a bump every 43.2 um in both directions (twice
-the M9 strap pitch), the VSS bumps offset by half a pitch from the VDD bumps,
-each bump a 16 um pad over the M9 straps of its rail. Feeding the whole grid
-from every top strap would hide most of the drop. The feed points are
-generated from the floorplan by ``scripts/power_sources.py``. The macros are counted at 5 mW for each
-``fakeram_256x64`` and 3 mW for each ``fakeregfile_64x64``, 40 mW and 6 mW in
-all. These power figures are estimates.
+Two offsets avoid partial via arrays. The M8 straps are placed so that their
+edges lie at least 0.8 um from the ends of the M7 straps at the macro halos,
+and the macro M6 straps lie wholly inside the 28 um register files.
+
+9.2 Supply current
+------------------
+
+The static IR analysis uses the sustained workload's activity at the slow
+corner (SS, 0.63 V). Each macro is counted at the figure of its typical view
+in the power analysis plus an allowance for its array, 5 mW for each
+``fakeram_256x64`` and 3 mW for each ``fakeregfile_64x64``. The loads are
+listed in the table below. These power figures are estimates.
+
+.. table:: Supply current at SS
+
+   =====================  =====  ==========  ==========  ============
+   Load                   Count  Each (mW)   Total (mW)  Current (mA)
+   =====================  =====  ==========  ==========  ============
+   ``fakeram_256x64``     8      7.42        59.4        94.3
+   ``fakeregfile_64x64``  2      7.71        15.4        24.5
+   Standard cells                            22.0        34.9
+   Total                                     96.8        153.6
+   =====================  =====  ==========  ==========  ============
+
+A bank's 11.8 mA enters the grid over its 16.72 x 42.0 um footprint, and a
+register file's 12.2 mA over 8.36 x 28.0 um, so the macros are the densest
+loads of the block, at 15 to 50 times the average power density of the
+standard cell area.
+
+9.3 Static IR drop
+------------------
+
+The static IR drop limit is 3% per rail, 18.9 mV at 0.63 V, and it belongs
+wholly to the block because the block is hardened flat with no level below
+it. The chip's grid is taken to feed each rail from a bump every 43.2 um in
+both directions, the VSS bumps offset by half a pitch from the VDD bumps, each
+bump a 16 um pad over the M9 straps of its rail. Feeding the whole grid from
+every top strap would hide most of the drop. Inside the core there are 15 VDD
+and 16 VSS bumps, about 10 mA each, and each pad covers three M9 straps of its
+rail. The feed points are generated from the floorplan by
+``scripts/power_sources.py``, five along each strap under a pad.
+
+The grid is sized before routing by a placed estimate
+(``scripts/ir_placed.tcl``), which aims at 2.2% (13.9 mV) per rail. The margin
+to the limit covers two effects. On the routed database of run first-signoff
+the sign-off analysis reads about 8% above the estimate, and a placed database
+lacks the clock tree and the repair buffers (6.3 mW), which added 0.8 mV to the
+VDD estimate there.
+
+Each bank drains through the macro grid. Its six M5 straps per rail cross
+eight M6 straps, so each of the 48 two-cut M5-M6 via arrays carries about
+0.25 mA and drops about 1.5 mV, and no current runs more than 2.7 um along M6
+before it reaches M7. On the first grid, where the core grid's M6 and M7 at
+10.8 um crossed the macros, the same vias carried up to 1.2 mA and the bank's
+current ran up to 5.4 um along M6. The top mesh spreads each bump's current over the block with
+30% of each layer per rail against 7.4% at the first grid's 21.6 um pitch, and
+each pad feeds 15 points instead of 5. On the placed database of run
+first-signoff, making the M8 and M9 mesh and its vias ideal lowered the worst
+VDD drop of the first grid from 49.3 to 31.1 mV, and making V5 to V7 ideal
+lowered it to 16.2 mV.
+
+The estimates and the sign-off figures are compared in the table below. This
+grid was estimated on the placed database of run first-signoff with its grid
+rebuilt. The first grid's worst drop is at the supply pins of bank 0 of operand buffer B.
+With this grid, the worst VDD drop is at register file 0 of the transpose unit
+and the worst VSS drop at bank 0 of operand buffer B, and no standard cell
+drops more than 7.6 mV.
+
+.. table:: Worst static IR drop per rail
+
+   =======================================  ===========  ===========
+   Analysis                                 VDD (mV)     VSS (mV)
+   =======================================  ===========  ===========
+   Limit (3%)                               18.9         18.9
+   Target of the placed estimate (2.2%)     13.9         13.9
+   First grid, sign-off, routed             54.0         39.6
+   First grid, estimate, routed             50.1         36.5
+   First grid, estimate, placed             49.3         35.8
+   This grid, estimate, placed              8.7          10.5
+   =======================================  ===========  ===========
+
+9.4 Threshold voltages
+----------------------
 
 SLVT cells may make up at most 28% of the cells, and LVT is unrestricted.
 
@@ -913,6 +1009,10 @@ below.
      - CONFIG writes in consecutive ring cycles at random core phase
    * - Lane drift
      - Back-to-back WGRAD products with the largest lane drift
+   * - Zero sums
+     - Sums of exactly zero from a product and its negation and from a term
+       lost in rounding, and cancellation residues whose leading one falls at
+       every position of the adder's normalising shift, in every lane
 
 10.3 Sign-off and own scripts
 -----------------------------
@@ -925,6 +1025,17 @@ integration runs it with ``--only lock,design,bench`` and with ``--early`` on
 the placed database. ``make signoff`` rebuilds the block from a clean checkout
 and runs the full command and the scripts listed below. A target that is not
 yet met stands in ``signoff/pending`` with its figure.
+
+Two mutants survive the mutant check because they are equivalent to the
+design. The stuck-at-0 mutant of the reset value of ``macro_select`` in
+``u_transpose`` changes nothing, because that value is already 0. In the
+leading-zero count of a lane's adder, clearing bit 1 of a nibble count whose
+upper pair is zero is seen only at nibbles 2 to 7. The count is taken over the
+25-bit stage value followed by seven zeros, so nibble 0 is always zero and is
+read only for a zero sum, whose result the zero flag selects, and the upper
+pair of nibble 1 is zero only when the whole nibble is. Nibble 2 is reached
+only by a residue of 2^-24 of a power of two cancelled from the binade below.
+The zero-sum run and the FP specials run catch the mutant at nibbles 2 to 7.
 
 The project's own scripts cover the targets that the command does not measure.
 They are listed in the table below.

@@ -126,21 +126,16 @@ export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 # -----------------------------------------------------------------------------
 # Detailed routing
 # -----------------------------------------------------------------------------
-# The routing stage saves its database after the detailed router's
-# iterations 0 and 1 (the router's end iteration is the last one it runs), and
-# the ECO stage continues the repair on it. At 14 threads iteration 0 took 43
-# to 52 minutes and left 70,411 violations, iteration 1 took 95 minutes and
-# left 30,388, and iteration 2 took 102 and left 29,448 (run first-pass), so
-# later iterations gain little for their time. The router writes its database
-# only after its last iteration.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to convergence (its default of up to 64 iterations). Run
+# first-signoff stopped it after iteration 1, where 112 minutes over the
+# congested window had left 30,388 violations.
 
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
-# Last iteration of the detailed router after the timing ECO (it runs 0 to 20), which also repairs
-# what the routing stage left.
-export ECO_ROUTE_END_ITERATION = 20
+# Last iteration of the detailed router after the timing ECO, as many as the
+# routing stage may run.
+export ECO_ROUTE_END_ITERATION = 64
 
 # -----------------------------------------------------------------------------
 # Finishing
