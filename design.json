@@ -77,7 +77,8 @@
       "+test=ring_reset +seed=7",
       "+test=both_resets +seed=8",
       "+test=ring_config +seed=9",
-      "+test=drift +seed=10"
+      "+test=drift +seed=10",
+      "+test=zero_sums +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1451,6 +1451,170 @@ module sge_tb;
   endtask
 
   // ===========================================================================
+  // Sums of exactly zero and deep cancellation
+  // ===========================================================================
+  // Element (i, j) takes its pairs from k = 4g to 4g + 3 with g = j / 4, so
+  // every lane sees the same 64 cases. In groups 0 and 1 the last pair cancels
+  // x y from a partial sum in the same binade, and in groups 2 and 3 it cancels
+  // 2^e from a partial sum in the binade below. Between them the groups give
+  // sums of exactly zero and residues whose leading one falls at every
+  // position of the normalising shift, down to 2^-24 of the cancelled term.
+  logic [31:0] zero_expected [0:15][0:3];
+  logic        zero_known [0:15][0:3];
+
+  task automatic zero_sum_product(input int pass, input int address);
+    logic [255:0]  a_bitmap;
+    logic [255:0]  b_bitmap;
+    logic [4095:0] a_matrix;
+    logic [4095:0] b_matrix;
+    logic [8191:0] result;
+    logic [15:0]   factor [0:3];
+    logic [15:0]   term [0:3];
+    logic [3:0]    used;
+    logic [15:0]   x;
+    logic [15:0]   y;
+    logic [31:0]   product;
+    logic [31:0]   sum;
+    logic          sign;
+    int            product_exponent;
+    int            exponent;
+    int            depth;
+    int            k;
+    int            a_element;
+    int            b_element;
+
+    a_bitmap = '0;
+    b_bitmap = '0;
+    a_matrix = '0;
+    b_matrix = '0;
+    for (int group = 0; group < 4; group++) begin
+      // Q block, the same in all four columns of the group
+      y = {1'b0, 8'(124 + random_below(4)), 7'(random_below(26))};
+      if (group < 2)
+        factor = '{y, 16'h3F80, 16'h3F80, {1'(group), y[14:0]}};
+      else
+        factor = '{16'h3F80, 16'h3F80, 16'h3F80, 16'h3F80};
+      sign = group == 3;
+      exponent = 100 + random_below(60);
+
+      for (int row = 0; row < 16; row++) begin
+        zero_known[row][group] = 1'b1;
+        zero_expected[row][group] = 32'h0000_0000;
+
+        // x y first, then the rest of the sum, then x y negated on one operand
+        // Fractions below 26/128 keep x y below 1.43 times its power of two,
+        // so that adding up to half that power cannot carry into the binade
+        // above.
+        if (group < 2) begin
+          x = {1'(row == 1 || (row > 1 && random_below(2) == 1)), 8'(120 + random_below(8)), 7'(random_below(26))};
+          product = bf16_multiply(x, y);
+          product_exponent = int'(product[30:23]);
+          term[0] = x;
+          term[1] = 16'h0000;
+          term[2] = 16'h0000;
+          term[3] = (group == 1) ? x : {~x[15], x[14:0]};
+          used = (row < 2) ? 4'b1001 : 4'b1011;
+
+          // rows 2 to 4 lost in rounding, row 5 rounded up by one unit
+          case (row)
+            0, 1: ;
+            2: term[1] = {product[31], 8'(product_exponent - 25), 7'h00};
+            3: term[1] = {product[31], 8'(product_exponent - 24), 7'h00};
+            4: term[1] = {~product[31], 8'(product_exponent - 25), 7'h00};
+            5: begin
+              term[1] = {product[31], 8'(product_exponent - 24), 7'h40};
+              zero_expected[row][group] = {product[31], 8'(product_exponent - 23), 23'h0};
+            end
+            default: begin
+              depth = row - 4 + 10 * group;
+              term[1] = {product[31], 8'(product_exponent - depth), 7'(random_below(128))};
+              zero_expected[row][group] = {term[1], 16'h0};
+              zero_known[row][group] = depth <= 16;
+            end
+          endcase
+
+        // 2^e, a small term of the other sign, then -2^e
+        end else begin
+          term[0] = {sign, 8'(exponent), 7'h00};
+          term[1] = 16'h0000;
+          term[2] = {~sign, 8'(exponent), 7'h00};
+          term[3] = 16'h0000;
+          used = 4'b0111;
+
+          // rows 2 and 4 lost in rounding, row 3 rounded to one unit below
+          case (row)
+            0: begin
+              term[1] = {~sign, 8'(exponent - 24), 7'h00};
+              zero_expected[row][group] = {~sign, 8'(exponent - 24), 23'h0};
+            end
+            1: begin
+              term[0] = {~sign, 8'(exponent), 7'h00};
+              term[1] = {sign, 8'(exponent - 24), 7'h00};
+              term[2] = {sign, 8'(exponent), 7'h00};
+              zero_expected[row][group] = {sign, 8'(exponent - 24), 23'h0};
+            end
+            2: term[1] = {~sign, 8'(exponent - 25), 7'h00};
+            3: begin
+              term[1] = {~sign, 8'(exponent - 25), 7'h40};
+              zero_expected[row][group] = {~sign, 8'(exponent - 24), 23'h0};
+            end
+            4: term[1] = {~sign, 8'(exponent - 26), 7'h00};
+            default: begin
+              depth = row - 3 + 11 * (group - 2);
+              term[1] = {~sign, 8'(exponent - depth), 7'(random_below(128))};
+              zero_expected[row][group] = {term[1], 16'h0};
+              zero_known[row][group] = depth <= 17;
+            end
+          endcase
+        end
+
+        // row of P
+        for (int t = 0; t < 4; t++) begin
+          k = 4 * group + t;
+          a_element = (pass == PASS_WGRAD) ? 16*k + row : 16*row + k;
+          a_bitmap[a_element] = used[t];
+          a_matrix[16*a_element +: 16] = used[t] ? term[t] : 16'h0000;
+        end
+      end
+
+      // columns of Q
+      for (int column = 4 * group; column < 4 * group + 4; column++) begin
+        for (int t = 0; t < 4; t++) begin
+          k = 4 * group + t;
+          b_element = (pass == PASS_IGRAD) ? 16*column + k : 16*k + column;
+          b_bitmap[b_element] = 1'b1;
+          b_matrix[16*b_element +: 16] = factor[t];
+        end
+      end
+    end
+
+    // the reference must give the sums worked out above
+    result = reference_product(pass, a_bitmap, a_matrix, b_bitmap, b_matrix);
+    for (int column = 0; column < 16; column++) begin
+      for (int row = 0; row < 16; row++) begin
+        sum = result[32*(16*column + row) +: 32];
+        if (zero_known[row][column / 4] && sum != zero_expected[row][column / 4])
+          bench_fail($sformatf("bench reference gives 0x%08h for zero-sum case (%0d, %0d), expected 0x%08h", sum,
+                               row, column, zero_expected[row][column / 4]));
+      end
+    end
+
+    given_from_matrix(a_bitmap, a_matrix);
+    load_given(0, address);
+    given_from_matrix(b_bitmap, b_matrix);
+    load_given(1, address);
+    send_product(pass, address, address);
+  endtask
+
+  task automatic test_zero_sums();
+    configure_streams(0, 0, 100);
+    note_progress("zero sums");
+    for (int product = 0; product < 6; product++)
+      zero_sum_product(product % 3, 17 * (product % 2));
+    check_counts(1'b1);
+  endtask
+
+  // ===========================================================================
   // Malformed tiles, unknown descriptors, HALT_ON_ERROR and ENABLE
   // ===========================================================================
   // Accepted work drained
@@ -2053,6 +2217,7 @@ module sge_tb;
       "directed":     test_directed();
       "stalls":       test_stalls();
       "special":      test_special();
+      "zero_sums":    test_zero_sums();
       "errors":       test_errors();
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
