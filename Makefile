@@ -211,9 +211,11 @@ targets: $(RESULTS)/6_final.gds
 	cat $(FLOW_BUILD)/targets/port_clocks.txt
 	$(MAKE) --no-print-directory opbuf power-sources scan-flush reset-x
 
-# Every level from a clean checkout to the GDS, the own target checks, and
-# the whole sign-off run
+# Every level from a clean checkout to the GDS, the own target checks, the
+# hand-off views and the whole sign-off run. The views are made once the
+# targets have built the final database.
 signoff: targets
+	$(MAKE) --no-print-directory views
 	signoff run signoff/sge.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 # Continuous integration: placement to the scan stitch, the floorplan checks,
@@ -233,6 +235,57 @@ report-paths: $(RESULTS)/3_place.odb
 # Elapsed time of each stage
 flow-times:
 	@grep -H 'Elapsed time' $(LOGS)/*.log | sed -e 's|.*/||' -e 's/\.log:Elapsed time:/ /' -e 's/\[h:\]min:sec.*//'
+
+# =============================================================================
+# views
+# =============================================================================
+# Hand-off views of the final database as it stands, made afresh on every
+# call. The target does not depend on the flow's stages, whose keys would
+# start the flow again after any change of its inputs.
+VIEWS        ?= build/views
+VIEW_ODB     ?= $(RESULTS)/6_final.odb
+VIEW_JOBS    ?= 3
+VIEW_CORNERS := SS TT FF
+VIEW_SESSION  = VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) $(OPENROAD) -exit -no_init -no_splash -threads 1
+VIEW_LOG      = > $(VIEWS)/logs/$(1).log 2>&1 || { tail -n 20 $(VIEWS)/logs/$(1).log; exit 1; }
+VIEW_ARCS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reports/arcs_$(corner).txt)
+
+.PHONY: views view-files
+views:
+	test -s $(VIEW_ODB)
+	test -s $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(addprefix $(VIEWS)/,gds lef lib verilog spef sdc reports logs)
+	$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
+	    print-ADDITIONAL_LIBS print-RCX_RULES > $(VIEWS)/kit.txt
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) view-files
+	{ head -n 1 $(VIEWS)/reports/arcs_SS.txt; tail -q -n +2 $(VIEW_ARCS); } | tee $(VIEWS)/reports/arcs.txt
+	$(PYTHON) flow/views/check.py $(VIEWS)
+
+view-files: $(addprefix $(VIEWS)/,gds/sge.gds reports/wrapper.v sdc/sge_func.sdc sdc/sge_shift.sdc \
+                $(foreach corner,$(VIEW_CORNERS),spef/sge_$(corner).spef lib/sge_$(corner).lib)) $(VIEW_ARCS)
+
+# The flow's GDS already holds the macro layouts
+$(VIEWS)/gds/sge.gds:
+	cp $(RESULTS)/6_final.gds $@
+
+# Abstract LEF, netlists, pin map and the wrapper for timing the Liberty views
+$(VIEWS)/reports/wrapper.v:
+	$(VIEW_SESSION) flow/views/abstract.tcl $(call VIEW_LOG,abstract)
+
+$(VIEWS)/spef/sge_%.spef:
+	VIEW_CORNER=$* $(VIEW_SESSION) flow/views/extract.tcl $(call VIEW_LOG,extract_$*)
+
+$(VIEWS)/sdc/sge_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/sge_$(corner).spef)
+	VIEW_MODE=$* $(VIEW_SESSION) flow/views/sdc.tcl $(call VIEW_LOG,sdc_$*)
+
+$(VIEWS)/lib/sge_func_model.sdc: $(VIEWS)/sdc/sge_func.sdc
+
+$(VIEWS)/lib/sge_%.lib: $(VIEWS)/lib/sge_func_model.sdc $(VIEWS)/spef/sge_%.spef
+	VIEW_CORNER=$* $(VIEW_SESSION) flow/views/model.tcl $(call VIEW_LOG,model_$*)
+
+$(VIEWS)/reports/arcs_%.txt: $(VIEWS)/lib/sge_%.lib $(VIEWS)/reports/wrapper.v
+	VIEW_CORNER=$* VIEWS=$(VIEWS) sta -exit -no_init -no_splash -threads 1 flow/views/compare.tcl $(call VIEW_LOG,compare_$*)
 
 # =============================================================================
 # test

@@ -182,3 +182,78 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        ends (interface specification, section 8.1).
      - Core reset run during a snapshot, at the minimum length
      - covered
+
+2 Row selects and the row-group tag
+===================================
+
+The change of the pickers' selects to one module per window row and column
+register, and of their tag registers to the row group (specification,
+section 4.4), was read against the requirements and the specification by a
+reader who had no part in it, before it was built into a layout. The findings
+are listed in the table below with the same columns as above.
+
+.. list-table:: Findings on the row selects and the tag
+   :header-rows: 1
+   :widths: 6 30 8 32 16 8
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR-16
+     - A check that refused every lane count but four contradicted the lane
+       counts of 4 to 6 in the specification.
+     - Serious
+     - The tag's column is formed as group x LANES + lane for any lane
+       count, and elaboration refuses only fewer than four lanes, where a
+       row group needs more than two bits.
+     - Elaboration with LANES = 3 fails and with LANES = 5 passes
+       (Verilator)
+     - covered
+   * - DR-17
+     - The tag layout could change: the packer reads the P id, column and
+       row fields of the tag.
+     - Minor
+     - None needed. The bits equal the former {pid, column, row} for four
+       lanes, and the group is at most 3 whenever a row has a column.
+     - Bench, every run checks the column of each result beat
+     - covered
+   * - DR-18
+     - The constant lane bits must now agree between the RTL and the netlist
+       from the first cycle, or the rtl check still differs.
+     - Minor
+     - None needed: no register holds them.
+     - The sign-off command's rtl check on the closure run
+     - pending
+   * - DR-19
+     - The select stage crosses the window twice, out on the pick and slot
+       selects and back on 8 x 16 row results, on the path that missed
+       setup by 674.9 ps in run first-signoff.
+     - Serious
+     - The row selects now sit by their rows, which took the pickers off
+       the worst paths at global route (run select-trees).
+     - Routed timing of the closure run
+     - pending
+   * - DR-20
+     - The two column-register selects may stand far from the window and
+       pull the pick select register both ways.
+     - Minor
+     - Duplicate the pick register for the Q side if placed timing shows
+       it; not needed at global route of run select-trees.
+     - Routed timing of the closure run
+     - pending
+   * - DR-21
+     - The new module adds mutation sites and 40 instances for coverage.
+     - Minor
+     - None needed.
+     - Mutant and coverage checks in ``make test``
+     - pending
+   * - DR-22
+     - The placement text and the flow comment said the density target
+       spreads the selects over the core.
+     - Minor
+     - Both reworded.
+     - Specification, sections 4.4 and 8.2
+     - covered

@@ -779,8 +779,9 @@ occupies the centre, the lanes a column further east with lane 0 to the north,
 and the packer lies along the east edge. The ring node sits in the south-east
 corner by the ring pins. The intersection unit's wiring, popcount trees and
 value selects congest, so the placement target density is kept close to the
-core's average, which spreads the unit's selects over the core instead of
-packing them. Every cell is placed with one site of padding on each side, which
+core's average and the unit does not pack above it. Each picker's row selects
+are modules of their own, which the placer puts beside the window rows that
+they read (run select-trees). Every cell is placed with one site of padding on each side, which
 leaves room on M1 and M2 for the router to reach its pins; with the padding
 counted the target density is 0.62, about 0.52 without it. The placer's
 routability mode is off: it stopped short of its target and left the window

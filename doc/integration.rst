@@ -1,0 +1,454 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Fushun-SGE integration notes for the chip
+.. ----------------------------------------------------------------------------
+
+==========================================
+Fushun-SGE integration notes
+==========================================
+
+1 Design
+========
+
+The block ``sge`` is a hard macro of 219.456 x 183.600 um on ASAP7. It is
+hardened flat with eight ``fakeram_256x64`` operand banks and two
+``fakeregfile_64x64`` transpose macros inside, runs on a core clock ``clk`` of
+850 MHz and a register ring clock ``ring_clk`` of 100 MHz, and takes its
+supply from VDD and VSS straps on M9. The ports, formats and registers are
+defined in the interface specification, and the design in the block
+specification. These notes give what the chip needs to place, supply, clock,
+time and test the block.
+
+The views are made by ``make views`` from the final database of the flow.
+Figures taken from the views come from run views, which read the final
+database of run first-signoff. That block is not signed off. Its detailed
+routing left 30,388 violations, and it misses setup by 674.9 ps at SS and
+hold by up to 347.1 ps (section 9), so every timing figure below will change
+when the block is closed. The outline has been fixed since RTL freeze.
+
+The views are listed in the table below.
+
+.. table:: Views
+
+   ===============================  ===========================================================
+   File                             Contents
+   ===============================  ===========================================================
+   ``gds/sge.gds``                  Layout with the macro layouts merged
+   ``lef/sge.lef``                  Abstract with outline, pins, obstructions and supply pins
+   ``lib/sge_SS.lib`` (TT, FF)      Timing model in ``func``, one corner each
+   ``verilog/sge.v``                Netlist without supply pins, fill, decap or tap cells
+   ``verilog/sge_supply.v``         Netlist with supply pins and every cell, for LVS
+   ``spef/sge_SS.spef`` (TT, FF)    Extracted parasitics, one per corner
+   ``sdc/sge_func.sdc`` (shift)     Constraints of each mode, standing alone
+   ===============================  ===========================================================
+
+The corners are those of the views' Liberty headers, SS at 0.63 V and 100 C,
+TT at 0.70 V and 25 C and FF at 0.77 V and 0 C. ASAP7 has one set of
+extraction rules, so the three SPEF files hold the same parasitics. The SDC
+files state times in ps and loads in fF.
+
+2 Outline and pins
+==================
+
+2.1 Outline and layers
+----------------------
+
+The die has its origin at the lower left corner, and the core lies 2.16 um
+inside each edge. Signals are routed on M2 to M7, and M8 and M9 carry only the
+power grid. The abstract obstructs M1 to M7 over the whole outline, so no
+chip wiring crosses the block on those layers. The block's M8 straps are part
+of its supply pins in the abstract (section 3.1), which keeps other nets off
+them. The Liberty views give an area of 22,439.5 um2, which is not the
+outline's 40,292.2 um2, so a floorplan takes the outline from the LEF.
+
+2.2 Pin map
+-----------
+
+Every signal pin lies on the die edge. The pins are listed by side and layer
+in the table below, read from the final database. The extent is the range of
+pin centres along the edge, in y on the west and east sides and in x on the
+south side. The north side has no pin.
+
+.. table:: Pins by side and layer
+
+   ======  =====  ====================================================  =====  =================
+   Side    Layer  Ports                                                 Pins   Extent (um)
+   ======  =====  ====================================================  =====  =================
+   West    M4     ``clk``, ``rst_n``                                    2      62.700, 136.812
+   West    M4     ``tile_tdata`` (166), ``tile_tvalid``,                169    62.796 to 116.076
+                  ``tile_tlast``, ``tile_tready``
+   West    M6     ``tile_tdata`` (90)                                   90     72.464 to 123.920
+   West    M4     ``desc_data`` (38), ``desc_valid``, ``desc_ready``    40     113.964 to 137.388
+   West    M6     ``desc_data`` (26)                                    26     116.368 to 125.456
+   East    M4     ``res_tdata`` (158), ``res_tuser``, ``res_tvalid``,   182    78.348 to 144.492
+                  ``res_tlast``, ``res_tready``
+   East    M6     ``res_tdata`` (98)                                    98     89.360 to 142.864
+   South   M5     ``test_mode``, ``scan_en``, ``scan_in``               18     99.180 to 100.812
+   South   M5     ``scan_out`` (3)                                      3      170.028 to 197.484
+   South   M5     ``ring_clk``, ``ring_rst_n``                          2      202.092, 202.764
+   South   M7     ``ring_in_data`` (8), ``ring_out_data`` (11),         21     207.248 to 216.720
+                  ``ring_in_valid``, ``ring_out_valid``
+   South   M5     ``ring_in_data`` (24), ``ring_out_data`` (21)         45     214.380 to 218.604
+   South   M7     ``scan_out`` (13)                                     13     216.080 to 217.744
+   ======  =====  ====================================================  =====  =================
+
+The west side holds 327 pins, the east side 280 and the south side 102. A pin
+is 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 and
+0.032 x 0.069 um on M7, with its long side across the edge. The exact place
+of every pin is in the LEF.
+
+3 Power
+=======
+
+3.1 Supply pins
+---------------
+
+The supply pins are the block's M9 straps, which run upright from y = 2.151
+to 181.449 um. The M8 straps below them run across the block from x = 3.752
+to 209.496 um and are included in the same pins. The straps are listed in the
+table below.
+
+.. table:: Supply straps
+
+   ====  =====  ======  ==========  ==================  ============
+   Net   Layer  Straps  Width (um)  First centre (um)   Pitch (um)
+   ====  =====  ======  ==========  ==================  ============
+   VDD   M9     10      1.6         x = 7.36            21.6
+   VSS   M9     10      1.6         x = 4.16            21.6
+   VDD   M8     9       1.6         y = 7.36            21.6
+   VSS   M8     9       1.6         y = 4.16            21.6
+   ====  =====  ======  ==========  ==================  ============
+
+3.2 Grid at the pins
+--------------------
+
+The block's IR analysis feeds each rail from bumps every 43.2 um in both
+directions, the VSS bumps offset by half a pitch from the VDD bumps, each bump
+a 16 um pad over the M9 straps of its rail. Each bump is modelled as five feed
+points 4 um apart along the strap under it. The feed points are generated
+from the floorplan by ``scripts/power_sources.py`` (``make power-sources``)
+and are held in the sign-off configuration. The bumps are listed in the table
+below, and the chip's bump map must put a bump of the right rail over each.
+
+.. table:: Bumps over the block
+
+   ====  =====  ==========================================  ===========================  ===========
+   Net   Bumps  Centres in x (um)                           Centres in y (um)            Feed points
+   ====  =====  ==========================================  ===========================  ===========
+   VDD   15     28.96, 72.16, 115.36, 158.56, 201.76        48.6, 91.8, 135.0            75
+   VSS   16     47.36, 90.56, 133.76, 176.96                27.0, 70.2, 113.4, 156.6     80
+   ====  =====  ==========================================  ===========================  ===========
+
+3.3 IR drop
+-----------
+
+The static drop limit is 3% per rail at SS, 18.9 mV at 0.63 V, from the bumps
+to the cells, and the block takes all of it. The drop of the chip's own grid
+and package up to the bumps is not part of it and comes on top. In run
+first-signoff the block dropped 8.56% (54 mV) on VDD and 6.28% (39.6 mV) on
+VSS, worst at bank 0 of operand buffer B, with the sustained workload's
+activity and the stated macro power. The item is open, and a redesign of the
+block's grid is under way. These drop figures are estimates, because the
+macro power is a stated figure.
+
+3.4 Power
+---------
+
+In run first-signoff the block drew 96.78 mW at SS on the sustained
+workload. The macros are counted at 5 mW for each ``fakeram_256x64`` and
+3 mW for each ``fakeregfile_64x64``, 46 mW in all. All of these figures are
+estimates, because the macros have only abstract, typical views.
+
+4 Clocks and port timing
+========================
+
+4.1 Clocks
+----------
+
+The clocks of each mode are listed in the table below. Both are asynchronous
+to each other, and each has one tree from its pin.
+
+.. table:: Clocks
+
+   ============  =====  ========  ==================  ================
+   Clock         Mode   Period    Setup uncertainty   Hold uncertainty
+   ============  =====  ========  ==================  ================
+   ``clk``       func   1.176 ns  35 ps               8 ps
+   ``ring_clk``  func   10 ns     35 ps               8 ps
+   ``clk``       shift  10 ns     35 ps               8 ps
+   ``ring_clk``  shift  10 ns     35 ps               8 ps
+   ============  =====  ========  ==================  ================
+
+The block's tree from each clock pin to its registers is part of the timing
+model, whose clock pins carry the least and the largest insertion delay to
+the block's registers as clock tree path arcs. The figures of run views are
+given in the table below, rising edge first.
+
+.. table:: Clock insertion inside the block (ps, rise and fall)
+
+   ============  ======  ================  ================
+   Clock         Corner  Least             Largest
+   ============  ======  ================  ================
+   ``clk``       SS      333.4, 353.0      839.0, 872.1
+   ``clk``       TT      257.8, 268.8      730.8, 756.9
+   ``clk``       FF      215.2, 222.9      670.7, 694.5
+   ``ring_clk``  SS      138.2, 147.7      159.9, 175.3
+   ``ring_clk``  TT      102.6, 106.2      120.1, 125.0
+   ``ring_clk``  FF      83.1, 84.4        98.9, 102.1
+   ============  ======  ================  ================
+
+The largest ``clk`` figures belong to the window registers, whose gated leaf
+nets are still far over the slew limit (section 9).
+
+4.2 Port reference
+------------------
+
+Every port delay in the block's SDC counts from the mean clock arrival at
+the registers of the port's clock, not from the clock pin. In the committed
+SDC the reference is found when the constraints are read, as the register
+whose arrival lies nearest that mean at every corner. The standalone SDC
+views fix it by name. The reference registers and the mean arrival at each
+corner in run views are listed in the table below.
+
+.. table:: Port references
+
+   =====  ============  ============================================================  ======  ======  ======
+   Mode   Clock         Reference register                                            SS ps   TT ps   FF ps
+   =====  ============  ============================================================  ======  ======  ======
+   func   ``clk``       ``u_intersect/u_prepare_q/gen_queue[1].line[89]$_DFF_P_``     454.4   346.3   286.3
+   func   ``ring_clk``  ``u_ring/snapshot[119]$_SDFF_PP0_``                           203.8   145.9   114.6
+   shift  ``clk``       ``u_opbuf_a/gen_bank[1].bank_write_data[39]$_DFF_P_``         445.0   336.1   276.3
+   shift  ``ring_clk``  ``u_ring/config_value[1]$_SDFF_PP0_``                         202.7   146.6   115.8
+   =====  ============  ============================================================  ======  ======  ======
+
+The registers behind the ports are clocked somewhat earlier than the mean
+of all ``clk`` registers. In run first-signoff their clock arrival at SS
+averaged 413.6 ps behind the tile ports, 415.7 ps behind the descriptor ports,
+432.0 ps behind the result ports and 188.2 ps behind the ring ports.
+
+4.3 Port budgets
+----------------
+
+An input budget is the part of the period that the chip may use outside the
+block, from the clock edge at the reference to the data at the pin. The
+block's path from the pin to its register must fit in the rest of the period
+less the setup uncertainty. An output budget is the part that the block
+leaves to the chip between its data at the pin and the next edge at the
+reference. Every minimum delay is 0, so hold must be met with no delay
+outside the block. The budgets in ``func`` are listed in the table below.
+
+.. table:: Port budgets in func
+
+   ============================================  ============  ==========  ==========
+   Ports                                         Clock         Input       Output
+   ============================================  ============  ==========  ==========
+   ``tile_*``                                    ``clk``       530 ps      530 ps
+   ``desc_*``                                    ``clk``       590 ps      590 ps
+   ``res_*``                                     ``clk``       470 ps      470 ps
+   ``ring_in_*``, ``ring_out_*``                 ``ring_clk``  5.0 ns      5.0 ns
+   ``scan_in``, ``scan_out`` of chains 0 to 14   ``clk``       588 ps      588 ps
+   ``scan_in[15]``, ``scan_out[15]``             ``ring_clk``  5.0 ns      5.0 ns
+   ============================================  ============  ==========  ==========
+
+The scan ports are static in functional use and are held to half of their
+clock's period. ``rst_n``, ``ring_rst_n``, ``test_mode`` and ``scan_en`` have
+no budget. In ``shift`` every port has 5.0 ns in and out. Each port is driven
+by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in both modes.
+
+4.4 Timing model
+----------------
+
+The chip is timed with the Liberty views, one file for each corner, each
+holding the cell ``sge`` in a library of its own (``sge_SS``, ``sge_TT``,
+``sge_FF``). Each view was written in a session with its corner alone loaded,
+so the fast view has the fast clock-to-output. An input has a setup and a hold
+arc against ``clk`` or ``ring_clk``, whose values are scalars. An output has a
+clock-to-output arc, tabled over its load from 1.44 to 92.16 fF. Each arc
+includes the block's wiring and its clock tree from the pin. The two resets
+have a setup arc only, and the 26 descriptor bits that no field names have
+none. The views hold ``test_mode`` and ``scan_en`` at 0, so these two ports
+have no arc, and shift is timed from the netlist, the SPEF and the shift SDC.
+Read in OpenSTA at SS, the netlist, the SPEF and the standalone ``func`` SDC
+of run views give the sign-off figures of run first-signoff (setup -674.9 ps,
+TNS -90.3 ns, hold -342.9 ps), so they serve a flat run of the chip as well.
+
+Three rules apply when the views are used.
+
+* Time them with propagated clocks. With ideal clocks, OpenSTA takes the
+  block's tree (the clock tree path arcs of section 4.1) out of every
+  clock-to-output arc, which gave 82.5 ps in place of 921.5 ps for
+  ``res_tvalid`` at SS.
+* The views were written from the ``func`` SDC without its driving cells,
+  because the timing model counts the clock pin's driving cell into every arc.
+  The chip's own driver at each pin is therefore timed by the chip, and the
+  check arcs assume a sharp edge at the pin.
+* The views carry no on-chip variation. ``write_timing_model`` leaves out the
+  SDC's 5% derates, so each view equals the block's own timing without them,
+  and the block's sign-off timing with them is tighter (table below).
+
+A few arcs of each view were compared in run views with the block's own
+timing of the same paths (the worst port of each interface, the corner's SPEF
+and the ``func`` SDC). The figures in ps are given in the table below, with
+the block timed once with the SDC's derates and once without them.
+
+.. table:: Liberty arcs against the block's paths (run views)
+
+   ======  =====================  =====================  =======  ============  ==============
+   Corner  Arc                    Port                   View     Block         Block without
+                                                                                derates
+   ======  =====================  =====================  =======  ============  ==============
+   SS      Tile setup             ``tile_tvalid``        -7.8     31.3          -7.8
+   SS      Tile hold              ``tile_tdata[122]``    324.7    350.9         324.7
+   SS      Result clock to out    ``res_tvalid``         921.5    965.0         919.1
+   SS      Ring setup             ``ring_in_data[20]``   263.5    290.2         263.5
+   SS      Ring clock to out      ``ring_out_valid``     363.4    380.6         362.5
+   FF      Tile setup             ``tile_tvalid``        -28.9    -5.7          -28.9
+   FF      Tile hold              ``tile_tdata[122]``    228.7    244.8         228.7
+   FF      Result clock to out    ``res_tuser[14]``      614.9    644.8         614.1
+   ======  =====================  =====================  =======  ============  ==============
+
+A late derate of 5% on the instance's delay arcs restores the clock-to-output
+figures within a few picoseconds. Setup and hold checks can't be derated that
+way. At SS the derated block needs 39.1 ps more setup and 26.2 ps more hold
+at the tile ports than the view gives, and 26.7 ps more setup at the ring
+ports, so the chip keeps that much margin on these ports until the views
+carry the derate.
+
+5 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer inside the block, so the chip may release them at any time
+relative to the clocks. Both clocks must run for the whole minimum low time.
+The resets are independent and can overlap in any way. What each does alone
+is listed in the table below.
+
+.. table:: Resets
+
+   ==============  =========================  =========================================  ===============================
+   Reset           Minimum low time           Clears                                     Keeps
+   ==============  =========================  =========================================  ===============================
+   ``rst_n``       4 ``ring_clk`` cycles      Descriptor queue, loader, transpose unit,  Operand buffer contents, ring
+                   (40 ns, 34 ``clk``         lanes, result path, counters, STATUS,      registers
+                   cycles)                    the core's copy of CONFIG
+   ``ring_rst_n``  2 ``ring_clk`` cycles      Sets CONFIG to 0x0001, clears the          The core's captured
+                   (20 ns, 17 ``clk``         snapshot registers, SNAP_STATUS and the    configuration and the core
+                   cycles)                    ring stage, ends a capture or snapshot
+   ==============  =========================  =========================================  ===============================
+
+During a core reset ``tile_tready``, ``desc_ready`` and ``res_tvalid`` are 0
+from the instant of assertion, and descriptors, tiles and results in flight
+are lost. The first transfer can be taken at E5, the fifth rising edge of
+``clk`` counted from the first at which ``rst_n`` is sampled high.
+``desc_ready`` then stays 0 until the configuration capture that the end of
+the reset starts has completed, at most 8 ``ring_clk`` cycles plus 9 ``clk``
+cycles once the ring is out of reset. During a ring reset ``ring_out_valid``
+is 0, and the first packet is taken at R5, counted on ``ring_clk`` in the same
+way. The tile source, the descriptor source and the result sink must share
+``rst_n`` with the block, so that each stream starts again at a tile,
+descriptor and product boundary. The cycle-exact rules are in the interface
+specification, section 8.
+
+6 Scan test
+===========
+
+6.1 Modes
+---------
+
+In functional use ``test_mode`` and ``scan_en`` are 0. In scan shift both are
+1 and both clocks run at 10 ns. The clock gates pass the clock while either is
+1. Only these two modes are constrained. In OpenSTA a clock gate whose SE is
+held at 1 passes no clock edge, so the shift SDC read there leaves the
+registers behind the clock gates untimed (run views), while the block's
+sign-off times them. A capture cycle with ``test_mode`` at
+1 and ``scan_en`` at 0 is not timed by the block's sign-off modes. Every
+flip-flop except those of the two reset synchronizers is on a chain, no
+chain crosses a clock domain and none ends on the first stage of a
+synchronizer.
+
+6.2 Chains
+----------
+
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Every scan flip-flop has
+only an inverted output, so a chain of odd length returns the shifted data
+inverted. The chains of the final database are listed in the table below,
+read from ``scan_chains.json``, which the scan stitch writes beside the
+layout (``flow/scan_stitch.tcl``).
+
+.. table:: Scan chains
+
+   =================  ============  ==========  ================
+   Chains             Clock         Flops each  Data at scan_out
+   =================  ============  ==========  ================
+   0, 5, 10           ``clk``       1,240       As shifted in
+   1 to 4, 6 to 9,    ``clk``       1,241       Inverted
+   11 to 14
+   15                 ``ring_clk``  183         Inverted
+   =================  ============  ==========  ================
+
+The 16 chains hold 18,795 flip-flops. A full load of the longest chain takes
+1,241 shift cycles, 12.41 us at 10 ns.
+
+7 Register ring
+===============
+
+The block is one node of the SoC register ring. It passes every packet from
+``ring_in`` to ``ring_out`` one ``ring_clk`` cycle after it arrives. It serves
+an unserved packet whose hop count is 0 and decrements the hop count of any
+other unserved packet. The ring has no back-pressure. The packet format and every register field
+are in the interface specification, section 7. The registers are listed in
+the table below.
+
+.. table:: Ring registers
+
+   ============  ======================  ======  ==================================================
+   Address       Name                    Access  Use
+   ============  ======================  ======  ==================================================
+   0x00          ID                      RO      Reads 0x5347
+   0x01          CONFIG                  RW      ENABLE and HALT_ON_ERROR, 0x0001 after a ring reset
+   0x02          COMMAND                 WO      Starts a snapshot, with or without CLEAR
+   0x03          SNAP_STATUS             RO      Snapshot and capture busy flags
+   0x04          STATUS                  snap    Sticky error bits of the core
+   0x05          ACTIVE_CONFIG           snap    Configuration in use by the core
+   0x08 to 0x0F  PRODUCTS, TILES,        snap    32-bit counters of the core, low half at the
+                 DROPPED, FORMAT_ERRORS          even address
+   ============  ======================  ======  ==================================================
+
+A write to CONFIG is in use in the core no later than 8 ``ring_clk`` cycles
+plus 9 ``clk`` cycles after the packet is served, and a snapshot lands in the
+snapshot registers within the same time.
+
+8 Memories and the build check
+==============================
+
+The macros inside the block are eight ``fakeram_256x64`` and two
+``fakeregfile_64x64`` of the installed ASAP7 platform. Their Liberty views
+hold one typical corner, so the block's timing derates them by 10% each way
+at every corner, and their power figures (section 3.4) are stated figures.
+
+The current memory release withdraws ``fakeram7_256x256``, which an earlier
+bank map used. The build stops when it is instanced: ``make kit-check`` runs
+``scripts/kit_setup.py check`` on the RTL, the synthesis stage runs it on the
+RTL and again on the synthesized netlist, and the macro set-up refuses to
+list the withdrawn macro. The same command can be run on the chip's own RTL
+files.
+
+9 Open items
+============
+
+The block is not signed off, and the views come from a database that misses
+the items listed below. They are taken from the whole sign-off run of run
+first-signoff, which ended SIGNOFF OPEN.
+
+* Routing: 30,388 detailed-routing violations, 770 shorts in LVS and 11 DRC
+  rules failing in the sampled windows, mostly over the intersection unit's
+  window and pickers.
+* Timing: setup at SS misses by 674.9 ps on picker paths, hold by up to
+  347.1 ps on shift paths inside the window, and the window's gated clock
+  nets reach 1,142.8 ps of slew at TT.
+* Electrical: 4,816 pins over the slew limit and 384 over the capacitance
+  limit at SS, and 7 ``scan_in`` ports that reach their first scan flop with
+  no buffer.
+* IR drop: 8.56% on VDD and 6.28% on VSS against 3% (section 3.3).
+
+The views of a closed block will differ in their timing, and the chip's
+budgets and margins should be checked again with them.
