@@ -28,6 +28,9 @@ first iteration with the router violations shown).
    first-route    detailed route  -0.446     -50.0      -0.362      0         70,411 (c)  16,464 (tree)
    first-pass     detailed route  -0.446     -50.0      -0.362      0         29,448 (d)  16,464 (tree)
    first-signoff  final, GDS      -0.675     -90.3      -0.347      0         30,388 (e)  16,476 (final)
+   select-trees   global route    -0.076     -4.10      -0.014      0         n/a         16,876 (tree)
+   closure        global route    -0.023     -0.17      -0.017      0         n/a         16,842 (grt)
+   closure        detailed route  not read   not read   not read    0         4 (f)       not read
    =============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -46,3 +49,9 @@ database.
 build of setting G. Its timing is that of the whole sign-off run on the
 routed block without the timing ECO (setup at SS in func, hold the worst of
 both modes at SS, TT and FF).
+
+The select-trees row is trial S3 of that record, at global route without
+repair. The closure rows are the new picker netlist with the new power grid;
+(f) is the count after iteration 7 of a detailed route that runs to
+convergence and had not ended when the row was written, so its timing was not
+read.

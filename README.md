@@ -9,102 +9,106 @@ operand banks and two `fakeregfile_64x64` transpose macros.
 
 ![Routed block](runs/first-signoff/layout.png)
 
-The block is **not signed off**. The RTL is frozen at commit `b3c93de`. Run
-first-signoff (flow of commit `58eeec2`) took it from synthesis through the
-detailed router's iterations 0 and 1 and the final stage to a GDS, without
-the timing ECO, and ran the whole sign-off in both modes (`func`, `shift`)
-at SS, TT and FF. The verdict is SIGNOFF OPEN: every failing item is listed
-in `signoff/pending`. The router left 30,388 violations, 82% of them in
-the quarter of the die that holds the window and the pickers of the
-intersection unit, where more than half of
-the global-route guides are wiring inside the four pickers, which sit over
-the window next to the values they select from (runs/first-signoff,
-sections 2 and 3).
+The block is **not signed off**. The RTL was frozen at commit `b3c93de`;
+commit `8d50505` then split each picker's value select into one module per
+window row and column register and made the picker's tag registers hold the
+row group, with run first-signoff and the sign-off command's `rtl` check as
+the reasons (runs/select-trees, design review section 2). Function, registers
+and cycles are unchanged, and the outline stays as frozen.
+
+Run first-signoff (frozen RTL, flow of commit `58eeec2`) is the last run
+with a routed block, a GDS and a whole sign-off run: SIGNOFF OPEN, with the
+misses listed in `signoff/pending`. Run closure builds the new netlist with
+the new power grid (commit `c63f520`) and reached global route with every
+20 um square under the congestion figure, 0 overflow after one extra
+iteration and -22.7 ps of setup before repair. Its detailed routing runs to
+convergence and stood at 4 violations after iteration 7 when this was
+written, so its timing ECO, final stage and sign-off have not run
+(runs/closure).
 
 ## Targets and results
 
-Bench figures come from the RTL of commit `b3c93de` (`make test`). Layout
-figures come from run first-signoff unless another run is named. Figures
-that rest on the typical-only abstract SRAM views, power and IR drop among
-them, are estimates.
+Bench figures come from the RTL of commit `8d50505` and the bench of commit
+`48ed347` (`make test`); they equal those of the frozen RTL. Layout figures
+come from run first-signoff unless another run is named; the sign-off
+figures of the new netlist are not yet measured. Figures that rest on the
+typical-only abstract SRAM views, power and IR drop among them, are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | routed without the ECO, func: SS -674.9 ps (TNS -90.3 ns, 489 endpoints), TT -349.0 ps, FF -158.4 ps; +7.0 ps after the tree (placement parasitics) | first-signoff |
+| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | routed without the ECO, func: SS -674.9 ps (TNS -90.3 ns, 489 endpoints), TT -349.0 ps, FF -158.4 ps (first-signoff); new netlist +12.4 ps after the tree, -22.7 ps at global route before repair (closure) | first-signoff, closure |
 | Hold, 8 ps | >= 0 | routed without the ECO: func SS -342.9 ps, TT -344.2 ps, FF -338.2 ps (671 endpoints); shift SS -345.9 ps, TT -347.1 ps, FF -340.0 ps | first-signoff |
-| Clock pin slew at TT | <= 60 ps | 1,142.8 ps at a window register, 925 of 18,799 pins over | first-signoff |
+| Clock pin slew at TT | <= 60 ps | routed: 1,142.8 ps at a window register, 925 of 18,799 pins over (first-signoff); new netlist at the slowest corner with estimated wires: 99.8 ps, 52 of 19,201 pins over (closure, global route) | first-signoff, closure |
 | Port-register clock arrival at SS | 5% of the period or 30 ps of the mean | tile 405.3 to 421.2 ps (mean 413.6), desc 411.3 to 420.2 (415.7), res 420.2 to 435.7 (432.0), ring 187.5 to 189.1 (188.2) | `make targets`, first-signoff |
 | Ring clock | 10 ns | met at placement | trial-route |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
 | Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) | `make opbuf` |
-| Outline | 1.2:1, fixed at RTL freeze | core 215.136 x 179.280 um, die 219.456 x 183.600 um (0.0403 mm2) | `flow/floorplan.py` on the frozen synthesis |
-| Starting utilization (cells, scan growth and macros over the core) | 56% | 55.8% | `scripts/check_floorplan.py` |
+| Outline | 1.2:1, fixed at RTL freeze; die at most 40,292.2 um2 | core 215.136 x 179.280 um, die 219.456 x 183.600 um (40,292.1 um2) | `flow/floorplan.py`, every netlist |
+| Starting utilization (cells, scan growth and macros over the core) | 56% | 55.8% frozen netlist, 56.6% new netlist | `scripts/check_floorplan.py`, `flow/floorplan.py` in closure |
 | SLVT share of cells | <= 28% | 13.6% of 114,079 cells in the final database | `scripts/vt_share.py`, first-signoff |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7 set in the flow | |
-| Global route overflow | 0 | 0 after 32 extra iterations, 1,470,174 um | first-signoff |
-| Detailed-routing violations | 0 | 30,388 after iterations 0 and 1 | first-signoff |
-| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 8.56% (54 mV), VSS 6.28%, worst at bank 0 of operand buffer B | first-signoff |
+| Global route overflow | 0 | 0 after 1 extra iteration, 1,015,056 um; highest 20 um square 33.5% of the tracks (figure 43%) | closure |
+| Detailed-routing violations | 0 | 4 after iteration 7, router still running (first-signoff: 30,388 after iterations 0 and 1) | closure |
+| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | routed, first grid: VDD 8.56% (54 mV), VSS 6.28%; placed estimate of the new grid: VDD 1.37% (8.7 mV), VSS 1.67% (10.5 mV) | first-signoff, power-grid |
 | Power at SS, sustained workload (estimate) | | 96.8 mW | first-signoff |
-| Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells (100,541 logic cells) | signoff `size` |
+| Synthesized cells | ceiling 1.5 x 96,000 | 109,697 cells frozen netlist (signoff `size`); 113,592 new netlist (synthesis report) | first-signoff, closure |
 
 ## Status
 
 Closed:
 
-- Specification, interface specification and design review table (`doc/`).
+- Specification, interface specification, integration notes and design
+  review table (`doc/`).
 - Bit-exact reference model and cycle model (`model/`), 65 tests.
-- Full RTL (`rtl/`) and the self-checking testbench (`tb/`), ten runs passing
-  under the sign-off command, with mutants caught at the bars (two survivors:
-  a leading-zero count node that only a zero sum reaches, and a reset value
-  that is already 0). Coverage of lines 99.6% and branches 99.4%, in `make test`.
+- Full RTL (`rtl/`) and the self-checking testbench (`tb/`), eleven runs
+  passing under the sign-off command, among them sums of exactly zero, with
+  mutants caught at the bars. The two survivors are equivalent: a reset value
+  that is already 0, and a leading-zero count node that no sum reaches
+  (specification, section 10.3). Coverage of lines 99.6% and branches 99.4%,
+  in `make test`.
 - Lane and operand buffer unit benches (`tests/lane`, `tests/opbuf`).
 - Scan: 16 chains (15 on `clk`, one on `ring_clk`) stitched after global
-  placement by `flow/scan_stitch.tcl`; the scan flush of every chain and the
-  four-state reset simulation in Icarus (`tests/netlist`) pass on the
-  stitched netlist in CI and on the final netlist (`make targets`); both
-  were seen to fail on broken copies.
+  placement by `flow/scan_stitch.tcl`, a buffer behind every scan input; the
+  scan flush of every chain and the four-state reset simulation in Icarus
+  (`tests/netlist`) pass on the stitched netlist in CI; both were seen to
+  fail on broken copies.
 - In the whole sign-off run of first-signoff (SIGNOFF OPEN): lock, size,
   bench, design, mutants, coverage, equivalence with the synthesized netlist,
   crossings, gate-level simulation, structure, placement, macros, grid,
   parasitics, power, corners, exceptions, constrained and goals pass; antenna
-  is not applicable, since the kit has no antenna rules.
-- Constraints for `func` and `shift`, a flow SDC that leaves the scan
-  controls free for repair, floorplan, power grid to M9, clock tree with the
-  macro clock pins on the register tree.
-- Placement with one site of padding a cell and the placer's routability mode
-  off, which spreads the window and the pickers to at most 61% cell area in
-  10 um squares (they reached 88% with it).
+  is not applicable, since the kit has no antenna rules. The `sdc` check
+  passes on that database with the func budget now given to the scan ports.
+- Congestion over the intersection unit, at global route (runs/select-trees,
+  runs/closure): each picker's select tree reduces within its window row, the
+  clock gates stand at their registers, the tree roots are BUFx12f and the
+  scan chains no longer hop across the window. The highest 20 um square holds
+  33.5% of its tracks in guides (first-signoff 58.0%, figure 43%).
+- Power grid with M6 and M7 straps over the macros and M8 and M9 at 5.4 um,
+  estimated before routing at 1.37% (VDD) and 1.67% (VSS) of static drop
+  (runs/power-grid, specification section 9).
+- Hand-off views (`make views`): GDS, abstract LEF, a Liberty model per
+  corner, netlists, SPEF and standalone SDC, so far made from the
+  first-signoff database (runs/views).
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- Routing: 30,388 detailed-routing violations, 11 DRC rules failing in the
-  sampled windows and 770 shorts in LVS. They lie mostly over the window and
-  the pickers, whose four pickers share the window's tracks (runs/first-signoff).
-- Timing, slew and capacitance: the timing ECO (`flow/eco.tcl`, `make final ECO=1`)
-  has not run to its end, so the routed block misses setup by 674.9 ps at SS on a picker
-  path and hold by up to 347.1 ps on window shift paths, and the window's
-  gated clock nets, which start from a knot of clock gates and BUFx24
-  buffers (runs/first-pass, section 5), reach 1,142.8 ps of slew. In a trial
-  of the ECO on the routed block its repair reached +0.9 ps of setup and left
-  -222.5 ps of hold at window registers before its routing
-  (runs/first-signoff, section 7).
-- IR drop: 8.56% on VDD and 6.28% on VSS at the supply pins of a corner
-  bank of operand buffer B, which the grid reaches only through M5 straps
-  over its M4 pins.
-- `rtl`: 4 lane tag registers differ from the RTL, through tag bits that hold
-  a picker's lane index, which synthesis removes as constants while the RTL's
-  unreset copies start at random.
-- `sdc`: the scan ports have no budget in `func`.
-- In run first-signoff 7 `scan_in` ports reach their first scan flop with
-  no buffer (`electrical`). `flow/scan_stitch.tcl` now adds a buffer at the
-  first flop of every chain whose input has none; the scan flush and the
-  four-state reset simulation pass on the stitched netlist, but the change has
-  not yet been routed.
-- `flow/scan_stitch.tcl` now names the scan-out buffers without brackets,
-  which the SPEF round trip loses; run first-signoff predates that and was
-  renamed once by its own script. The change has run through the scan stitch
-  and the scan flush in CI, not yet through routing.
-- The synthesized size is about 2.3 times the planned 48,000 cells (see the
+- The new netlist has no routed database yet: its detailed routing runs to
+  convergence and stood at 4 violations after iteration 7. Its timing ECO,
+  final stage, own target checks, views and sign-off run follow from that
+  database. Until then the routing, DRC, LVS, slack, clock, electrical, IR,
+  rtl and record rows of `signoff/pending` keep the first-signoff figures.
+- Timing ECO: `flow/eco.tcl` (`make final ECO=1`) has not run to its end on a
+  routed block, so `make final` takes the routed database as it is.
+- Clock pin slew: 52 register clock pins of the new netlist exceed 60 ps at
+  the flow's slowest corner with estimated wires, on three leaf buffers of the
+  register tree at the prepare units; the TT figure that the limit takes is
+  not yet measured.
+- The mixed scan groups cost hold buffers: 9,831 after the tree, against
+  4,339 in run first-signoff.
+- The hand-off views carry no OCV derate and no shift-mode model
+  (runs/views).
+- The synthesized size is about 2.4 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
 
 ## Operand buffer bank maps
@@ -118,9 +122,11 @@ instanced (`make kit-check`).
 
 ## SRAM power
 
-The power and IR analysis uses 5 mW for each `fakeram_256x64` (40 mW for
-eight) and 3 mW for each `fakeregfile_64x64` (6 mW for two). These figures are
-estimates, because the macros have abstract, typical-only views.
+The power and IR analysis counts each `fakeram_256x64` at its typical view's
+figure plus 5 mW for its array (7.42 mW a bank, 59.4 mW for eight) and each
+`fakeregfile_64x64` at its view's figure plus 3 mW (7.71 mW each)
+(specification, section 9.2). These figures are estimates, because the
+macros have abstract, typical-only views.
 
 ## Use
 
@@ -133,11 +139,11 @@ check for the withdrawn macro, and the sign-off command on the lock, the design
 rules, the testbench, its mutants and coverage. `make ci-flow` runs synthesis,
 the floorplan, placement and the scan stitch with their checks, then the scan
 flush and the four-state reset simulation of the stitched netlist.
-`make route` continues through detailed routing (the router's iterations 0
-and 1), and `make final` makes the final reports and the GDS from the routed
-database. `make final ECO=1` puts the timing ECO (`flow/eco.tcl`) on the
-routed block first. The ECO has not yet run to its end, so it is not the
-default.
+`make route` continues through detailed routing, which runs to
+convergence, and `make final` makes the final reports and the GDS from the
+routed database. `make final ECO=1` puts the timing ECO (`flow/eco.tcl`) on
+the routed block first; it has not yet run to its end, so it is not the
+default. `make views` writes the hand-off views of the final database.
 `make targets` runs the own checks of the targets that the sign-off command
 does not measure, and `make signoff` rebuilds every level from a clean
 checkout and runs them and the whole sign-off. Results go to `build/`.
