@@ -78,3 +78,22 @@ for 2.5 to 13.6 minutes each, and it had not ended (iteration 8 at 90%) when thi
 written, so there is no routed database yet, and the timing ECO, the final
 stage, the own target checks and the sign-off run of this netlist have not
 run.
+
+3 Routed block and sign-off
+===========================
+
+The router ended with 0 violations after iteration 8 (2 h 47 min at 12
+threads, 46.6 GB). ``make targets ECO=0`` passed: SLVT 14.84%, utilization
+at the floorplan 56.73%, port-register clock skew at most 16.6 ps, scan flush
+16 of 16 chains and the three four-state reset scenarios on the final
+netlist. The whole sign-off run without the timing ECO passed 20 checks,
+among them routing (0 shorts, 0 opens), drc, lvs, rtl (18,955 of 18,997
+registers proved, 0 differences in 64 random runs), ir (VDD 2.03%, VSS
+2.04%, estimates) and sdc. Setup is met at every corner (+13.2 ps at SS).
+Open: hold -3.3 ps at TT (4 endpoints) and -12.7 ps at FF (319), 10 clock
+pins over 60 ps at TT (worst 74.2 ps), 39 slew pins at scan-out buffers.
+
+The timing ECO on a copy of the routed database read setup -2.33 ps and
+hold -12.67 ps in the flow, repaired them to +0.24 ps and +5.0 ps with 1,281
+hold buffers, and was killed for lack of memory (exit 137) in its routing of
+9,419 nets while the sign-off run shared the machine.

@@ -16,15 +16,15 @@ row group, with run first-signoff and the sign-off command's `rtl` check as
 the reasons (runs/select-trees, design review section 2). Function, registers
 and cycles are unchanged, and the outline stays as frozen.
 
-Run first-signoff (frozen RTL, flow of commit `58eeec2`) is the last run
-with a routed block, a GDS and a whole sign-off run: SIGNOFF OPEN, with the
-misses listed in `signoff/pending`. Run closure builds the new netlist with
-the new power grid (commit `c63f520`) and reached global route with every
-20 um square under the congestion figure, 0 overflow after one extra
-iteration and -22.7 ps of setup before repair. Its detailed routing runs to
-convergence and stood at 4 violations after iteration 7 when this was
-written, so its timing ECO, final stage and sign-off have not run
-(runs/closure).
+Run closure (new netlist, new power grid, flow of commit `c63f520`) was
+routed to 0 violations and run through the whole sign-off without the timing
+ECO (`build/signoff/closure`): setup, routing, DRC, LVS, IR drop (VDD 2.03%,
+VSS 2.04%), rtl, sdc, power (96.4 mW, an estimate) and goals pass. Open:
+hold at TT (-3.3 ps, 4 endpoints) and FF (-12.7 ps, 319 endpoints), 10 clock
+pins over 60 ps of slew at TT (worst 74.2 ps), 39 slew pins at scan-out
+buffers, and the record (`signoff/pending`). The timing ECO repaired setup
+and hold in the flow, and its routing stopped when the machine ran out of
+memory (runs/closure).
 
 ## Targets and results
 
