@@ -38,7 +38,7 @@ STAGE_KEY = folder=$(or $(3),$(KEYS)) && mkdir -p $$folder && \
             $(PYTHON) flow/stage_key.py key $(1) --design $(DESIGN_JSON) --keys $(KEYS) $(2) > $$folder/$(1).new && \
             { cmp -s $$folder/$(1).new $$folder/$(1).key && rm $$folder/$(1).new || mv $$folder/$(1).new $$folder/$(1).key; }
 
-.PHONY: kit synth floorplan place cts grt route eco final power-sources targets signoff ci-flow check-floorplan report-paths flow-times FORCE
+.PHONY: kit synth floorplan place cts grt route eco final power-sources targets signoff ci-flow check-floorplan report-paths report-routed-paths flow-times FORCE
 FORCE:
 
 # Macro views, shared by every build folder
@@ -160,19 +160,24 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed block: extracted wires, repair at the slow and fast
-# corners, and the changed nets routed again (flow/eco.tcl). ASAP7 has no metal
-# fill, so the ECO writes the database that the final stage reads. With ECO=0
-# the routed database goes to the final stage as it is. That is the default
-# until the ECO has run on a routed block; ECO=1 runs it.
-ECO          ?= 0
+# Timing ECO on the routed block. ECO=vt, the default, runs flow/eco_vt.tcl:
+# extracted wires, and clock slew, slew and hold mended at the slow and fast
+# corners by swaps between threshold-voltage flavors of the same cells, so no
+# cell moves and no wire changes. ECO=route runs flow/eco.tcl, which repairs
+# with new cells and routes the changed nets again in the same session; its
+# detailed router has not converged on this block (runs/closure). ASAP7 has
+# no metal fill, so the ECO writes the database that the final stage reads.
+# With ECO=0 the routed database goes to the final stage as it is.
+ECO          ?= vt
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
 	@$(call STAGE_KEY,eco,--eco $(ECO))
 
 $(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
-ifeq ($(ECO),1)
+ifeq ($(ECO),vt)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco
+else ifeq ($(ECO),route)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 else
 	cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb
@@ -231,6 +236,11 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 # Worst placed paths by group
 report-paths: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_paths.tcl | tee $(FLOW_BUILD)/reports/paths.txt
+
+# Worst routed paths by group, on the final database
+report-routed-paths: $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/report_paths.tcl SGE_PATHS_ROUTED=1 RUN_LOG_NAME_STEM=routed_paths \
+	    | tee $(FLOW_BUILD)/reports/routed_paths.txt
 
 # Elapsed time of each stage
 flow-times:

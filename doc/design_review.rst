@@ -225,8 +225,8 @@ are listed in the table below with the same columns as above.
        from the first cycle, or the rtl check still differs.
      - Minor
      - None needed: no register holds them.
-     - The sign-off command's rtl check on the closure run
-     - pending
+     - The sign-off command's rtl check on the closure run: passes
+     - covered
    * - DR-19
      - The select stage crosses the window twice, out on the pick and slot
        selects and back on 8 x 16 row results, on the path that missed
@@ -234,22 +234,26 @@ are listed in the table below with the same columns as above.
      - Serious
      - The row selects now sit by their rows, which took the pickers off
        the worst paths at global route (run select-trees).
-     - Routed timing of the closure run
-     - pending
+     - Routed timing of the closure run: setup met at SS, TT and FF before
+       the ECO (+13.2 ps at SS, on the FP32 accumulation of lane 0, no
+       picker path among the worst)
+     - covered
    * - DR-20
      - The two column-register selects may stand far from the window and
        pull the pick select register both ways.
      - Minor
      - Duplicate the pick register for the Q side if placed timing shows
        it; not needed at global route of run select-trees.
-     - Routed timing of the closure run
-     - pending
+     - Routed timing of the closure run: setup met in both modes at every
+       corner before the ECO
+     - covered
    * - DR-21
      - The new module adds mutation sites and 40 instances for coverage.
      - Minor
      - None needed.
-     - Mutant and coverage checks in ``make test``
-     - pending
+     - Mutant and coverage checks in ``make test`` and in the whole sign-off
+       run of the closure run: both pass
+     - covered
    * - DR-22
      - The placement text and the flow comment said the density target
        spreads the selects over the core.

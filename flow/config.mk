@@ -136,6 +136,15 @@ export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 # Last iteration of the detailed router after the timing ECO, as many as the
 # routing stage may run.
 export ECO_ROUTE_END_ITERATION = 64
+# A clock buffer whose worst register clock pin reads more than this at the
+# slow corner is strengthened. The three leaf nets that broke the 60 ps TT
+# limit in run closure read 85 to 104 ps there, the next one 60 ps.
+export ECO_CLOCK_SLEW_PS       = 70
+# Rounds of hold repair by threshold-voltage swaps (flow/eco_vt.tcl), and the
+# setup slack at the slow corner that a cell's output must keep to be swapped
+# to a slower flavor, which slows it at every corner.
+export ECO_VT_HOLD_ROUNDS      = 6
+export ECO_VT_SETUP_GUARD_PS   = 30
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -1,11 +1,15 @@
 # -----------------------------------------------------------------------------
 # eco.tcl  Timing ECO on the routed block
 # -----------------------------------------------------------------------------
-# Reads the routed database, extracts its wires, repairs slew, capacitance,
+# Reads the routed database, extracts its wires, strengthens the clock buffers
+# whose register clock pins see too much slew, repairs slew, capacitance,
 # setup and hold at the slow and fast corners with the extracted parasitics,
-# reroutes only the nets whose pins changed or moved, and writes the database
-# that the final reports and the GDS start from (6_1_fill.odb).
+# and takes the wires off every net whose pins changed or moved. The global
+# router gives those nets new guides (saved as 5_4_eco.odb), the detailed
+# router routes them in the same session, and the result is 6_1_fill.odb,
+# which the final reports and the GDS start from.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SGE_FLOW)/eco_common.tcl
 load_design 5_route.odb 5_route.sdc
 
 set ::clock_tree_built 1
@@ -14,33 +18,49 @@ read_sdc $::env(SGE_SDC)
 set spef   $::env(RESULTS_DIR)/5_4_eco.spef
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 set block  [ord::get_db_block]
+file delete -force $report
 
 # -----------------------------------------------------------------------------
-# Parasitics of the routed wires, read for each corner
+# Clock buffers
 # -----------------------------------------------------------------------------
-proc extract_wires { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
+# The sign-off limit on clock slew is 60 ps at TT. In run closure, 10 register
+# clock pins were over it (worst 74.2 ps), all on three leaf nets of the
+# register tree, each driven by a BUFx12f: clkbuf_leaf_135 (6 sinks over
+# 31 x 8 um), clkbuf_leaf_289 (17 sinks over 24 x 17 um, with a transpose
+# macro's read clock at 92 ps) and clkbuf_leaf_123 (17 sinks over 14 x 8 um).
+# The ECO loads the slow and fast corners only. At the slow corner, with the
+# routed wires, those three nets read 85 to 104 ps at their worst sink, and
+# the next leaf net 60 ps (52.5 ps at TT). Each BUFx12f whose net reaches
+# a register clock pin with more than ECO_CLOCK_SLEW_PS at the
+# slow corner becomes a BUFx24 (half the output resistance of a BUFx12f);
+# the repair below then sees the new arrivals.
+set clock_buffer BUFx24_ASAP7_75t_L
+
+# Register clock pins on a net, and the worst slew at any of its sinks (ps)
+proc clock_sink_slew { net } {
+  set worst 0.0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      error "eco: no timing pin for $name"
+    }
+    if { [[$iterm getMTerm] getName] in {CLK clk rclk wclk} } {
+      incr registers
+    }
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
   }
+  return [list $registers $worst]
 }
 
-proc timing_summary { title } {
-  set lines [list "== $title"]
-  foreach name [sta::scenes] {
-    set corner [sta::find_scene $name]
-    lappend lines [format "%-6s setup WNS %9.2f ps  TNS %12.2f ps  hold WNS %9.2f ps  TNS %12.2f ps" $name \
-                     [expr { [sta::worst_slack_scene $corner max] * 1e12 }] \
-                     [expr { [sta::total_negative_slack_scene_cmd $corner max] * 1e12 }] \
-                     [expr { [sta::worst_slack_scene $corner min] * 1e12 }] \
-                     [expr { [sta::total_negative_slack_scene_cmd $corner min] * 1e12 }]]
-  }
-  lappend lines "max slew violations [sta::max_slew_violation_count]  max capacitance violations [sta::max_capacitance_violation_count]"
-  foreach line $lines { puts $line }
-  return $lines
-}
+extract_wires $spef
+append_report $report [timing_summary "routed, before the ECO"]
+
+remove_fillers
 
 # What each net connects to, and where each instance stands, so that only
 # nets whose pins changed or moved are rerouted.
@@ -61,25 +81,93 @@ proc net_signatures { block } {
   }
   return $signatures
 }
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-extract_wires $spef
-set summary [timing_summary "routed, before the ECO"]
+global_route -start_incremental
+
+# Only new and resized cells, and the cells beside a resized one, are
+# legalized: every other placed cell is locked for the detailed placer, so
+# that its wires stay (in the first ECO attempt, legalizing 1,281 hold buffers
+# among free cells left 9,419 nets to route again). Cells within 2 um of a
+# resized cell in its row stay free too.
+proc legalize_changed { block masters } {
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      set box [$inst getBBox]
+      lappend resized [list [expr { [$box xMin] - 2000 }] [$box yMin] [expr { [$box xMax] + 2000 }] [$box yMax]]
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name] } {
+      continue
+    }
+    if { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set beside 0
+    foreach area $resized {
+      lassign $area x0 y0 x1 y1
+      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+        set beside 1
+        break
+      }
+    }
+    if { !$beside } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $resized] cells resized, [llength $locked] cells locked for the detailed placer"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+set upsized {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match BUFx12f_* $master] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lassign [clock_sink_slew $net] registers worst
+  if { $registers > 0 && $worst > $::env(ECO_CLOCK_SLEW_PS) } {
+    lappend upsized [format "%-40s %s -> %s  %3d sinks  %6.1f ps at the slow corner" [$inst getName] \
+                       $master $clock_buffer [expr { [llength [$net getITerms]] - 1 }] $worst]
+    $inst swapMaster [[ord::get_db] findMaster $clock_buffer]
+  }
+}
+append_report $report [list "== clock buffers strengthened: [llength $upsized]" {*}$upsized]
+puts "eco: [llength $upsized] clock buffers strengthened"
+
+# The strengthened buffers are legalized before the repair, which then sees
+# their new places.
+legalize_changed $block $masters
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-remove_fillers
-set before [net_signatures $block]
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-global_route -start_incremental
+# The ECO places without the flow's one-site padding. With it, the detailed
+# placer twice left a strengthened clock buffer overlapping a neighbour and
+# once a neighbour without its padding (DPL-0033), though it reported every
+# cell placed; the cells that stay locked keep the spacing they have.
 repair_design_helper
 repair_timing_helper
-detailed_placement
-check_placement -verbose
+legalize_changed $block $masters
 
 # Nets whose pins changed, whose cells were resized, or whose cells moved lose
 # their wires and are routed again.
@@ -99,6 +187,17 @@ dict for {name pins} $after {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
+append_report $report [list "nets to route again: $rerouted"]
+
+# The repaired database, with the new guides of the changed nets. The routing
+# below runs in the same session: a detailed router started from this file in
+# a new session took the guides of every net and stood at 1,521,386
+# violations at 40% of its first iteration, with 45.6 GB.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 detailed_route {*}$route_args
@@ -114,15 +213,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# -----------------------------------------------------------------------------
-# Result
-# -----------------------------------------------------------------------------
 extract_wires $spef
-lappend summary {*}[timing_summary "routed, after the ECO"]
-lappend summary "nets routed again: $rerouted"
-set handle [open $report w]
-puts $handle [join $summary "\n"]
-close $handle
+append_report $report [timing_summary "routed, after the ECO"]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

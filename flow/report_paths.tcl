@@ -1,11 +1,20 @@
 # -----------------------------------------------------------------------------
-# report_paths.tcl  Worst placed paths by group at the slow corner
+# report_paths.tcl  Worst paths by group at the slow corner
 # -----------------------------------------------------------------------------
 # make report-paths runs this through the flow's run target, which sets the
-# results folder and the corner lists.
+# results folder and the corner lists, on the placed database with estimated
+# wires; make report-routed-paths (SGE_PATHS_ROUTED=1) on the final database
+# with its extracted wires, read for each corner.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+if { [info exists ::env(SGE_PATHS_ROUTED)] && $::env(SGE_PATHS_ROUTED) } {
+  load_design 6_final.odb 6_final.sdc
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} else {
+  load_design 3_place.odb 3_place.sdc
+  estimate_parasitics -placement
+}
 
 # Registers whose name matches one of the patterns, escapes removed
 proc registers_matching { patterns } {
@@ -55,6 +64,14 @@ report_checks -path_delay max -corner slow -digits 1 -to [all_outputs]
 
 puts "\n==== endpoints by slack"
 report_checks -path_delay max -corner slow -digits 1 -group_path_count 40 -format end
+
+puts "\n==== hold at the fast corner: lane, register to register"
+report_checks -path_delay min -corner fast -digits 1 -from $lanes -to $lanes
+
+puts "\n==== hold at the fast corner: operand read"
+report_checks -path_delay min -corner fast -digits 1 -from $address -to $macros
+report_checks -path_delay min -corner fast -digits 1 -from $macros -to $capture
+report_checks -path_delay min -corner fast -digits 1 -from $capture -to $gather
 
 puts "\n==== summary"
 report_worst_slack -max

@@ -33,7 +33,7 @@ STAGES = {
     "grt":         ("cts",         ["Routing"],               ["flow/pre_global_route.tcl",
                                                                "flow/post_global_route.tcl"]),
     "route":       ("grt",         ["Detailed routing"],      []),
-    "eco":         ("route",       ["ECO"],                   ["flow/eco.tcl"]),
+    "eco":         ("route",       ["ECO"],                   ["flow/eco.tcl", "flow/eco_vt.tcl", "flow/eco_common.tcl"]),
     "final":       ("eco",         ["Finishing"],             ["flow/layer_rc.tcl"]),
 }
 
@@ -90,7 +90,7 @@ def key(stage, arguments):
     if stage == "kit":
         digest.update(os.environ.get("FLOW_HOME", "").encode())
     if stage == "eco":
-        # Whether the timing ECO runs or the routed database is taken as it is
+        # Which timing ECO runs, or whether the routed database is taken as it is
         digest.update(f"eco={arguments.eco}".encode())
     for name in inputs:
         path = Path(name)
@@ -111,7 +111,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--keys", default="build/flow/keys")
     parser.add_argument("--netlist", default="")
-    parser.add_argument("--eco", choices=["0", "1"], default="1")
+    parser.add_argument("--eco", choices=["0", "vt", "route"], default="vt")
     arguments = parser.parse_args()
     if arguments.command == "files":
         print(" ".join(design(arguments.design)["files"]))

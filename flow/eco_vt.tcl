@@ -1,0 +1,316 @@
+# -----------------------------------------------------------------------------
+# eco_vt.tcl  Timing ECO on the routed block by threshold-voltage swaps
+# -----------------------------------------------------------------------------
+# Reads the routed database, extracts its wires and mends clock slew, slew and
+# hold at the slow and fast corners by swapping cells between the R, L and SL
+# flavors of the same cell. The flavors share one layout apart from the
+# threshold-voltage implant, so no cell moves and no wire changes; the result
+# is 6_1_fill.odb, which the final reports and the GDS start from.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SGE_FLOW)/eco_common.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(SGE_SDC)
+
+set spef   $::env(RESULTS_DIR)/5_4_eco.spef
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+file delete -force $report
+
+extract_wires $spef
+append_report $report [timing_summary "routed, before the ECO"]
+
+# A swap in this session can leave the timing of its nets wrong: after 13
+# swaps the session read setup -1,254 ps at the slow corner, and the saved
+# database, read again with the same parasitics, -2.33 ps. The parasitics are
+# therefore read again after every group of swaps, and each decision rests on
+# timing read before its group.
+proc refresh { spef } {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Flavor of a master name, and the same cell in another flavor ("" if none)
+proc flavor { master } {
+  if { [regexp {_ASAP7_75t_(R|L|SL)$} $master -> suffix] } {
+    return $suffix
+  }
+  return ""
+}
+proc in_flavor { master suffix } {
+  set name [regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$suffix"]
+  if { $name eq $master || [[ord::get_db] findMaster $name] eq "NULL" } {
+    return ""
+  }
+  return $name
+}
+set slower [dict create SL L L R]
+set faster [dict create R L L SL]
+
+# Every swap is logged: instance, old master, new master, reason
+set swaps {}
+proc swap { inst master reason } {
+  global swaps
+  lappend swaps [format "%-56s %-26s -> %-26s %s" [$inst getName] [[$inst getMaster] getName] $master $reason]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc output_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+proc is_register { inst } {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|fake)} [[$inst getMaster] getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+# The sign-off limit on clock slew is 60 ps at TT. In run closure, 10 register
+# clock pins were over it (worst 74.2 ps), all on three leaf nets of the
+# register tree, each driven by a BUFx12f in L: clkbuf_leaf_135 (6 sinks over
+# 31 x 8 um), clkbuf_leaf_289 (17 sinks over 24 x 17 um, with a transpose
+# macro's read clock at 92 ps) and clkbuf_leaf_123 (17 sinks over 14 x 8 um).
+# The ECO loads the slow and fast corners only. At the slow corner, with the
+# routed wires, those three nets read 85 to 104 ps at their worst sink, and
+# the next leaf net 60 ps (52.5 ps at TT). Each clock buffer whose register
+# clock pins read more than ECO_CLOCK_SLEW_PS at the slow corner, and the
+# buffer that drives it, become SL.
+proc clock_sink_slew { net } {
+  set worst 0.0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      error "eco: no timing pin for $name"
+    }
+    if { [[$iterm getMTerm] getName] in {CLK clk rclk wclk} } {
+      incr registers
+    }
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return [list $registers $worst]
+}
+proc driver_of { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+set clock_lines {}
+set clock_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match BUFx12f_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lassign [clock_sink_slew $net] registers worst
+  if { $registers == 0 || $worst <= $::env(ECO_CLOCK_SLEW_PS) } {
+    continue
+  }
+  lappend clock_nets [list $inst $net $worst]
+}
+foreach item $clock_nets {
+  lassign $item inst net worst
+  set upstream [driver_of [$inst findITerm A]]
+  foreach buffer [list $inst $upstream] {
+    if { $buffer eq "" } {
+      continue
+    }
+    set master [[$buffer getMaster] getName]
+    set target [in_flavor $master SL]
+    if { $target ne "" } {
+      swap $buffer $target "clock slew [format %.1f $worst] ps at [$inst getName]"
+    }
+  }
+}
+refresh $spef
+foreach item $clock_nets {
+  lassign $item inst net worst
+  lassign [clock_sink_slew $net] registers after
+  lappend clock_lines [format "%-40s %3d sinks  %6.1f ps -> %6.1f ps at the slow corner" [$inst getName] \
+                         [expr { [llength [$net getITerms]] - 1 }] $worst $after]
+}
+append_report $report [list "== clock nets over ECO_CLOCK_SLEW_PS: [llength $clock_lines]" {*}$clock_lines]
+
+# -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+# Text that a report command prints; an error in it stops the ECO
+proc report_text { command } {
+  sta::redirect_string_begin
+  set code [catch { {*}$command } message]
+  set text [sta::redirect_string_end]
+  if { $code } {
+    error "eco: $command failed: $message"
+  }
+  return $text
+}
+
+# Pins that a report lists as VIOLATED, the first word of each such line
+proc violating_pins { command } {
+  set pins {}
+  foreach line [split [report_text $command] "\n"] {
+    if { [string match "*(VIOLATED)*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The driver of each net with a pin over its slew limit at the slow corner
+# takes the next faster flavor, up to SL, while the net still breaks it.
+set slew_rounds 0
+while { $slew_rounds < 3 } {
+  set drivers {}
+  foreach name [violating_pins {report_check_types -max_slew -violators -corner slow}] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set changed 0
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [is_register $inst] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set suffix [flavor $master]
+    if { ![dict exists $faster $suffix] } {
+      continue
+    }
+    set target [in_flavor $master [dict get $faster $suffix]]
+    if { $target ne "" } {
+      swap $inst $target "slew"
+      incr changed
+    }
+  }
+  incr slew_rounds
+  if { $changed == 0 } {
+    break
+  }
+  refresh $spef
+}
+
+# -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+# For each endpoint under the hold margin, the cells of its data path, from
+# the endpoint back through single-input cells to the first cell with more
+# inputs or to the launching register, take the next slower flavor, one cell
+# an endpoint a round.
+set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) }]
+
+proc hold_endpoints { margin } {
+  set text [report_text [list report_checks -path_delay min -slack_max $margin -group_path_count 100000 \
+                           -endpoint_path_count 1 -format end]]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [llength $line] >= 4 && ([string match "*(VIOLATED)*" $line] || [string is double -strict [lindex $line end]]) } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Instances of the data path into an endpoint pin, nearest first
+proc path_cells { endpoint } {
+  set cells {}
+  set pin [get_pins -quiet $endpoint]
+  if { $pin eq "" } {
+    return $cells
+  }
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if { $inst eq "NULL" } {
+      break
+    }
+    lappend cells $inst
+    if { [is_register $inst] } {
+      break
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if { [llength $inputs] != 1 } {
+      break
+    }
+    set pin $inputs
+  }
+  return $cells
+}
+
+set setup_guard $::env(ECO_VT_SETUP_GUARD_PS)
+set hold_rounds 0
+while { $hold_rounds < $::env(ECO_VT_HOLD_ROUNDS) } {
+  set endpoints [hold_endpoints $hold_margin]
+  puts "eco: round $hold_rounds, [llength $endpoints] endpoints under the hold margin"
+  # One cell an endpoint, chosen on the timing read before the round: the
+  # nearest cell of its path that has a slower flavor and whose output keeps
+  # more than ECO_VT_SETUP_GUARD_PS of setup slack
+  set chosen [dict create]
+  foreach endpoint $endpoints {
+    foreach inst [path_cells $endpoint] {
+      set master [[$inst getMaster] getName]
+      set suffix [flavor $master]
+      if { ![dict exists $slower $suffix] || [string match {ICG*} $master] || [string match {fake*} $master] } {
+        continue
+      }
+      set target [in_flavor $master [dict get $slower $suffix]]
+      set output [output_pin $inst]
+      if { $target eq "" || $output eq "" || [get_property $output slack_max] <= $setup_guard } {
+        continue
+      }
+      if { ![dict exists $chosen [$inst getName]] } {
+        dict set chosen [$inst getName] [list $inst $target $endpoint]
+      }
+      break
+    }
+  }
+  dict for {name item} $chosen {
+    lassign $item inst target endpoint
+    swap $inst $target "hold at $endpoint"
+  }
+  incr hold_rounds
+  if { [dict size $chosen] == 0 } {
+    break
+  }
+  refresh $spef
+}
+set left [hold_endpoints 0]
+
+append_report $report [concat [list "== swaps: [llength $swaps]"] $swaps]
+append_report $report [timing_summary "after the swaps"]
+append_report $report [list "hold endpoints under 0 in the flow: [llength $left]" {*}[lrange $left 0 49]]
+puts "eco: [llength $swaps] swaps, [llength $left] hold endpoints under 0"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
