@@ -191,13 +191,12 @@ while { $slew_rounds < 3 } {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     }
   }
   set changed 0
-  foreach name [lsort -unique $drivers] {
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" || [is_register $inst] } {
+  foreach inst [lsort -unique $drivers] {
+    if { $inst eq "NULL" || $inst eq "" || [is_register $inst] } {
       continue
     }
     set master [[$inst getMaster] getName]
@@ -251,8 +250,8 @@ proc path_cells { endpoint } {
     if { [llength $driver] != 1 } {
       break
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-    if { $inst eq "NULL" } {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { $inst eq "NULL" || $inst eq "" } {
       break
     }
     lappend cells $inst
