@@ -160,15 +160,18 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed block. ECO=vt, the default, runs flow/eco_vt.tcl:
-# extracted wires, and clock slew, slew and hold mended at the slow and fast
-# corners by swaps between threshold-voltage flavors of the same cells, so no
-# cell moves and no wire changes. ECO=route runs flow/eco.tcl, which repairs
-# with new cells and routes the changed nets again in the same session; its
-# detailed router has not converged on this block (runs/closure). ASAP7 has
-# no metal fill, so the ECO writes the database that the final stage reads.
-# With ECO=0 the routed database goes to the final stage as it is.
-ECO          ?= vt
+# Timing ECO on the routed block. ECO=vt runs flow/eco_vt.tcl: extracted
+# wires, and clock slew, slew and hold mended at the slow and fast corners by
+# swaps between threshold-voltage flavors of the same cells, so no cell moves
+# and no wire changes. On run closure it met the slew limit and brought hold
+# to -7.2 ps at FF, but its GDS failed the sign-off's drc and lvs checks,
+# which the unswapped block passes (runs/closure), so it is not the default.
+# ECO=route runs flow/eco.tcl, which repairs with new cells and routes the
+# changed nets again in the same session; its detailed router has not
+# converged on this block. ASAP7 has no metal fill, so the ECO writes the
+# database that the final stage reads. With ECO=0, the default, the routed
+# database goes to the final stage as it is.
+ECO          ?= 0
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
@@ -214,7 +217,9 @@ targets: $(RESULTS)/6_final.gds
 	PORT_ODB=$(RESULTS)/6_final.odb PORT_SPEF=$(RESULTS)/6_final.spef PORT_REPORT=$(FLOW_BUILD)/targets/port_clocks.txt \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/port_clocks.tcl > $(FLOW_BUILD)/targets/port_clocks.log
 	cat $(FLOW_BUILD)/targets/port_clocks.txt
-	$(MAKE) --no-print-directory opbuf power-sources scan-flush reset-x
+	$(MAKE) --no-print-directory opbuf power-sources
+	$(MAKE) --no-print-directory scan-flush reset-x NETLIST=$(RESULTS)/6_final.v \
+	    NETLIST_RESULTS=$(RESULTS) CHAINS=$(RESULTS)/scan_chains.json NETLIST_BUILD=$(FLOW_BUILD)/netlist
 
 # Every level from a clean checkout to the GDS, the own target checks, the
 # hand-off views and the whole sign-off run. The views are made once the

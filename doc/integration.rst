@@ -144,17 +144,17 @@ below, and the chip's bump map must put a bump of the right rail over each.
 The static drop limit is 3% per rail at SS, 18.9 mV at 0.63 V, from the bumps
 to the cells, and the block takes all of it. The drop of the chip's own grid
 and package up to the bumps is not part of it and comes on top. In run
-first-signoff the block dropped 8.56% (54 mV) on VDD and 6.28% (39.6 mV) on
-VSS, worst at bank 0 of operand buffer B, with the sustained workload's
-activity and the stated macro power. The item is open, and a redesign of the
-block's grid is under way. These drop figures are estimates, because the
-macro power is a stated figure.
+closure the routed block dropped 2.03% (12.8 mV) on VDD and 2.04% (12.8 mV)
+on VSS with the sustained workload's activity and the stated macro power, so
+it takes about two thirds of the limit. In run first-signoff, with the
+earlier grid, it dropped 8.56% and 6.28%. These drop figures are estimates,
+because the macro power is a stated figure.
 
 3.4 Power
 ---------
 
-In run first-signoff the block drew 96.78 mW at SS on the sustained
-workload. The macros are counted at 5 mW for each ``fakeram_256x64`` and
+In run closure the block drew 96.39 mW at SS on the sustained workload
+(first-signoff 96.78 mW). The macros are counted at 5 mW for each ``fakeram_256x64`` and
 3 mW for each ``fakeregfile_64x64``, 46 mW in all. All of these figures are
 estimates, because the macros have only abstract, typical views.
 
@@ -435,20 +435,17 @@ files.
 9 Open items
 ============
 
-The block is not signed off, and the views come from a database that misses
-the items listed below. They are taken from the whole sign-off run of run
-first-signoff, which ended SIGNOFF OPEN.
+The block is not signed off. The views come from the first-signoff database,
+which missed routing, DRC, LVS, timing, slew and IR drop by wide margins. The
+best routed block since, run closure, passes routing, DRC, LVS and IR drop
+(section 3.3) and meets setup at every corner, and misses the items listed
+below in its whole sign-off run; its views have not been made yet.
 
-* Routing: 30,388 detailed-routing violations, 770 shorts in LVS and 11 DRC
-  rules failing in the sampled windows, mostly over the intersection unit's
-  window and pickers.
-* Timing: setup at SS misses by 674.9 ps on picker paths, hold by up to
-  347.1 ps on shift paths inside the window, and the window's gated clock
-  nets reach 1,142.8 ps of slew at TT.
-* Electrical: 4,816 pins over the slew limit and 384 over the capacitance
-  limit at SS, and 7 ``scan_in`` ports that reach their first scan flop with
-  no buffer.
-* IR drop: 8.56% on VDD and 6.28% on VSS against 3% (section 3.3).
+* Hold: -3.3 ps at TT (4 endpoints, ``scan_in[1]`` into a column register)
+  and -12.7 ps at FF (319 endpoints, worst at an operand bank's write data).
+* Clock slew: 10 register clock pins over 60 ps at TT, worst 74.2 ps, on
+  three leaf nets of the register tree.
+* Slew: 39 pins over 320 ps at SS, worst at the scan-out buffer of chain 3.
 
 The views of a closed block will differ in their timing, and the chip's
 budgets and margins should be checked again with them.

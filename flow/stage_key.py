@@ -111,7 +111,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--keys", default="build/flow/keys")
     parser.add_argument("--netlist", default="")
-    parser.add_argument("--eco", choices=["0", "vt", "route"], default="vt")
+    parser.add_argument("--eco", choices=["0", "vt", "route"], default="0")
     arguments = parser.parse_args()
     if arguments.command == "files":
         print(" ".join(design(arguments.design)["files"]))

@@ -30,7 +30,8 @@ first iteration with the router violations shown).
    first-signoff  final, GDS      -0.675     -90.3      -0.347      0         30,388 (e)  16,476 (final)
    select-trees   global route    -0.076     -4.10      -0.014      0         n/a         16,876 (tree)
    closure        global route    -0.023     -0.17      -0.017      0         n/a         16,842 (grt)
-   closure        detailed route  not read   not read   not read    0         4 (f)       not read
+   closure        final, GDS      +0.013     0.000      -0.0127     0         0 (f)       not read
+   closure        ECO by swaps    +0.013     0.000      -0.0072     0         (g)         not read
    =============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -52,6 +53,9 @@ both modes at SS, TT and FF).
 
 The select-trees row is trial S3 of that record, at global route without
 repair. The closure rows are the new picker netlist with the new power grid;
-(f) is the count after iteration 7 of a detailed route that runs to
-convergence and had not ended when the row was written, so its timing was not
-read.
+(f) is the router's count at its end, after iteration 8; the timing beside
+it is that of the whole sign-off run without the timing ECO (setup at SS in
+func, hold the worst of both modes and corners, at FF). (g) is the timing
+ECO by threshold-voltage swaps (``ECO=vt``) on that database: its sign-off
+run failed routing (corner spacing on M2 to M6), drc and lvs, which the
+unswapped block passes.

@@ -85,15 +85,107 @@ run.
 The router ended with 0 violations after iteration 8 (2 h 47 min at 12
 threads, 46.6 GB). ``make targets ECO=0`` passed: SLVT 14.84%, utilization
 at the floorplan 56.73%, port-register clock skew at most 16.6 ps, scan flush
-16 of 16 chains and the three four-state reset scenarios on the final
-netlist. The whole sign-off run without the timing ECO passed 20 checks,
+16 of 16 chains and the three four-state reset scenarios; those two
+simulations, it was found later, ran on the netlist of the default build
+folder (an earlier run), not on this one, and were run again only on the
+``ECO=vt`` netlist of section 4, where both pass. The whole sign-off run without the timing ECO passed 20 checks,
 among them routing (0 shorts, 0 opens), drc, lvs, rtl (18,955 of 18,997
 registers proved, 0 differences in 64 random runs), ir (VDD 2.03%, VSS
 2.04%, estimates) and sdc. Setup is met at every corner (+13.2 ps at SS).
 Open: hold -3.3 ps at TT (4 endpoints) and -12.7 ps at FF (319), 10 clock
 pins over 60 ps at TT (worst 74.2 ps), 39 slew pins at scan-out buffers.
 
-The timing ECO on a copy of the routed database read setup -2.33 ps and
-hold -12.67 ps in the flow, repaired them to +0.24 ps and +5.0 ps with 1,281
-hold buffers, and was killed for lack of memory (exit 137) in its routing of
-9,419 nets while the sign-off run shared the machine.
+The routed slack of the paths that the requirements name as risks, read by
+``make report-routed-paths`` on the final database without the ECO (slow
+corner, extracted wires, ps):
+
+.. table:: Routed slack of the read cycles and the accumulation loop
+
+   ================================================  ========
+   Path                                              Setup
+   ================================================  ========
+   Read cycle 1: bank address register to macro      +864.8
+   Read cycle 2: macro access to slice capture       +751.8
+   Read cycle 3: gather wire and 4:1 slice select    +669.9
+   FP32 accumulation, lane register to register      +13.2
+   ================================================  ========
+
+The worst path of the block is the FP32 accumulation of lane 0
+(``augend[25]`` to ``add/value[23]``); the three read cycles keep more than
+half of the period.
+
+4 Timing ECO
+============
+
+The ECO starts from the routed database of section 3. The flow reads it with
+extracted wires at the slow and fast corners as setup -2.33 ps (TNS
+-3.84 ps) and fast-corner hold -12.67 ps (TNS -1,052.89 ps, 1,453 endpoints
+under the 5 ps margin), with 39 slew violations. Four attempts were made.
+
+.. table:: Timing ECO attempts
+
+   =====  ================================================  =================================================
+   Try    What                                              Result
+   =====  ================================================  =================================================
+   A      Repair with new hold buffers, legalization of     Killed for lack of memory (exit 137) at 20% of
+          all cells, routing in the same session            the router's first iteration, 9,419 nets to
+          (``flow/eco.tcl`` of commit ``c63f520``)          route again, while a sign-off run shared the
+                                                            machine
+   B      Three slow leaf buffers to BUFx24, 1,307 hold     Legalization with the flow's one-site padding
+          buffers, unchanged cells locked for the           left the widened buffers overlapping locked
+          detailed placer                                   neighbours (DPL-0033) three times; without the
+                                                            padding, 2,641 nets to route again
+   C      B routed: in the same session, from the saved     The detailed router stood at 1,521,386
+          repair in a new session, and with the guides of   violations at 30% of its first iteration, with
+          the routed nets cleared                           45 GB, in all three; on the unchanged routed
+                                                            database the same router stood at 399. Stopped;
+                                                            the cause was not found
+   D      Swaps between the R, L and SL flavors of the      Below; kept as ``ECO=vt``, not the default
+          same cells, no cell moved and no wire changed
+          (``flow/eco_vt.tcl``)
+   =====  ================================================  =================================================
+
+Try D (``make final ECO=vt`` on the routed database of section 3, flow of commit
+``1e2ed1f``) swapped 221 cells
+(``5_4_eco.rpt``):
+
+- the three leaf buffers of the slow clock nets and the buffer that drives
+  each, from L to SL. At the slow corner their worst sinks went from 104.0,
+  94.3 and 85.1 ps to 98.7, 85.9 and 76.6 ps, 5 to 10% less, which is not
+  enough for the 60 ps TT limit;
+- four slew drivers to a faster flavor, among them the scan-out buffers of
+  chains 3 and 4: 39 slew violations to 0;
+- 211 cells to a slower flavor for hold in three rounds (143 scan flops
+  SDFHx1 from L to R, 68 buffers from L to R): the endpoints under the 5 ps
+  margin went from 271 to 39, then 16, and the fourth round found no cell
+  with a slower flavor and 30 ps of setup slack on the remaining paths.
+  Fast-corner hold went from -12.67 ps (TNS -1,052.89 ps) to -5.13 ps (TNS
+  -38.84 ps); setup stayed at -2.33 ps in the flow.
+
+The first version of the hold loop found cells by their timing names, which
+the database escapes where they hold brackets, and so swapped only 3 of them.
+
+The whole sign-off run on the swapped block (``build/signoff/eco``, 41 min
+at ``-j 8``) ended SIGNOFF FAIL. Hold improved to -1.7 ps at TT (1 endpoint,
+``scan_in[1]`` into a column register) and -7.2 ps at FF (18 endpoints);
+electrical passed; the clock slew at TT improved to 5 pins over, worst
+70.3 ps at ``u_prepare_p/d2_info[8]``. But three checks that the unswapped
+block passes failed:
+
+- routing: corner spacing on M2 to M6 (1,148 on M2, 7,349 on M3, 1,530 on
+  M4), most along leaf clock nets of the column registers and the window;
+- drc: V1.M2.EN.2 22,783 times, M3.S.6 1,595, M2.S.6 275, V1.S.3 3, and 21
+  M2 wires of the database missing from the GDS;
+- lvs: the same 21 missing wires.
+
+The swapped flavors' LEF views differ from the L views only in their
+threshold-voltage layers (SDFHx1 compared), and the routed database that the
+ECO read is unchanged (same checksum as the one that passed). The cause was
+not found in this run, so the swap ECO stays available as ``ECO=vt`` and
+``make final`` keeps the routed database as it is (``ECO=0``).
+
+In the ECO session, swaps left the timing of the swapped cells' nets wrong:
+after 13 swaps the session read setup -1,254 ps at the slow corner, and the
+saved database, read again with the same parasitics, -2.33 ps. The ECO
+therefore reads the parasitics again after each group of swaps and decides
+each group on the timing read before it.
