@@ -160,31 +160,53 @@ $(KEYS)/route.key: $(KEYS)/grt.key FORCE
 $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed block. ECO=vt runs flow/eco_vt.tcl: extracted
-# wires, and clock slew, slew and hold mended at the slow and fast corners by
-# swaps between threshold-voltage flavors of the same cells, so no cell moves
-# and no wire changes. On run closure it met the slew limit and brought hold
-# to -7.2 ps at FF, but its GDS failed the sign-off's drc and lvs checks,
-# which the unswapped block passes (runs/closure), so it is not the default.
-# ECO=route runs flow/eco.tcl, which repairs with new cells and routes the
-# changed nets again in the same session; its detailed router has not
-# converged on this block. ASAP7 has no metal fill, so the ECO writes the
-# database that the final stage reads. With ECO=0, the default, the routed
-# database goes to the final stage as it is.
-ECO          ?= 0
+# Timing ECO on the routed block. flow/extract.tcl writes the parasitics of
+# a routed database in a session that saves no database, since the extractor
+# rewrites every wire of the database in memory (runs/closure, section 5).
+# ECO=vt, the default, runs flow/eco_vt.tcl on the routed database: clock
+# slew, slew and hold mended at the slow and fast corners by swaps between
+# threshold-voltage flavors of the same cells, so no cell moves and no wire
+# changes, and the wire signature of its result must equal that of its input.
+# ECO=route first runs flow/eco.tcl, which strengthens the slow clock leaves,
+# slows input buffers for hold and routes the changed nets again in the same
+# session (5_5_eco_route.odb), and then the swaps on its result; its detailed
+# router has not yet been run to its end on this block (runs/closure). ASAP7
+# has no metal fill, so the ECO writes the database that the final stage
+# reads. With ECO=0 the routed database goes to the final stage as it is.
+ECO          ?= vt
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
 	@$(call STAGE_KEY,eco,--eco $(ECO))
 
+# Parasitics of $(1).odb, then its swaps into 6_1_fill.odb, with the wires
+# compared
+ECO_SWAPS = rm -f $(RESULTS)/$(1).spef && \
+  SGE_ECO_FROM=$(1) $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract && \
+  SGE_ECO_FROM=$(1) SGE_ECO_TO=6_1_fill $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
+  $(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
+      --odb $(RESULTS)/$(1).odb --output $(FLOW_BUILD)/wires_before_swaps.txt && \
+  $(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
+      --odb $(RESULTS)/6_1_fill.odb --output $(FLOW_BUILD)/wires_after_swaps.txt && \
+  { cmp $(FLOW_BUILD)/wires_before_swaps.txt $(FLOW_BUILD)/wires_after_swaps.txt || \
+    { mv $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.rejected.odb; \
+      echo "eco: the swaps changed routed wires"; exit 1; }; }
+
 $(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
-ifeq ($(ECO),vt)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco
-else ifeq ($(ECO),route)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-else
+	rm -f $(RESULTS)/6_1_fill.odb
+ifeq ($(ECO),0)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+else ifeq ($(ECO),vt)
+	$(call ECO_SWAPS,5_route)
+else ifeq ($(ECO),route)
+	rm -f $(RESULTS)/5_route.spef $(RESULTS)/5_5_eco_route.odb
+	SGE_ECO_FROM=5_route $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	SGE_ECO_FROM=5_route SGE_ECO_TO=5_5_eco_route SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(call ECO_SWAPS,5_5_eco_route)
+else
+	$(error ECO must be 0, vt or route)
 endif
 
 # Final reports, netlist, parasitics and GDS

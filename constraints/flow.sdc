@@ -18,3 +18,13 @@ set_input_delay {*}$core_reference 0 [get_ports {scan_en test_mode}]
 # one core period from the port to any register, latency counted; sign-off holds
 # them constant in func and times them at the shift clock in shift.
 set_max_delay $core_period -from [get_ports {scan_en test_mode}]
+
+# Each scan input reaches its first register through one buffer, and the flow
+# and the sign-off each pick the reference register at the mean clock arrival
+# in a session of their own. In run closure the flow read the hold of
+# scan_in[1] at +3.4 ps at the fast corner and the sign-off at -7.2 ps at FF,
+# with its reference 10.6 ps earlier. The flow therefore lets the scan inputs
+# change 20 ps before the reference edge, so that its hold repair leaves that
+# margin; the sign-off keeps the func budget of 0.
+set_input_delay {*}$core_reference -min -20 [get_ports $core_chains]
+set_input_delay {*}$ring_reference -min -20 [get_ports {scan_in[15]}]

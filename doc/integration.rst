@@ -19,11 +19,11 @@ specification. These notes give what the chip needs to place, supply, clock,
 time and test the block.
 
 The views are made by ``make views`` from the final database of the flow.
-Figures taken from the views come from run views, which read the final
-database of run first-signoff. That block is not signed off. Its detailed
-routing left 30,388 violations, and it misses setup by 674.9 ps at SS and
-hold by up to 347.1 ps (section 9), so every timing figure below will change
-when the block is closed. The outline has been fixed since RTL freeze.
+Figures taken from the views come from the views of run closure-vt, the
+routed block of run closure after the default timing ECO (runs/views). That
+block is not signed off: it misses hold by up to 7.2 ps at FF and the clock
+slew limit at 5 pins (section 9), so the timing figures below will change a
+little when the block is closed. The outline has been fixed since RTL freeze.
 
 The views are listed in the table below.
 
@@ -144,17 +144,18 @@ below, and the chip's bump map must put a bump of the right rail over each.
 The static drop limit is 3% per rail at SS, 18.9 mV at 0.63 V, from the bumps
 to the cells, and the block takes all of it. The drop of the chip's own grid
 and package up to the bumps is not part of it and comes on top. In run
-closure the routed block dropped 2.03% (12.8 mV) on VDD and 2.04% (12.8 mV)
-on VSS with the sustained workload's activity and the stated macro power, so
-it takes about two thirds of the limit. In run first-signoff, with the
+closure-vt (run closure's routed block after the swap ECO) it dropped 2.09%
+(13.2 mV) on VDD and 2.04% (12.8 mV) on VSS with the sustained workload's
+activity and the stated macro power (closure without the ECO: 2.03% and
+2.04%), so it takes about two thirds of the limit. In run first-signoff, with the
 earlier grid, it dropped 8.56% and 6.28%. These drop figures are estimates,
 because the macro power is a stated figure.
 
 3.4 Power
 ---------
 
-In run closure the block drew 96.39 mW at SS on the sustained workload
-(first-signoff 96.78 mW). The macros are counted at 5 mW for each ``fakeram_256x64`` and
+In runs closure and closure-vt the block drew 96.39 mW at SS on the
+sustained workload (first-signoff 96.78 mW). The macros are counted at 5 mW for each ``fakeram_256x64`` and
 3 mW for each ``fakeregfile_64x64``, 46 mW in all. All of these figures are
 estimates, because the macros have only abstract, typical views.
 
@@ -180,24 +181,25 @@ to each other, and each has one tree from its pin.
 
 The block's tree from each clock pin to its registers is part of the timing
 model, whose clock pins carry the least and the largest insertion delay to
-the block's registers as clock tree path arcs. The figures of run views are
-given in the table below, rising edge first.
+the block's registers as clock tree path arcs. The figures of the closure-vt
+views are given in the table below, rising edge first.
 
 .. table:: Clock insertion inside the block (ps, rise and fall)
 
    ============  ======  ================  ================
    Clock         Corner  Least             Largest
    ============  ======  ================  ================
-   ``clk``       SS      333.4, 353.0      839.0, 872.1
-   ``clk``       TT      257.8, 268.8      730.8, 756.9
-   ``clk``       FF      215.2, 222.9      670.7, 694.5
-   ``ring_clk``  SS      138.2, 147.7      159.9, 175.3
-   ``ring_clk``  TT      102.6, 106.2      120.1, 125.0
-   ``ring_clk``  FF      83.1, 84.4        98.9, 102.1
+   ``clk``       SS      320.3, 330.8      426.4, 440.0
+   ``clk``       TT      246.9, 254.8      324.6, 341.4
+   ``clk``       FF      206.3, 213.1      274.9, 289.8
+   ``ring_clk``  SS      122.7, 123.0      141.6, 152.4
+   ``ring_clk``  TT      89.8, 89.6        104.3, 109.1
+   ``ring_clk``  FF      71.8, 71.9        85.4, 87.0
    ============  ======  ================  ================
 
-The largest ``clk`` figures belong to the window registers, whose gated leaf
-nets are still far over the slew limit (section 9).
+In the first-signoff views the largest ``clk`` insertion was 839.0 ps at SS,
+at window registers whose gated leaf nets were far over the slew limit; the
+closure tree spreads 106.1 ps from least to largest at SS.
 
 4.2 Port reference
 ------------------
@@ -206,24 +208,27 @@ Every port delay in the block's SDC counts from the mean clock arrival at
 the registers of the port's clock, not from the clock pin. In the committed
 SDC the reference is found when the constraints are read, as the register
 whose arrival lies nearest that mean at every corner. The standalone SDC
-views fix it by name. The reference registers and the mean arrival at each
-corner in run views are listed in the table below.
+views fix it by name. The reference registers of the closure-vt views are
+listed in the table below; the views do not record their arrival.
 
 .. table:: Port references
 
-   =====  ============  ============================================================  ======  ======  ======
-   Mode   Clock         Reference register                                            SS ps   TT ps   FF ps
-   =====  ============  ============================================================  ======  ======  ======
-   func   ``clk``       ``u_intersect/u_prepare_q/gen_queue[1].line[89]$_DFF_P_``     454.4   346.3   286.3
-   func   ``ring_clk``  ``u_ring/snapshot[119]$_SDFF_PP0_``                           203.8   145.9   114.6
-   shift  ``clk``       ``u_opbuf_a/gen_bank[1].bank_write_data[39]$_DFF_P_``         445.0   336.1   276.3
-   shift  ``ring_clk``  ``u_ring/config_value[1]$_SDFF_PP0_``                         202.7   146.6   115.8
-   =====  ============  ============================================================  ======  ======  ======
+   =====  ============  ============================================================
+   Mode   Clock         Reference register
+   =====  ============  ============================================================
+   func   ``clk``       ``u_intersect/gen_lane[1].u_picker/pointer[0]$_SDFFE_PP0P_``
+   func   ``ring_clk``  ``u_ring/snapshot[56]$_SDFF_PP0_``
+   shift  ``clk``       ``gen_lane[2].u_lane/add/infinite_sign$_DFF_P_``
+   shift  ``ring_clk``  ``u_ring/ring_out_data[30]$_DFF_P_``
+   =====  ============  ============================================================
 
-The registers behind the ports are clocked somewhat earlier than the mean
-of all ``clk`` registers. In run first-signoff their clock arrival at SS
-averaged 413.6 ps behind the tile ports, 415.7 ps behind the descriptor ports,
-432.0 ps behind the result ports and 188.2 ps behind the ring ports.
+The reference is chosen again in each session, from that session's clock
+arrivals, so it can differ between the flow and the sign-off: in run closure
+the flow's reference at the fast corner was 10.6 ps later than the
+sign-off's at FF, which hid a hold miss at ``scan_in[1]`` from the flow. In
+the whole sign-off run of closure-vt the registers behind the ``clk`` ports
+had a mean clock arrival of 413.7 ps at SS, 311.4 ps at TT and 255.8 ps at
+FF, and those behind the ``ring_clk`` ports 186.2, 131.7 and 102.5 ps.
 
 4.3 Port budgets
 ----------------
@@ -268,8 +273,9 @@ have a setup arc only, and the 26 descriptor bits that no field names have
 none. The views hold ``test_mode`` and ``scan_en`` at 0, so these two ports
 have no arc, and shift is timed from the netlist, the SPEF and the shift SDC.
 Read in OpenSTA at SS, the netlist, the SPEF and the standalone ``func`` SDC
-of run views give the sign-off figures of run first-signoff (setup -674.9 ps,
-TNS -90.3 ns, hold -342.9 ps), so they serve a flat run of the chip as well.
+of the first-signoff views gave the sign-off figures of that run (setup
+-674.9 ps, TNS -90.3 ns, hold -342.9 ps), so they serve a flat run of the
+chip as well; that read-back was not repeated on the closure-vt views.
 
 Three rules apply when the views are used.
 
@@ -285,31 +291,32 @@ Three rules apply when the views are used.
   SDC's 5% derates, so each view equals the block's own timing without them,
   and the block's sign-off timing with them is tighter (table below).
 
-A few arcs of each view were compared in run views with the block's own
-timing of the same paths (the worst port of each interface, the corner's SPEF
-and the ``func`` SDC). The figures in ps are given in the table below, with
-the block timed once with the SDC's derates and once without them.
+A few arcs of each view were compared with the block's own timing of the
+same paths (the worst port of each interface, the corner's SPEF and the
+``func`` SDC), on the views of run closure-vt (runs/views). The figures in ps
+are given in the table below, with the block timed once with the SDC's
+derates and once without them.
 
-.. table:: Liberty arcs against the block's paths (run views)
+.. table:: Liberty arcs against the block's paths (run closure-vt)
 
    ======  =====================  =====================  =======  ============  ==============
    Corner  Arc                    Port                   View     Block         Block without
                                                                                 derates
    ======  =====================  =====================  =======  ============  ==============
-   SS      Tile setup             ``tile_tvalid``        -7.8     31.3          -7.8
-   SS      Tile hold              ``tile_tdata[122]``    324.7    350.9         324.7
-   SS      Result clock to out    ``res_tvalid``         921.5    965.0         919.1
-   SS      Ring setup             ``ring_in_data[20]``   263.5    290.2         263.5
-   SS      Ring clock to out      ``ring_out_valid``     363.4    380.6         362.5
-   FF      Tile setup             ``tile_tvalid``        -28.9    -5.7          -28.9
-   FF      Tile hold              ``tile_tdata[122]``    228.7    244.8         228.7
-   FF      Result clock to out    ``res_tuser[14]``      614.9    644.8         614.1
+   SS      Tile setup             ``tile_tvalid``        62.1     101.4         62.1
+   SS      Tile hold              ``tile_tlast``         308.6    331.7         308.6
+   SS      Result clock to out    ``res_tdata[83]``      827.5    868.4         827.0
+   SS      Ring setup             ``ring_in_data[17]``   337.7    366.8         337.7
+   SS      Ring clock to out      ``ring_out_valid``     378.0    395.5         376.7
+   FF      Tile setup             ``tile_tvalid``        7.3      31.0          7.3
+   FF      Tile hold              ``tile_tlast``         207.3    222.0         207.3
+   FF      Result clock to out    ``res_tdata[26]``      535.5    561.4         534.7
    ======  =====================  =====================  =======  ============  ==============
 
 A late derate of 5% on the instance's delay arcs restores the clock-to-output
 figures within a few picoseconds. Setup and hold checks can't be derated that
-way. At SS the derated block needs 39.1 ps more setup and 26.2 ps more hold
-at the tile ports than the view gives, and 26.7 ps more setup at the ring
+way. At SS the derated block needs 39.3 ps more setup and 23.1 ps more hold
+at the tile ports than the view gives, and 29.1 ps more setup at the ring
 ports, so the chip keeps that much margin on these ports until the views
 carry the derate.
 
@@ -435,17 +442,19 @@ files.
 9 Open items
 ============
 
-The block is not signed off. The views come from the first-signoff database,
-which missed routing, DRC, LVS, timing, slew and IR drop by wide margins. The
-best routed block since, run closure, passes routing, DRC, LVS and IR drop
-(section 3.3) and meets setup at every corner, and misses the items listed
-below in its whole sign-off run; its views have not been made yet.
+The block is not signed off. The views come from run closure-vt, run
+closure's routed block after the default timing ECO by threshold-voltage
+swaps, which passes routing, DRC, LVS, slew and IR drop (section 3.3) and
+meets setup at every corner, and misses the items listed below in its whole
+sign-off run.
 
-* Hold: -3.3 ps at TT (4 endpoints, ``scan_in[1]`` into a column register)
-  and -12.7 ps at FF (319 endpoints, worst at an operand bank's write data).
-* Clock slew: 10 register clock pins over 60 ps at TT, worst 74.2 ps, on
+* Hold: -1.7 ps at TT (1 endpoint, ``scan_in[1]`` into a column register)
+  and -7.2 ps at FF (10 endpoints; the worst two are the scan inputs
+  ``scan_in[1]`` and ``scan_in[0]``). A scan input driven from a register
+  whose clock arrives later than the block's mean clock arrival has that
+  much less hold margin.
+* Clock slew: 5 register clock pins over 60 ps at TT, worst 70.3 ps, on
   three leaf nets of the register tree.
-* Slew: 39 pins over 320 ps at SS, worst at the scan-out buffer of chain 3.
 
 The views of a closed block will differ in their timing, and the chip's
 budgets and margins should be checked again with them.

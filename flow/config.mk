@@ -136,14 +136,23 @@ export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 # Last iteration of the detailed router after the timing ECO, as many as the
 # routing stage may run.
 export ECO_ROUTE_END_ITERATION = 64
+# Times the detailed router starts again after DRT-1231 (flow/eco.tcl).
+export ECO_ROUTE_ATTEMPTS      = 3
 # A clock buffer whose worst register clock pin reads more than this at the
 # slow corner is strengthened. The three leaf nets that broke the 60 ps TT
 # limit in run closure read 85 to 104 ps there, the next one 60 ps.
 export ECO_CLOCK_SLEW_PS       = 70
+# An input buffer whose hold path reads less than this at the fast corner
+# becomes the hold buffer of the same flavor. In run closure, scan_in[1] read
+# +3.4 ps in the flow and -7.2 ps at FF in the sign-off, whose reference
+# register sits 10.6 ps earlier; HB2xp67 is about 11 ps slower than BUFx2 at
+# FF.
+export ECO_PORT_HOLD_PS        = 10
+export ECO_PORT_HOLD_CELL      = HB2xp67
 # Rounds of hold repair by threshold-voltage swaps (flow/eco_vt.tcl), and the
 # setup slack at the slow corner that a cell's output must keep to be swapped
 # to a slower flavor, which slows it at every corner.
-export ECO_VT_HOLD_ROUNDS      = 6
+export ECO_VT_HOLD_ROUNDS      = 10
 export ECO_VT_SETUP_GUARD_PS   = 30
 
 # -----------------------------------------------------------------------------

@@ -1,21 +1,23 @@
 # -----------------------------------------------------------------------------
 # eco.tcl  Timing ECO on the routed block
 # -----------------------------------------------------------------------------
-# Reads the routed database, extracts its wires, strengthens the clock buffers
-# whose register clock pins see too much slew, repairs slew, capacitance,
-# setup and hold at the slow and fast corners with the extracted parasitics,
-# and takes the wires off every net whose pins changed or moved. The global
-# router gives those nets new guides (saved as 5_4_eco.odb), the detailed
-# router routes them in the same session, and the result is 6_1_fill.odb,
-# which the final reports and the GDS start from.
+# Reads the routed database with the parasitics that flow/extract.tcl wrote
+# from it, strengthens the clock buffers whose register clock pins see too
+# much slew, slows the input buffers whose hold path is too short, legalizes
+# the changed cells and takes the wires off every net whose pins changed or
+# moved. The global router gives those nets new guides (saved as
+# 5_4_eco.odb), the detailed router routes them in the same session, and the
+# result is SGE_ECO_TO, which the swaps of flow/eco_vt.tcl then start from.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SGE_FLOW)/eco_common.tcl
-load_design 5_route.odb 5_route.sdc
+set from $::env(SGE_ECO_FROM)
+set to   $::env(SGE_ECO_TO)
+load_design $from.odb $from.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(SGE_SDC)
 
-set spef   $::env(RESULTS_DIR)/5_4_eco.spef
+set spef   $::env(RESULTS_DIR)/$from.spef
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 set block  [ord::get_db_block]
 file delete -force $report
@@ -57,7 +59,7 @@ proc clock_sink_slew { net } {
   return [list $registers $worst]
 }
 
-extract_wires $spef
+read_wires $spef
 append_report $report [timing_summary "routed, before the ECO"]
 
 remove_fillers
@@ -154,19 +156,63 @@ foreach inst [$block getInsts] {
 append_report $report [list "== clock buffers strengthened: [llength $upsized]" {*}$upsized]
 puts "eco: [llength $upsized] clock buffers strengthened"
 
-# The strengthened buffers are legalized before the repair, which then sees
-# their new places.
-legalize_changed $block $masters
+# -----------------------------------------------------------------------------
+# Input ports
+# -----------------------------------------------------------------------------
+# An input port's hold path is the port, its input buffer and a register pin,
+# so the swaps that follow find no slower flavor on it (the buffer is already
+# R). The port's reference is the register clock pin at the mean arrival,
+# which the flow and the sign-off pick in sessions of their own: in run
+# closure the flow read scan_in[1] into a column register at +3.4 ps at the
+# fast corner, the sign-off -7.2 ps at FF. Each input buffer whose path reads
+# less than ECO_PORT_HOLD_PS at the fast corner becomes ECO_PORT_HOLD_CELL,
+# which is about 11 ps slower there.
+set port_lines {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUFx2_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [get_pins -quiet "[$inst getName]/Y"]
+    if { $output eq "" } {
+      error "eco: no timing pin for [$inst getName]/Y"
+    }
+    set paths [find_timing_paths -path_delay min -through $output -corner fast]
+    if { [llength $paths] == 0 } {
+      continue
+    }
+    set slack [expr { [[lindex $paths 0] slack] * 1e12 }]
+    if { $slack >= $::env(ECO_PORT_HOLD_PS) } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    regexp {_ASAP7_75t_(R|L|SL)$} $master -> suffix
+    set target "$::env(ECO_PORT_HOLD_CELL)_ASAP7_75t_$suffix"
+    lappend port_lines [format "%-40s %s -> %s  hold %6.2f ps at the fast corner" [$inst getName] $master $target $slack]
+    $inst swapMaster [[ord::get_db] findMaster $target]
+  }
+}
+append_report $report [list "== input buffers slowed for hold: [llength $port_lines]" {*}$port_lines]
+puts "eco: [llength $port_lines] input buffers slowed for hold"
 
 # -----------------------------------------------------------------------------
-# Repair
+# Placement
 # -----------------------------------------------------------------------------
-# The ECO places without the flow's one-site padding. With it, the detailed
-# placer twice left a strengthened clock buffer overlapping a neighbour and
-# once a neighbour without its padding (DPL-0033), though it reported every
-# cell placed; the cells that stay locked keep the spacing they have.
-repair_design_helper
-repair_timing_helper
+# Only the changed cells are legalized. The first versions of this ECO also
+# ran the flow's repair (repair_design and repair_timing with the flow's hold
+# margin): 1,307 hold buffers, 2,641 nets to route again, and a detailed
+# router that took 48 minutes for its first iteration and 45 for its second
+# (1,183 violations left), and then stopped with DRT-1231 on a register pin
+# that no changed net touched. Hold in the flow is left to the swaps, which
+# move nothing. The ECO places without the flow's one-site padding: with it,
+# the detailed placer twice left a strengthened clock buffer overlapping a
+# neighbour and once a neighbour without its padding (DPL-0033), though it
+# reported every cell placed; the cells that stay locked keep the spacing
+# they have.
 legalize_changed $block $masters
 
 # Nets whose pins changed, whose cells were resized, or whose cells moved lose
@@ -189,10 +235,11 @@ global_route -end_incremental
 
 append_report $report [list "nets to route again: $rerouted"]
 
-# The repaired database, with the new guides of the changed nets. The routing
-# below runs in the same session: a detailed router started from this file in
-# a new session took the guides of every net and stood at 1,521,386
-# violations at 40% of its first iteration, with 45.6 GB.
+# The repaired database, with the new guides of the changed nets, for
+# inspection; the routing below runs in the same session. Before the
+# extraction moved to a session of its own, this script extracted the wires
+# here, which rewrote every routed wire, and the detailed router then stood
+# at 1,521,386 violations at 30% of its first iteration, with 45 GB.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # -----------------------------------------------------------------------------
@@ -200,12 +247,53 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 # -----------------------------------------------------------------------------
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-detailed_route {*}$route_args
+
+# The detailed router can stop with DRT-1231 (a pin without an access point)
+# on a net whose wires it kept. That net then loses its wires too, and the
+# router starts again, up to ECO_ROUTE_ATTEMPTS times.
+proc route_changed { block route_args } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route {*}$route_args } message] } {
+      return
+    }
+    # The error carries only the message's number; the pin is in the
+    # router's line of this session's log.
+    flush stdout
+    after 2000
+    set log ""
+    if { [info exists ::env(SGE_ECO_LOG)] && [file exists $::env(SGE_ECO_LOG)] } {
+      set handle [open $::env(SGE_ECO_LOG)]
+      set log [read $handle]
+      close $handle
+    }
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if { $attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![string match "*DRT-1231*" $message] || [llength $found] == 0 } {
+      error "eco: detailed routing failed: $message"
+    }
+    set name [lindex $found end]
+    # The router names the pin as the database does, brackets escaped
+    set split [string last "/" $name]
+    set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "eco: detailed routing failed on $name, an instance that the database does not hold: $message"
+    }
+    set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "eco: detailed routing failed on $name, a pin without a net: $message"
+    }
+    set net [$iterm getNet]
+    puts "eco: DRT-1231 at $name, net [$net getName] loses its wires, attempt [expr { $attempt + 1 }]"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+route_changed $block $route_args
 
 # The rerouted nets can break antenna rules again: one round of diodes, then
 # their nets are routed again.
 if { [repair_antennas] } {
-  detailed_route {*}$route_args
+  route_changed $block $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
@@ -213,8 +301,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_wires $spef
-append_report $report [timing_summary "routed, after the ECO"]
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# No extraction here: it would rewrite the wires of the database saved
+# below. The final stage extracts the result and reports its timing.
+orfs_write_db $::env(RESULTS_DIR)/$to.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc

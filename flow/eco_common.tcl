@@ -1,13 +1,16 @@
 # -----------------------------------------------------------------------------
 # eco_common.tcl  Procedures of the timing ECO
 # -----------------------------------------------------------------------------
-# Sourced by flow/eco.tcl.
+# Sourced by flow/eco.tcl and flow/eco_vt.tcl.
 
-# Parasitics of the routed wires, written once and read for each corner
-proc extract_wires { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Parasitics of the routed wires, read for each corner. They come from
+# flow/extract.tcl, run in a session of its own: the extractor rewrites the
+# wires of the database in memory, and a database saved after it fails the
+# sign-off's routing, drc and lvs checks.
+proc read_wires { spef } {
+  if { ![file exists $spef] } {
+    error "eco: no parasitics in $spef"
+  }
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }

@@ -1,25 +1,27 @@
 # -----------------------------------------------------------------------------
 # eco_vt.tcl  Timing ECO on the routed block by threshold-voltage swaps
 # -----------------------------------------------------------------------------
-# Reads the routed database, extracts its wires and mends clock slew, slew and
-# hold at the slow and fast corners by swapping cells between the R, L and SL
-# flavors of the same cell. The flavors share one layout apart from the
-# threshold-voltage implant, so no cell moves and no wire changes; the result
-# is 6_1_fill.odb, which the final reports and the GDS start from.
+# Reads the routed database with the parasitics that flow/extract.tcl wrote
+# from it, and mends clock slew, slew and hold at the slow and fast corners by
+# swapping cells between the R, L and SL flavors of the same cell. The flavors share one layout apart from the
+# threshold-voltage implant, so no cell moves and no wire changes. It reads
+# SGE_ECO_FROM (5_route, or the routing ECO's result) and writes SGE_ECO_TO.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SGE_FLOW)/eco_common.tcl
-load_design 5_route.odb 5_route.sdc
+set from $::env(SGE_ECO_FROM)
+set to   $::env(SGE_ECO_TO)
+load_design $from.odb $from.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(SGE_SDC)
 
-set spef   $::env(RESULTS_DIR)/5_4_eco.spef
-set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set spef   $::env(RESULTS_DIR)/$from.spef
+set report $::env(REPORTS_DIR)/${to}_vt.rpt
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 file delete -force $report
 
-extract_wires $spef
+read_wires $spef
 append_report $report [timing_summary "routed, before the ECO"]
 
 # A swap in this session can leave the timing of its nets wrong: after 13
@@ -28,9 +30,7 @@ append_report $report [timing_summary "routed, before the ECO"]
 # therefore read again after every group of swaps, and each decision rests on
 # timing read before its group.
 proc refresh { spef } {
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
+  read_wires $spef
 }
 
 # Flavor of a master name, and the same cell in another flavor ("" if none)
@@ -220,10 +220,11 @@ while { $slew_rounds < 3 } {
 # -----------------------------------------------------------------------------
 # Hold
 # -----------------------------------------------------------------------------
-# For each endpoint under the hold margin, the cells of its data path, from
-# the endpoint back through single-input cells to the first cell with more
-# inputs or to the launching register, take the next slower flavor, one cell
-# an endpoint a round.
+# For each endpoint under the hold margin, the cells of its worst hold path,
+# from the endpoint back to the launching register, take the next slower
+# flavor, one cell an endpoint a round. (A first version walked back only
+# through single-input cells and left 16 endpoints, at the gather records and
+# the prepare queues, whose paths pass a cell with more inputs.)
 set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) }]
 
 proc hold_endpoints { margin } {
@@ -238,31 +239,33 @@ proc hold_endpoints { margin } {
   return [lsort -unique $pins]
 }
 
-# Instances of the data path into an endpoint pin, nearest first
+# Instances of the worst hold path into an endpoint pin, nearest first, up to
+# and with the launching register
 proc path_cells { endpoint } {
   set cells {}
   set pin [get_pins -quiet $endpoint]
   if { $pin eq "" } {
     return $cells
   }
-  for { set depth 0 } { $depth < 8 } { incr depth } {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-    if { [llength $driver] != 1 } {
-      break
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $ends] == 0 } {
+    return $cells
+  }
+  set seen [dict create]
+  # The path lists its pins from the endpoint back to its startpoint
+  foreach path_pin [[[lindex $ends 0] path] pins] {
+    if { [get_property $path_pin is_port] || [get_property $path_pin direction] ne "output" } {
+      continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if { $inst eq "NULL" || $inst eq "" } {
-      break
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $path_pin]]
+    if { $inst eq "NULL" || $inst eq "" || [dict exists $seen [$inst getName]] } {
+      continue
     }
+    dict set seen [$inst getName] 1
     lappend cells $inst
     if { [is_register $inst] } {
       break
     }
-    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-    if { [llength $inputs] != 1 } {
-      break
-    }
-    set pin $inputs
   }
   return $cells
 }
@@ -311,5 +314,5 @@ append_report $report [timing_summary "after the swaps"]
 append_report $report [list "hold endpoints under 0 in the flow: [llength $left]" {*}[lrange $left 0 49]]
 puts "eco: [llength $swaps] swaps, [llength $left] hold endpoints under 0"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$to.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc

@@ -33,7 +33,7 @@ STAGES = {
     "grt":         ("cts",         ["Routing"],               ["flow/pre_global_route.tcl",
                                                                "flow/post_global_route.tcl"]),
     "route":       ("grt",         ["Detailed routing"],      []),
-    "eco":         ("route",       ["ECO"],                   ["flow/eco.tcl", "flow/eco_vt.tcl", "flow/eco_common.tcl"]),
+    "eco":         ("route",       ["ECO"],                   ["flow/eco.tcl", "flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl", "scripts/wire_signature.py"]),
     "final":       ("eco",         ["Finishing"],             ["flow/layer_rc.tcl"]),
 }
 
@@ -111,7 +111,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--keys", default="build/flow/keys")
     parser.add_argument("--netlist", default="")
-    parser.add_argument("--eco", choices=["0", "vt", "route"], default="0")
+    parser.add_argument("--eco", choices=["0", "vt", "route"], default="vt")
     arguments = parser.parse_args()
     if arguments.command == "files":
         print(" ".join(design(arguments.design)["files"]))

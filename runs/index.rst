@@ -32,6 +32,7 @@ first iteration with the router violations shown).
    closure        global route    -0.023     -0.17      -0.017      0         n/a         16,842 (grt)
    closure        final, GDS      +0.013     0.000      -0.0127     0         0 (f)       not read
    closure        ECO by swaps    +0.013     0.000      -0.0072     0         (g)         not read
+   closure-vt     ECO by swaps    +0.013     0.000      -0.0072     0         0 (h)       16,842
    =============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -58,4 +59,9 @@ it is that of the whole sign-off run without the timing ECO (setup at SS in
 func, hold the worst of both modes and corners, at FF). (g) is the timing
 ECO by threshold-voltage swaps (``ECO=vt``) on that database: its sign-off
 run failed routing (corner spacing on M2 to M6), drc and lvs, which the
-unswapped block passes.
+unswapped block passes, because the ECO session had extracted the wires,
+which rewrote them (closure record, section 5). (h) is the same ECO with the
+extraction in a session of its own and the hold loop following the worst
+path (run closure-vt, closure record, section 6): routing, drc, lvs and
+electrical pass, hold misses at 10 endpoints at FF (7.2 ps at most) and
+clock slew at 5 pins; the cell area is the sign-off's figure.

@@ -139,9 +139,9 @@ under the 5 ps margin), with 39 slew violations. Four attempts were made.
           repair in a new session, and with the guides of   violations at 30% of its first iteration, with
           the routed nets cleared                           45 GB, in all three; on the unchanged routed
                                                             database the same router stood at 399. Stopped;
-                                                            the cause was not found
-   D      Swaps between the R, L and SL flavors of the      Below; kept as ``ECO=vt``, not the default
-          same cells, no cell moved and no wire changed
+                                                            cause in section 5
+   D      Swaps between the R, L and SL flavors of the      Below; routing, drc and lvs failed, cause in
+          same cells, no cell moved and no wire changed     section 5
           (``flow/eco_vt.tcl``)
    =====  ================================================  =================================================
 
@@ -180,12 +180,150 @@ block passes failed:
 
 The swapped flavors' LEF views differ from the L views only in their
 threshold-voltage layers (SDFHx1 compared), and the routed database that the
-ECO read is unchanged (same checksum as the one that passed). The cause was
-not found in this run, so the swap ECO stays available as ``ECO=vt`` and
-``make final`` keeps the routed database as it is (``ECO=0``).
+ECO read is unchanged (same checksum as the one that passed). Section 5 gives
+the cause.
 
 In the ECO session, swaps left the timing of the swapped cells' nets wrong:
 after 13 swaps the session read setup -1,254 ps at the slow corner, and the
 saved database, read again with the same parasitics, -2.33 ps. The ECO
 therefore reads the parasitics again after each group of swaps and decides
 each group on the timing read before it.
+
+5 Cause of the ECO failures
+===========================
+
+Both ECO scripts extracted the routed wires (``extract_parasitics``) in the
+session that then saved the database. The extractor rewrites the wires of the
+database that it reads. ``scripts/wire_signature.py`` writes, for each signal
+net, its count of wire shapes, the length of its wire encoding, its routed
+length and a digest of the encoding. On the routed database of section 3:
+
+.. table:: Wire signatures of the routed database
+
+   ================================================  ==========================  ===============================
+   Database                                          Nets differing from routed  Routed length (database units)
+   ================================================  ==========================  ===============================
+   5_route.odb read and saved again                  0 of 122,918                798,627,945
+   5_route.odb after ``extract_parasitics``, saved   122,918 of 122,918          797,306,105
+   6_1_fill.odb of try D                             122,918 of 122,918          797,306,105
+   ================================================  ==========================  ===============================
+
+Every routed net's encoding changed and 76,827 nets came out shorter (for
+example ``net16``: 14 shapes and 239 units before, 2 shapes and 234 after).
+The wires of try D equal those of the extracted database, so its routing,
+drc and lvs misses came from the extraction, not from the swaps; and the
+router of try C started from the same rewritten wires, which explains its
+1.5 million violations.
+
+The fix: ``flow/extract.tcl`` writes the parasitics in a session that saves
+no database, and the ECO scripts read them (``read_wires``). With
+``ECO=vt``, the Makefile compares the wire signatures of the swaps' input and
+result and stops on any difference; that comparison failed, as it should, on
+the extracted database of the table above (first difference on line 1).
+
+6 Timing ECO after the fix
+==========================
+
+With the extraction in a session of its own, three more ECO runs started
+from the routed database of section 3.
+
+.. table:: Timing ECO attempts after the fix
+
+   =====  ================================================  =================================================
+   Try    What                                              Result
+   =====  ================================================  =================================================
+   E      Try D again (``ECO=vt``, the hold loop walking    221 swaps; wire signature equal to the routed
+          back through single-input cells only)             database's. Whole sign-off run
+                                                            ``build/signoff/eco_vt2``: routing, drc and lvs
+                                                            pass; electrical passes; hold -1.7 ps at TT
+                                                            (1 endpoint), -7.2 ps at FF (18); 5 clock pins
+                                                            over 60 ps (70.3 ps)
+   F      Route ECO with the flow's repair, extraction      1,307 hold buffers, 2,641 nets to route again.
+          moved out (``flow/eco.tcl`` before this           The router left 2,579 violations after its
+          commit's changes)                                 first iteration (48.6 min, 44.6 GB at 8
+                                                            threads) and 1,183 after its second (about
+                                                            45 min), then stopped with DRT-1231 (a pin
+                                                            without an access point) at 40% of the third,
+                                                            on the D pin of a column register whose net it
+                                                            had kept
+   G      Route ECO reduced to the three slow clock         35 nets to route again. The router's first
+          leaves (BUFx24) and eight input buffers whose     iteration stood at 1,004 violations at 90%
+          hold path read under 10 ps at the fast corner     after 32.6 min (45.4 GB at 10 threads): each
+          (HB2xp67), then the swaps                         iteration passes the whole block, however small
+                                                            the change. Stopped, to free the machine for
+                                                            the sign-off run of try H, since its remaining
+                                                            iterations and sign-off would not end in the
+                                                            same working session
+   H      ``ECO=vt`` with the hold loop following the       Run closure-vt, below; the default of
+          worst hold path through cells of any input        ``make final``
+          count, up to 10 rounds
+   =====  ================================================  =================================================
+
+Run closure-vt (try H, ``build/final_route``, flow of this commit) took
+2 minutes for the extraction, 10 for the swaps and 8 for the final stage
+with the GDS. It swapped 227 cells (``6_1_fill_vt.rpt``): the three slow
+clock leaves and their drivers to SL, as in try D; four slew drivers to a
+faster flavor; and 217 cells to a slower flavor for hold in three rounds
+(149 SDFHx1, 34 BUFx3, 32 BUFx2 and 2 BUFx5, all from L to R). The endpoints
+under the flow's 5 ps hold margin went from 271 to 31 and 8; on the last 8
+the loop found no cell with a slower flavor and 30 ps of setup slack. The
+wire signatures of the routed database and of the result are equal.
+
+The whole sign-off run on it (``signoff run signoff/sge.toml -D
+results=build/final_route/results/asap7/sge/base -j 12 --out
+build/signoff/eco_vt3``) passed routing, drc, lvs, electrical, ir, power and
+the other checks; it missed hold and clock slew:
+
+- hold at FF: 10 of 38,692 endpoints miss, by 21.7 ps in all. The worst are
+  the scan inputs ``scan_in[1]`` (-7.2 ps) and ``scan_in[0]`` (-4.4 ps),
+  each the port, its input buffer (already R) and a register; then three
+  gather records (-3.0, -2.2 and -1.6 ps). At TT only ``scan_in[1]``
+  misses (-1.7 ps). The flow read ``scan_in[1]`` at +3.4 ps at the fast
+  corner: its reference register, at the mean clock arrival, is 10.6 ps
+  later than the sign-off's (246.9 against 236.3 ps);
+- clock slew at TT: 5 pins over 60 ps, worst 70.3 ps at
+  ``u_prepare_p/d2_info[8]``, on the leaves whose SL buffers are not strong
+  enough.
+
+The scan flush (16 of 16 chains) and the four-state reset simulation (3
+scenarios) pass on its final netlist (``make scan-flush reset-x`` with
+``NETLIST`` set to it), and ``make views`` wrote all 16 views from it
+(runs/views).
+
+The two input-port misses need a slower cell than any flavor of their
+buffer; HB2xp67, of the same width as BUFx2, would give about 11 ps at FF,
+but its output pin lacks the part of BUFx2's pin where the routed via of
+``scan_buffer_scan_in_1`` lands (x 0.153 um against a pin from 0.202 um),
+so it needs routing (try G). For the next full run, the flow's SDC lets
+the scan inputs change 20 ps before the reference edge, so that the flow's
+hold repair leaves that margin (section 7).
+
+7 Scan input hold margin in the flow
+====================================
+
+The flow's SDC (``constraints/flow.sdc``) now lets the scan inputs change
+20 ps before the reference edge (``set_input_delay -min -20``), so that the
+flow's hold repair leaves room for the offset between its reference register
+and the sign-off's (10.6 ps at ``scan_in[1]`` in run closure-vt). The
+sign-off's ``func`` SDC keeps the budget of 0. The change was judged at the
+clock tree: ``make cts`` in a fresh build folder (``build/sdc_cts``, 4
+threads) gave the same placement and tree as run closure up to the repair,
+whose hold step then found 7,260 endpoints (closure 7,257) and inserted
+9,838 hold buffers (closure 9,831). With placement parasitics at the fast
+corner, against the -20 ps input, the scan inputs read:
+
+.. table:: Scan input hold slack at the fast corner after the tree (ps)
+
+   ==============  ======================  =============================
+   Port            Slack against -20 ps    Cells between port and register
+   ==============  ======================  =============================
+   ``scan_in[0]``  -7.0                    4 (two hold buffers)
+   ``scan_in[1]``  +16.5                   3 (two hold buffers)
+   ``scan_in[2]``  +12.4                   2
+   others          +11.1 to +97.2          1 to 4
+   ==============  ======================  =============================
+
+So every scan input keeps at least 13 ps against the sign-off's budget of 0
+after the tree, where run closure had +3.4 ps at ``scan_in[1]``. The change
+takes effect in the next full run; the routed block of this record was not
+rebuilt with it.

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. record.rst  Hand-off views of the first-signoff block
+.. record.rst  Hand-off views of the routed block
 .. ----------------------------------------------------------------------------
 
 ==========================
@@ -9,19 +9,20 @@ Run views
 1 What was run
 ==============
 
-``make views`` was run on the final database of run first-signoff
-(``6_final.odb`` after the rename of its scan-out buffers) and on that run's
-GDS, with the ``func`` SDC of commit d27fc6a, whose scan ports take half of
-their clock's period. The target runs three sessions at a time, each on one
-thread. That block is not signed off. Its detailed routing left 30,388
-violations, and it misses setup by 674.9 ps at SS and hold by up to 347.1 ps,
-so the views serve integration trials only.
+``make views`` was last run on the final database and GDS of run closure
+after the default timing ECO by threshold-voltage swaps
+(run closure-vt, section 6 of the closure record), with the ``func`` SDC of
+the repository. That block passes routing, drc and lvs but is
+not signed off: hold misses by up to 7.2 ps at FF on 10 endpoints (two
+of them scan input ports), and 5 clock pins exceed 60 ps of slew at TT.
+The target runs three sessions at a time, each on one thread; it took
+7 min 19 s while a sign-off run shared the machine.
 
-The whole target took 7 min 27 s in its last run, and 8 min 7 s and 8 min 8 s
-in two earlier runs with the same results. The steps of the last run are
-listed in the table below, in the order in which they run.
+The first runs of the target, on the final database of run first-signoff,
+took 7 min 27 s, 8 min 7 s and 8 min 8 s with the same results. The steps,
+in the order in which they run:
 
-.. table:: Steps of make views
+.. table:: Steps of make views (first-signoff runs)
 
    ==========================================================  ======================
    Step                                                        Elapsed
@@ -43,15 +44,16 @@ the M9 supply pins (10 straps per net, 1.6 um wide at a 21.6 um pitch). The
 three SPEF files differ only in their date line, because ASAP7 has one set of
 extraction rules.
 
-``flow/views/check.py`` passed all 16 files. On a copy with an empty TT
+``flow/views/check.py`` passed all 16 files in every run. On a copy with an empty TT
 Liberty, no shift SDC, a LEF without M9 shapes and a func SDC that sources
 the sign-off's Tcl, it reported the five faults and exited 1. ``make views``
 stopped with a missing database (``test -s``), and with a file that is not a
 database, where the abstract and the extraction sessions failed and the last
 lines of their logs were printed.
 
-The netlist, the SS SPEF and the standalone func SDC, read in OpenSTA, give
-the sign-off figures of run first-signoff at SS::
+For the views of run first-signoff, the netlist, the SS SPEF and the
+standalone func SDC, read in OpenSTA, gave the sign-off figures of that run
+at SS (this read-back was not repeated on the closure views)::
 
     worst slack max -674.94
     worst slack min -342.89
@@ -68,51 +70,49 @@ shift.
 
 Each view was timed in sta as one instance with propagated clocks, zero
 external delays and 5 fF on each output, and compared with the block's own
-worst path from or to the same port, in the session that wrote the view. The
-figures in ps are given in the table below.
+worst path from or to the same port, in the session that wrote the view
+(``build/views/reports/arcs.txt`` of the closure views). The figures in ps:
 
-.. table:: View arcs against the block's paths
+.. table:: View arcs against the block's paths (closure with the swap ECO)
 
    ======  ===========  ====================  =======  ===============  ================
    Corner  Arc          Port                  View     Block with SDC   Block without
                                                                         derates
    ======  ===========  ====================  =======  ===============  ================
-   SS      Tile setup   ``tile_tvalid``       -7.8     31.3             -7.8
-   SS      Tile hold    ``tile_tdata[122]``   324.7    350.9            324.7
-   SS      Result out   ``res_tvalid``        921.5    965.0            919.1
-   SS      Ring setup   ``ring_in_data[20]``  263.5    290.2            263.5
-   SS      Ring out     ``ring_out_valid``    363.4    380.6            362.5
-   TT      Tile setup   ``tile_tvalid``       -23.8    4.5              -23.8
-   TT      Tile hold    ``tile_tdata[122]``   262.2    281.9            262.2
-   TT      Result out   ``res_tuser[14]``     722.1    757.0            720.9
-   TT      Ring setup   ``ring_in_data[20]``  179.2    198.5            179.2
-   TT      Ring out     ``ring_out_valid``    257.3    269.5            256.7
-   FF      Tile setup   ``tile_tvalid``       -28.9    -5.7             -28.9
-   FF      Tile hold    ``tile_tdata[122]``   228.7    244.8            228.7
-   FF      Result out   ``res_tuser[14]``     614.9    644.8            614.1
-   FF      Ring setup   ``ring_in_data[17]``  133.8    148.9            133.8
-   FF      Ring out     ``ring_out_valid``    200.9    210.5            200.4
+   SS      Tile setup   ``tile_tvalid``       62.1     101.4            62.1
+   SS      Tile hold    ``tile_tlast``        308.6    331.7            308.6
+   SS      Result out   ``res_tdata[83]``     827.5    868.4            827.0
+   SS      Ring setup   ``ring_in_data[17]``  337.7    366.8            337.7
+   SS      Ring out     ``ring_out_valid``    378.0    395.5            376.7
+   TT      Tile setup   ``tile_tvalid``       20.6     49.4             20.6
+   TT      Tile hold    ``tile_tlast``        242.8    260.7            242.8
+   TT      Result out   ``res_tdata[26]``     639.2    670.0            638.1
+   TT      Ring setup   ``ring_in_data[17]``  228.3    249.1            228.3
+   TT      Ring out     ``ring_out_valid``    269.8    282.3            268.8
+   FF      Tile setup   ``tile_tvalid``       7.3      31.0             7.3
+   FF      Tile hold    ``tile_tlast``        207.3    222.0            207.3
+   FF      Result out   ``res_tdata[26]``     535.5    561.4            534.7
+   FF      Ring setup   ``ring_in_data[17]``  170.0    186.2            170.0
+   FF      Ring out     ``ring_out_valid``    210.7    220.5            210.0
    ======  ===========  ====================  =======  ===============  ================
 
-Each view equals the block without the SDC's 5% derates, exactly on the
-checks and within 0.5 to 2.4 ps on the clock-to-output arcs. That much is the
-view's own pin capacitance (1.08 fF at ``res_tvalid``) on the 5 fF load at
-about 2.2 ps per fF. ``write_timing_model`` leaves the derates out, so the
-views are 15.1 to 39.1 ps optimistic on the checks and 9.6 to 43.5 ps on
-the outputs. The FF view gives 614.9 ps from the clock to ``res_tuser[14]``
-against 921.5 ps at SS for ``res_tvalid``, so each view has its own corner's
-clock-to-output.
+As for first-signoff, each view equals the block without the SDC's 5%
+derates, exactly on the checks and within 0.5 to 1.3 ps on the
+clock-to-output arcs, which is the view's own pin capacitance on the 5 fF
+load. ``write_timing_model`` leaves the derates out, so the views are 14.7 to
+39.3 ps optimistic on the checks and 9.8 to 40.9 ps on the outputs. Each
+view has its own corner's clock-to-output (``res_tdata[26]`` 535.5 ps at FF,
+639.2 ps at TT).
 
-With ideal clocks OpenSTA took the block's clock tree (the clock pin's clock
-tree path arcs, 839.0 ps at most at SS) out of the clock-to-output arcs:
-``res_tvalid`` read 82.5 ps at SS. The comparison and the integration notes
-therefore time the views with propagated clocks.
+With ideal clocks OpenSTA took the block's clock tree out of the
+clock-to-output arcs (first-signoff: ``res_tvalid`` read 82.5 ps at SS
+against 921.5 ps), so the comparison and the integration notes time the
+views with propagated clocks.
 
 4 Not done
 ==========
 
 The views carry no derate, and no view for shift mode was written. The LEF
 was not read by a chip flow nor compared with the GDS, the supply netlist was
-not run through LVS, and the standalone SDCs were read back only at SS. The
-GDS is the flow's own, written before the scan-out buffers were renamed in
-the database, which changed no shape.
+not run through LVS, and the standalone SDCs were read back only at SS and
+only for first-signoff. The views come from a block that is not signed off.
