@@ -259,7 +259,7 @@ from the routed database of section 3.
           count, up to 10 rounds
    =====  ================================================  =================================================
 
-Run closure-vt (try H, ``build/final_route``, flow of this commit) took
+Run closure-vt (try H, ``build/final_route``, flow of commit ``864cfa4``) took
 2 minutes for the extraction, 10 for the swaps and 8 for the final stage
 with the GDS. It swapped 227 cells (``6_1_fill_vt.rpt``): the three slow
 clock leaves and their drivers to SL, as in try D; four slew drivers to a
