@@ -259,10 +259,11 @@ from the routed database of section 3.
           count, up to 10 rounds
    =====  ================================================  =================================================
 
-Run closure-vt (try H, ``build/final_route``, flow of commit ``864cfa4``
-without the scan input margin of section 7, which came later; the swaps read
-the flow SDC, but find no cell to swap on a scan input path) took 2 minutes for the extraction, 10 for the swaps and 8 for the final stage
-with the GDS. It swapped 227 cells (``6_1_fill_vt.rpt``): the three slow
+Run closure-vt (try H, ``build/final_route``) ran the flow of commit
+``864cfa4`` without the scan input margin of section 7, which came later;
+since the swaps read the flow SDC, that margin may change the cells they
+pick on scan input paths, which was not run. It took 2 minutes for the
+extraction, 10 for the swaps and 8 for the final stage with the GDS. It swapped 227 cells (``6_1_fill_vt.rpt``): the three slow
 clock leaves and their drivers to SL, as in try D; four slew drivers to a
 faster flavor; and 217 cells to a slower flavor for hold in three rounds
 (149 SDFHx1, 34 BUFx3, 32 BUFx2 and 2 BUFx5, all from L to R). The endpoints
