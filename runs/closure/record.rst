@@ -260,10 +260,13 @@ from the routed database of section 3.
    =====  ================================================  =================================================
 
 Run closure-vt (try H, ``build/final_route``) ran the flow of commit
-``864cfa4`` without the scan input margin of section 7, which came later;
-since the swaps read the flow SDC, that margin may change the cells they
-pick on scan input paths, which was not run. It took 2 minutes for the
-extraction, 10 for the swaps and 8 for the final stage with the GDS. It swapped 227 cells (``6_1_fill_vt.rpt``): the three slow
+``864cfa4`` without the scan input margin of section 7, which came later.
+Since the swaps read the flow SDC, they were run again with that margin
+(``build/final``): they found 274, 34 and 11 endpoints under the margin
+(3 more scan input paths) and made the same 227 swaps, and the wire
+signatures of both results are equal, so the figures below hold for the
+flow of ``864cfa4``. The first run took 2 minutes for the extraction, 10 for
+the swaps and 8 for the final stage with the GDS. It swapped 227 cells (``6_1_fill_vt.rpt``): the three slow
 clock leaves and their drivers to SL, as in try D; four slew drivers to a
 faster flavor; and 217 cells to a slower flavor for hold in three rounds
 (149 SDFHx1, 34 BUFx3, 32 BUFx2 and 2 BUFx5, all from L to R). The endpoints

@@ -18,9 +18,8 @@ and cycles are unchanged, and the outline stays as frozen.
 
 Run closure (RTL `8d50505`, flow `c63f520`) is the routed block: routed to
 0 violations, then, in run closure-vt, given the default timing ECO by
-threshold-voltage swaps (flow of commit `864cfa4` without its scan input
-margin in the flow SDC, whole sign-off run `build/signoff/eco_vt3`). It
-passes routing, DRC, LVS, electrical, IR drop
+threshold-voltage swaps (flow of commit `864cfa4`, whole sign-off run
+`build/signoff/eco_vt3`). It passes routing, DRC, LVS, electrical, IR drop
 (VDD 2.09%, VSS 2.04%, estimates), rtl, sdc, power (96.4 mW, an estimate),
 goals and 16 further checks, and meets setup at SS, TT and FF (+13.2 ps at
 SS). Open (`signoff/pending`): hold at TT (-1.7 ps, 1 endpoint) and FF
