@@ -21,7 +21,7 @@ Run closure (RTL `8d50505`, flow `c63f520`) is the routed block: routed to
 threshold-voltage swaps (flow of commit `864cfa4`, whole sign-off run
 `build/signoff/eco_vt3`). It passes routing, DRC, LVS, electrical, IR drop
 (VDD 2.09%, VSS 2.04%, estimates), rtl, sdc, power (96.4 mW, an estimate),
-goals and 16 further checks, and meets setup at SS, TT and FF (+13.2 ps at
+goals and 17 further checks, and meets setup at SS, TT and FF (+13.2 ps at
 SS). Open (`signoff/pending`): hold at TT (-1.7 ps, 1 endpoint) and FF
 (-7.2 ps, 10 endpoints, the worst two at scan input ports), 5 clock pins
 over 60 ps of slew at TT (worst 70.3 ps), and the record. Those misses need
