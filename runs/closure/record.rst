@@ -332,3 +332,52 @@ So every scan input keeps at least 13 ps against the sign-off's budget of 0
 after the tree, where run closure had +3.4 ps at ``scan_in[1]``. The change
 takes effect in the next full run; the routed block of this record was not
 rebuilt with it.
+
+8 Macro clock buffers
+=====================
+
+The slow register clock pins of run closure-vt had one cause: the flow takes
+the twelve macro clock pins off the clock before the tree and joins each of
+them, after the tree, to the nearest ungated leaf net of the register tree
+(``flow/macro_clocks.tcl``). The three leaf nets that carried the slowest
+pins each had a macro on them; with placement parasitics at the slow corner
+after the tree (``build/sdc_cts``), they read:
+
+.. table:: Slowest register and macro clock pins after the tree, before the change (ps)
+
+   ============================  =====  ==============================================
+   Leaf net                      Slew   Sinks
+   ============================  =====  ==============================================
+   ``clknet_leaf_289_clk_regs``  103.1  transpose 1 (two clock pins), 16 prepare registers
+   ``clknet_leaf_135_clk_regs``  86.0   transpose 0 (two clock pins), 4 registers,
+                                        among them ``u_prepare_p/d2_info[8]``
+   ``clknet_leaf_123_clk_regs``  81.3   banks 2 and 3 of operand buffer A, 14 registers
+   next, without a macro         55.0   ``clknet_leaf_116_clk_regs``, 20 registers
+   ============================  =====  ==============================================
+
+``u_prepare_p/d2_info[8]`` is the pin that read 70.3 ps at TT in the
+sign-off of run closure-vt. Each macro now gets a clock buffer of its own, of
+the same cell as the nearest ungated leaf buffer (BUFx12f), fed by that leaf
+buffer's input net, so that the macro keeps the depth of the register
+leaves, and placed at its clock pins; the detailed placement after the
+timing repair legalizes it. The change was judged at the tree: ``make cts``'s
+step from the same placement (``build/exp_mclk`` against ``build/sdc_cts``,
+3 threads), read with placement parasitics at the slow corner:
+
+.. table:: Clock tree with the macro clock buffers, same placement
+
+   ===============================================  =============  ==============
+   Figure                                           Before         After
+   ===============================================  =============  ==============
+   Worst register or macro clock pin, slow corner   103.1 ps       53.8 ps
+   Hold endpoints found by the repair               7,260          7,193
+   Hold buffers inserted                            9,838          9,478
+   Setup after the repair, slow corner              +12.38 ps      +12.29 ps
+   Hold after the repair, fast corner               +2.68 ps       +2.68 ps
+   ===============================================  =============  ==============
+
+The worst clock pin after the change is a window clock gate's input (53.8
+ps); the slower nets left at the slow corner feed tree buffers only, not the
+register and macro clock pins that the sign-off's clock slew check counts
+(18,799 in run closure-vt). The change takes effect in the release run
+(``make signoff`` from a clean checkout), which routes the block again.
