@@ -714,11 +714,14 @@ estimated with M5's resistance (19 ohm/um) in place of the platform's
 lowest clock layer of M4 gave every clock pin its own M4 segment, which the
 flop-dense window and select areas could not hold. The tree builder would put the macros on a tree of their
 own, balanced only coarsely against the registers, so their twelve clock pins
-are taken off ``clk`` before the tree is built and each is joined to the
-nearest ungated leaf net of the register tree afterwards
-(``flow/macro_clocks.tcl``). The macros are then clocked within a few
-picoseconds of the registers around them, which the three-cycle read path and
-the macros' hold requirement both need.
+are taken off ``clk`` before the tree is built. Afterwards each macro gets a
+clock buffer of its own at its clock pins, of the same cell as the nearest
+ungated leaf buffer of the register tree and fed by that buffer's input net
+(``flow/macro_clocks.tcl``). The macros are then clocked at the depth of the
+register leaves around them, which the three-cycle read path and the macros'
+hold requirement both need. Joined to a leaf net directly, as in run
+closure-vt, a macro's pins lengthened that leaf net, and its registers had
+the slowest clock pins of the block (70.3 ps at TT against the limit of 60).
 
 The 402 clock gates are sinks of the root tree, and the tree builder builds a
 subtree below each gate and balances it with the ungated registers. The SDC
