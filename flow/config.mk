@@ -154,6 +154,9 @@ export ECO_PORT_HOLD_CELL      = HB2xp67
 # to a slower flavor, which slows it at every corner.
 export ECO_VT_HOLD_ROUNDS      = 10
 export ECO_VT_SETUP_GUARD_PS   = 30
+# Leaf buffers of launching registers that the ECO may try in a slower flavor
+# for the hold endpoints left after the rounds, one at a time.
+export ECO_VT_LEAF_TRIALS      = 20
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -307,6 +307,105 @@ while { $hold_rounds < $::env(ECO_VT_HOLD_ROUNDS) } {
   }
   refresh $spef
 }
+# -----------------------------------------------------------------------------
+# Hold by the launching registers' clock leaf
+# -----------------------------------------------------------------------------
+# The endpoints that the rounds above leave have no cell left with a slower
+# flavor: in run closure-vt, gather records fed by a register and one
+# inverter, both already R. The leaf buffer that clocks the launching register
+# can take the next slower flavor, which clocks every register on that leaf a
+# little later: in run closure-vt, clkbuf_leaf_132_clk_regs from L to R took
+# gen_record[2].record[47] from -3.04 to +0.19 ps and record[15] from -0.02 to
+# +3.22 ps at the fast corner, while its 14 registers kept 913 ps of setup at
+# their outputs. Such a swap moves the launch and the capture of every path at
+# that leaf, so each leaf is tried alone on timing read again, and kept only
+# if no endpoint falls under the hold margin that was not under it before, the
+# endpoints under it become fewer, and the worst setup at the slow corner gets
+# no worse.
+proc worst_setup { } {
+  return [expr { [sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 }]
+}
+proc launch_leaf { endpoint } {
+  set pin [get_pins -quiet $endpoint]
+  if { $pin eq "" } {
+    return ""
+  }
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $ends] == 0 } {
+    return ""
+  }
+  set start [get_property [lindex $ends 0] startpoint]
+  if { [get_property $start is_port] } {
+    return ""
+  }
+  set register [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if { $register eq "NULL" || $register eq "" || ![is_register $register] } {
+    return ""
+  }
+  foreach iterm [$register getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" } {
+      set driver [driver_of $iterm]
+      if { $driver ne "" && [regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+set leaf_lines {}
+set tried [dict create]
+set leaf_trials 0
+while { $leaf_trials < $::env(ECO_VT_LEAF_TRIALS) } {
+  set before [hold_endpoints $hold_margin]
+  set candidate ""
+  foreach endpoint $before {
+    set leaf [launch_leaf $endpoint]
+    if { $leaf eq "" || [dict exists $tried [$leaf getName]] } {
+      continue
+    }
+    set master [[$leaf getMaster] getName]
+    set suffix [flavor $master]
+    if { ![dict exists $slower $suffix] } {
+      continue
+    }
+    set target [in_flavor $master [dict get $slower $suffix]]
+    if { $target ne "" } {
+      set candidate [list $leaf $master $target $endpoint]
+      break
+    }
+  }
+  if { $candidate eq "" } {
+    break
+  }
+  lassign $candidate leaf master target endpoint
+  dict set tried [$leaf getName] 1
+  incr leaf_trials
+  set setup_before [worst_setup]
+  $leaf swapMaster [$db findMaster $target]
+  refresh $spef
+  set after [hold_endpoints $hold_margin]
+  set setup_after [worst_setup]
+  set new {}
+  foreach pin $after {
+    if { $pin ni $before } {
+      lappend new $pin
+    }
+  }
+  if { [llength $new] == 0 && [llength $after] < [llength $before] && $setup_after >= $setup_before - 0.01 } {
+    lappend swaps [format "%-56s %-26s -> %-26s %s" [$leaf getName] $master $target "hold at $endpoint, launching leaf"]
+    lappend leaf_lines [format "kept     %-40s %s -> %s: endpoints under the margin %d -> %d, slow setup %.2f -> %.2f ps" \
+                          [$leaf getName] $master $target [llength $before] [llength $after] $setup_before $setup_after]
+  } else {
+    $leaf swapMaster [$db findMaster $master]
+    refresh $spef
+    lappend leaf_lines [format "reverted %-40s %s -> %s: endpoints under the margin %d -> %d (%d new), slow setup %.2f -> %.2f ps" \
+                          [$leaf getName] $master $target [llength $before] [llength $after] [llength $new] $setup_before $setup_after]
+  }
+  puts "eco: [lindex $leaf_lines end]"
+}
+append_report $report [list "== launching leaves tried: [llength $leaf_lines]" {*}$leaf_lines]
+
 set left [hold_endpoints 0]
 
 append_report $report [concat [list "== swaps: [llength $swaps]"] $swaps]
