@@ -381,3 +381,58 @@ ps); the slower nets left at the slow corner feed tree buffers only, not the
 register and macro clock pins that the sign-off's clock slew check counts
 (18,799 in run closure-vt). The change takes effect in the release run
 (``make signoff`` from a clean checkout), which routes the block again.
+
+9 Hold by the launching leaf
+============================
+
+After the cell swaps of run closure-vt, the flow read 8 endpoints under 0
+at the fast corner whose hold paths had no cell left with a slower flavor.
+Read on that database with its extracted wires, the three worst gather
+records are each fed by a register and one inverter, both already R:
+
+.. table:: Hold paths left after the cell swaps (fast corner, flow's view)
+
+   ==========================================  ======  ===========================================
+   Endpoint                                    Slack   Path
+   ==========================================  ======  ===========================================
+   ``gen_record[2].record[47]`` D              -3.04   ``request_record[47]`` (R), hold buffer (R),
+                                                       INVx1 (R); launched from
+                                                       ``clkbuf_leaf_132_clk_regs`` (L)
+   ``gen_record[0].record[75]`` D              -1.16   ``request_mask[1]`` (R), INVx1 (R); from
+                                                       ``clkbuf_leaf_140_clk_regs`` (L)
+   ``gen_record[2].record[15]`` D              -0.02   ``request_record[15]`` (R), INVx1 (R); from
+                                                       ``clkbuf_leaf_132_clk_regs`` (L)
+   ==========================================  ======  ===========================================
+
+Their setup slack is over 900 ps, but a slower cell would need new routing.
+The leaf buffer that clocks the launching register can instead take a
+slower flavor, which clocks every register on that leaf later and so moves
+the launch and the capture of every path there. ``clkbuf_leaf_132_clk_regs``
+from L to R, tried alone, took ``record[47]`` to +0.19 ps and ``record[15]``
+to +3.22 ps, while the leaf's 14 registers kept 913 ps of setup at their
+outputs and 12.7 ps of hold at their D pins before the swap.
+
+``flow/eco_vt.tcl`` now ends with such trials (up to ``ECO_VT_LEAF_TRIALS``
+= 20): for an endpoint still under the hold margin, the launching register's
+leaf buffer takes the next slower flavor, the wires are read again, and the
+swap is kept only if no endpoint falls under the margin that was not under
+it, fewer endpoints remain under it, and the worst setup at the slow corner
+gets no worse. Run on the closure-vt database (``build/exp_leaf``, 2
+threads, 9 min, 8.1 GB), it kept three leaves:
+
+.. table:: Leaf trials on the closure-vt database (flow's view)
+
+   ===============================================================  ==================  =========
+   Leaf buffer, L to R                                              Endpoints under     Slow
+                                                                    the 5 ps margin     setup
+   ===============================================================  ==================  =========
+   ``clkbuf_leaf_140_clk_regs``                                     11 to 10            -2.33 ps
+   ``clkbuf_leaf_132_clk_regs``                                     10 to 4             -2.33 ps
+   ``clkbuf_1_0__f_u_intersect/u_window/gen_slot[4]...value_clk``   4 to 3              -2.33 ps
+   ===============================================================  ==================  =========
+
+The three endpoints left are the scan inputs, whose launch is a port; the
+flow's SDC margin of section 7 serves them. The slow setup of -2.33 ps is
+the flow's view of the accumulation path, which the sign-off reads at +13.2
+ps. No sign-off run was made on this trial database; the release run takes
+the step in its ECO.
