@@ -19,11 +19,12 @@ specification. These notes give what the chip needs to place, supply, clock,
 time and test the block.
 
 The views are made by ``make views`` from the final database of the flow.
-Figures taken from the views come from the views of run closure-vt, the
-routed block of run closure after the default timing ECO (runs/views). That
-block is not signed off: it misses hold by up to 7.2 ps at FF and the clock
-slew limit at 5 pins (section 9), so the timing figures below will change a
-little when the block is closed. The outline has been fixed since RTL freeze.
+Figures taken from the views come from the views of run release-1.0,
+``make signoff`` from an empty build (runs/release, runs/views). That block
+is not signed off: it misses hold by up to 6.7 ps at FF on 7 endpoints and
+the signal slew limit by up to 2.5 ps at 2 pins at SS (section 9), so the
+timing figures below will change a little when the block is closed. The
+outline has been fixed since RTL freeze.
 
 The views are listed in the table below.
 
@@ -144,18 +145,17 @@ below, and the chip's bump map must put a bump of the right rail over each.
 The static drop limit is 3% per rail at SS, 18.9 mV at 0.63 V, from the bumps
 to the cells, and the block takes all of it. The drop of the chip's own grid
 and package up to the bumps is not part of it and comes on top. In run
-closure-vt (run closure's routed block after the swap ECO) it dropped 2.09%
-(13.2 mV) on VDD and 2.04% (12.8 mV) on VSS with the sustained workload's
-activity and the stated macro power (closure without the ECO: 2.03% and
-2.04%), so it takes about two thirds of the limit. In run first-signoff, with the
-earlier grid, it dropped 8.56% and 6.28%. These drop figures are estimates,
-because the macro power is a stated figure.
+release-1.0 it dropped 2.37% (14.9 mV) on VDD and 2.02% (12.7 mV) on VSS
+with the sustained workload's activity and the stated macro power (run
+closure-vt: 2.09% and 2.04%), so it takes about four fifths of the limit. In
+run first-signoff, with the earlier grid, it dropped 8.56% and 6.28%. These
+drop figures are estimates, because the macro power is a stated figure.
 
 3.4 Power
 ---------
 
-In runs closure and closure-vt the block drew 96.39 mW at SS on the
-sustained workload (first-signoff 96.78 mW). The macros are counted at 5 mW for each ``fakeram_256x64`` and
+In run release-1.0 the block drew 96.43 mW at SS on the sustained workload
+(closure-vt 96.39 mW, first-signoff 96.78 mW). The macros are counted at 5 mW for each ``fakeram_256x64`` and
 3 mW for each ``fakeregfile_64x64``, 46 mW in all. All of these figures are
 estimates, because the macros have only abstract, typical views.
 
@@ -181,7 +181,7 @@ to each other, and each has one tree from its pin.
 
 The block's tree from each clock pin to its registers is part of the timing
 model, whose clock pins carry the least and the largest insertion delay to
-the block's registers as clock tree path arcs. The figures of the closure-vt
+the block's registers as clock tree path arcs. The figures of the release-1.0
 views are given in the table below, rising edge first.
 
 .. table:: Clock insertion inside the block (ps, rise and fall)
@@ -189,17 +189,18 @@ views are given in the table below, rising edge first.
    ============  ======  ================  ================
    Clock         Corner  Least             Largest
    ============  ======  ================  ================
-   ``clk``       SS      320.3, 330.8      426.4, 440.0
-   ``clk``       TT      246.9, 254.8      324.6, 341.4
-   ``clk``       FF      206.3, 213.1      274.9, 289.8
-   ``ring_clk``  SS      122.7, 123.0      141.6, 152.4
-   ``ring_clk``  TT      89.8, 89.6        104.3, 109.1
-   ``ring_clk``  FF      71.8, 71.9        85.4, 87.0
+   ``clk``       SS      310.8, 320.8      416.8, 441.3
+   ``clk``       TT      238.5, 245.4      324.9, 342.4
+   ``clk``       FF      198.3, 204.2      275.2, 290.3
+   ``ring_clk``  SS      121.8, 122.1      141.9, 152.4
+   ``ring_clk``  TT      88.9, 88.6        104.4, 109.1
+   ``ring_clk``  FF      70.7, 70.7        85.4, 87.0
    ============  ======  ================  ================
 
 In the first-signoff views the largest ``clk`` insertion was 839.0 ps at SS,
 at window registers whose gated leaf nets were far over the slew limit; the
-closure tree spreads 106.1 ps from least to largest at SS.
+closure tree spread 106.1 ps from least to largest at SS, and the release
+tree 106.0 ps (rising edges).
 
 4.2 Port reference
 ------------------
@@ -208,27 +209,27 @@ Every port delay in the block's SDC counts from the mean clock arrival at
 the registers of the port's clock, not from the clock pin. In the committed
 SDC the reference is found when the constraints are read, as the register
 whose arrival lies nearest that mean at every corner. The standalone SDC
-views fix it by name. The reference registers of the closure-vt views are
+views fix it by name. The reference registers of the release-1.0 views are
 listed in the table below; the views do not record their arrival.
 
 .. table:: Port references
 
-   =====  ============  ============================================================
+   =====  ============  ========================================================================
    Mode   Clock         Reference register
-   =====  ============  ============================================================
-   func   ``clk``       ``u_intersect/gen_lane[1].u_picker/pointer[0]$_SDFFE_PP0P_``
-   func   ``ring_clk``  ``u_ring/snapshot[56]$_SDFF_PP0_``
-   shift  ``clk``       ``gen_lane[2].u_lane/add/infinite_sign$_DFF_P_``
-   shift  ``ring_clk``  ``u_ring/ring_out_data[30]$_DFF_P_``
-   =====  ============  ============================================================
+   =====  ============  ========================================================================
+   func   ``clk``       ``u_intersect/gen_lane[3].u_column/gen_buffer[0].bitmap[9]$_DFF_P_``
+   func   ``ring_clk``  ``u_ring/snapshot[32]$_SDFF_PP0_``
+   shift  ``clk``       ``gen_lane[2].u_lane/add/infinite$_DFF_P_``
+   shift  ``ring_clk``  ``u_ring/config_request$_SDFFE_PN0P_``
+   =====  ============  ========================================================================
 
 The reference is chosen again in each session, from that session's clock
 arrivals, so it can differ between the flow and the sign-off: in run closure
 the flow's reference at the fast corner was 10.6 ps later than the
 sign-off's at FF, which hid a hold miss at ``scan_in[1]`` from the flow. In
-the whole sign-off run of closure-vt the registers behind the ``clk`` ports
-had a mean clock arrival of 413.7 ps at SS, 311.4 ps at TT and 255.8 ps at
-FF, and those behind the ``ring_clk`` ports 186.2, 131.7 and 102.5 ps.
+the whole sign-off run of release-1.0 the registers behind the ``clk`` ports
+had a mean clock arrival of 408.2 ps at SS, 306.3 ps at TT and 250.9 ps at
+FF, and those behind the ``ring_clk`` ports 186.4, 131.8 and 102.6 ps.
 
 4.3 Port budgets
 ----------------
@@ -275,7 +276,8 @@ have no arc, and shift is timed from the netlist, the SPEF and the shift SDC.
 Read in OpenSTA at SS, the netlist, the SPEF and the standalone ``func`` SDC
 of the first-signoff views gave the sign-off figures of that run (setup
 -674.9 ps, TNS -90.3 ns, hold -342.9 ps), so they serve a flat run of the
-chip as well; that read-back was not repeated on the closure-vt views.
+chip as well; that read-back was not repeated on the closure-vt or
+release-1.0 views.
 
 Three rules apply when the views are used.
 
@@ -293,30 +295,30 @@ Three rules apply when the views are used.
 
 A few arcs of each view were compared with the block's own timing of the
 same paths (the worst port of each interface, the corner's SPEF and the
-``func`` SDC), on the views of run closure-vt (runs/views). The figures in ps
+``func`` SDC), on the views of run release-1.0 (runs/views). The figures in ps
 are given in the table below, with the block timed once with the SDC's
 derates and once without them.
 
-.. table:: Liberty arcs against the block's paths (run closure-vt)
+.. table:: Liberty arcs against the block's paths (run release-1.0)
 
    ======  =====================  =====================  =======  ============  ==============
    Corner  Arc                    Port                   View     Block         Block without
                                                                                 derates
    ======  =====================  =====================  =======  ============  ==============
-   SS      Tile setup             ``tile_tvalid``        62.1     101.4         62.1
-   SS      Tile hold              ``tile_tlast``         308.6    331.7         308.6
-   SS      Result clock to out    ``res_tdata[83]``      827.5    868.4         827.0
-   SS      Ring setup             ``ring_in_data[17]``   337.7    366.8         337.7
-   SS      Ring clock to out      ``ring_out_valid``     378.0    395.5         376.7
-   FF      Tile setup             ``tile_tvalid``        7.3      31.0          7.3
-   FF      Tile hold              ``tile_tlast``         207.3    222.0         207.3
-   FF      Result clock to out    ``res_tdata[26]``      535.5    561.4         534.7
+   SS      Tile setup             ``tile_tvalid``        60.4     99.7          60.4
+   SS      Tile hold              ``tile_tdata[118]``    275.6    301.8         275.6
+   SS      Result clock to out    ``res_tdata[26]``      830.9    870.3         828.9
+   SS      Ring setup             ``ring_in_data[17]``   334.8    363.7         334.8
+   SS      Ring clock to out      ``ring_out_valid``     379.0    396.7         377.8
+   FF      Tile setup             ``tile_tvalid``        -3.9     19.4          -3.9
+   FF      Tile hold              ``tile_tdata[118]``    198.8    214.5         198.8
+   FF      Result clock to out    ``res_tdata[26]``      537.1    563.0         536.2
    ======  =====================  =====================  =======  ============  ==============
 
 A late derate of 5% on the instance's delay arcs restores the clock-to-output
 figures within a few picoseconds. Setup and hold checks can't be derated that
-way. At SS the derated block needs 39.3 ps more setup and 23.1 ps more hold
-at the tile ports than the view gives, and 29.1 ps more setup at the ring
+way. At SS the derated block needs 39.3 ps more setup and 26.2 ps more hold
+at the tile ports than the view gives, and 28.9 ps more setup at the ring
 ports, so the chip keeps that much margin on these ports until the views
 carry the derate.
 
@@ -442,19 +444,21 @@ files.
 9 Open items
 ============
 
-The block is not signed off. The views come from run closure-vt, run
-closure's routed block after the default timing ECO by threshold-voltage
-swaps, which passes routing, DRC, LVS, slew and IR drop (section 3.3) and
-meets setup at every corner, and misses the items listed below in its whole
-sign-off run.
+The block is not signed off. The views come from run release-1.0,
+``make signoff`` from an empty build, which passes routing, DRC, LVS, the
+clock checks (clock pin slew 48.7 ps at worst at TT) and IR drop (section
+3.3), meets setup at every corner, and misses the items listed below in its
+whole sign-off run.
 
-* Hold: -1.7 ps at TT (1 endpoint, ``scan_in[1]`` into a column register)
-  and -7.2 ps at FF (10 endpoints; the worst two are the scan inputs
-  ``scan_in[1]`` and ``scan_in[0]``). A scan input driven from a register
-  whose clock arrives later than the block's mean clock arrival has that
-  much less hold margin.
-* Clock slew: 5 register clock pins over 60 ps at TT, worst 70.3 ps, on
-  three leaf nets of the register tree.
+* Hold at FF: -6.7 ps at 7 of 38,692 endpoints (23.7 ps in all): four scan
+  shift paths between gated register groups of the window, write data into
+  operand banks 2 and 3, and ``scan_in[0]`` into the core clock's ring
+  synchronizer (-3.1 ps). Hold is met at SS and TT (+4.9 ps). A scan input
+  driven from a register whose clock arrives later than the block's mean
+  clock arrival has that much less hold margin.
+* Signal slew at SS: 2 pins over 320 ps (322.5 and 321.5 ps), the test
+  enable (SE) pins of two clock gates of operand buffer B. They are inside the
+  block and bear on no port.
 
 The views of a closed block will differ in their timing, and the chip's
 budgets and margins should be checked again with them.

@@ -33,6 +33,7 @@ first iteration with the router violations shown).
    closure        final, GDS      +0.013     0.000      -0.0127     0         0 (f)       not read
    closure        ECO by swaps    +0.013     0.000      -0.0072     0         (g)         not read
    closure-vt     ECO by swaps    +0.013     0.000      -0.0072     0         0 (h)       16,842
+   release-1.0    ECO by swaps    +0.007     0.000      -0.0067     0         0 (i)       16,818
    =============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -65,3 +66,10 @@ extraction in a session of its own and the hold loop following the worst
 path (run closure-vt, closure record, section 6): routing, drc, lvs and
 electrical pass, hold misses at 10 endpoints at FF (7.2 ps at most) and
 clock slew at 5 pins; the cell area is the sign-off's figure.
+(i) is ``make signoff`` from an empty build at commit ``b53e0f9`` (run
+release-1.0), with the macro clock buffers and the clock-leaf trials of the
+swap ECO: the router converged after iteration 5, and the whole sign-off run
+passed routing, drc and lvs and met every clock item (48.7 ps of clock pin
+slew at worst);
+hold misses at 7 endpoints at FF (6.7 ps at most) and slew at 2 pins at SS
+(322.5 ps at most); the cell area is the sign-off's figure.

@@ -9,14 +9,14 @@ Run views
 1 What was run
 ==============
 
-``make views`` was last run on the final database and GDS of run closure
-after the default timing ECO by threshold-voltage swaps
-(run closure-vt, section 6 of the closure record), with the ``func`` SDC of
-the repository. That block passes routing, drc and lvs but is
-not signed off: hold misses by up to 7.2 ps at FF on 10 endpoints (two
-of them scan input ports), and 5 clock pins exceed 60 ps of slew at TT.
-The target runs three sessions at a time, each on one thread; it took
-7 min 19 s while a sign-off run shared the machine.
+``make views`` was last run as a step of ``make signoff`` in run
+release-1.0, on its final database and GDS, with the ``func`` SDC of the
+repository (commit ``b53e0f9``). That block passes routing, drc and lvs and
+meets every clock item, but is not signed off: hold misses by up to 6.7 ps
+at FF on 7 endpoints, and 2 pins exceed the 320 ps slew limit at SS by up
+to 2.5 ps (runs/release). The target runs three sessions at a time, each on
+one thread; there it took about 6 minutes. The views of run closure-vt were
+made the same way, in 7 min 19 s while a sign-off run shared the machine.
 
 The first runs of the target, on the final database of run first-signoff,
 took 7 min 27 s, 8 min 7 s and 8 min 8 s with the same results. The steps,
@@ -53,7 +53,7 @@ lines of their logs were printed.
 
 For the views of run first-signoff, the netlist, the SS SPEF and the
 standalone func SDC, read in OpenSTA, gave the sign-off figures of that run
-at SS (this read-back was not repeated on the closure views)::
+at SS (this read-back was not repeated on the closure-vt and release views)::
 
     worst slack max -674.94
     worst slack min -342.89
@@ -71,38 +71,42 @@ shift.
 Each view was timed in sta as one instance with propagated clocks, zero
 external delays and 5 fF on each output, and compared with the block's own
 worst path from or to the same port, in the session that wrote the view
-(``build/views/reports/arcs.txt`` of the closure views). The figures in ps:
+(``build/views/reports/arcs.txt`` of run release-1.0). The figures in ps:
 
-.. table:: View arcs against the block's paths (closure with the swap ECO)
+.. table:: View arcs against the block's paths (run release-1.0)
 
    ======  ===========  ====================  =======  ===============  ================
    Corner  Arc          Port                  View     Block with SDC   Block without
                                                                         derates
    ======  ===========  ====================  =======  ===============  ================
-   SS      Tile setup   ``tile_tvalid``       62.1     101.4            62.1
-   SS      Tile hold    ``tile_tlast``        308.6    331.7            308.6
-   SS      Result out   ``res_tdata[83]``     827.5    868.4            827.0
-   SS      Ring setup   ``ring_in_data[17]``  337.7    366.8            337.7
-   SS      Ring out     ``ring_out_valid``    378.0    395.5            376.7
-   TT      Tile setup   ``tile_tvalid``       20.6     49.4             20.6
-   TT      Tile hold    ``tile_tlast``        242.8    260.7            242.8
-   TT      Result out   ``res_tdata[26]``     639.2    670.0            638.1
-   TT      Ring setup   ``ring_in_data[17]``  228.3    249.1            228.3
-   TT      Ring out     ``ring_out_valid``    269.8    282.3            268.8
-   FF      Tile setup   ``tile_tvalid``       7.3      31.0             7.3
-   FF      Tile hold    ``tile_tlast``        207.3    222.0            207.3
-   FF      Result out   ``res_tdata[26]``     535.5    561.4            534.7
-   FF      Ring setup   ``ring_in_data[17]``  170.0    186.2            170.0
-   FF      Ring out     ``ring_out_valid``    210.7    220.5            210.0
+   SS      Tile setup   ``tile_tvalid``       60.4     99.7             60.4
+   SS      Tile hold    ``tile_tdata[118]``   275.6    301.8            275.6
+   SS      Result out   ``res_tdata[26]``     830.9    870.3            828.9
+   SS      Ring setup   ``ring_in_data[17]``  334.8    363.7            334.8
+   SS      Ring out     ``ring_out_valid``    379.0    396.7            377.8
+   TT      Tile setup   ``tile_tvalid``       11.1     39.7             11.1
+   TT      Tile hold    ``tile_tdata[118]``   225.5    245.0            225.5
+   TT      Result out   ``res_tdata[26]``     641.4    672.0            640.0
+   TT      Ring setup   ``ring_in_data[17]``  225.4    246.0            225.4
+   TT      Ring out     ``ring_out_valid``    270.2    282.8            269.3
+   FF      Tile setup   ``tile_tvalid``       -3.9     19.4             -3.9
+   FF      Tile hold    ``tile_tdata[118]``   198.8    214.5            198.8
+   FF      Result out   ``res_tdata[26]``     537.1    563.0            536.2
+   FF      Ring setup   ``ring_in_data[17]``  166.7    182.7            166.7
+   FF      Ring out     ``ring_out_valid``    211.0    220.8            210.3
    ======  ===========  ====================  =======  ===============  ================
 
-As for first-signoff, each view equals the block without the SDC's 5%
-derates, exactly on the checks and within 0.5 to 1.3 ps on the
+The closure-vt views gave tile setup 62.1 ps and ring setup 337.7 ps at SS;
+their worst tile hold and result ports were ``tile_tlast`` (308.6 ps) and
+``res_tdata[83]`` (827.5 ps).
+
+As for first-signoff and closure-vt, each view equals the block without
+the SDC's 5% derates, exactly on the checks and within 0.7 to 2.0 ps on the
 clock-to-output arcs, which is the view's own pin capacitance on the 5 fF
-load. ``write_timing_model`` leaves the derates out, so the views are 14.7 to
-39.3 ps optimistic on the checks and 9.8 to 40.9 ps on the outputs. Each
-view has its own corner's clock-to-output (``res_tdata[26]`` 535.5 ps at FF,
-639.2 ps at TT).
+load. ``write_timing_model`` leaves the derates out, so the views are 15.7 to
+39.3 ps optimistic on the checks and 9.8 to 39.4 ps on the outputs. Each
+view has its own corner's clock-to-output (``res_tdata[26]`` 537.1 ps at FF,
+641.4 ps at TT).
 
 With ideal clocks OpenSTA took the block's clock tree out of the
 clock-to-output arcs (first-signoff: ``res_tvalid`` read 82.5 ps at SS
