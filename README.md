@@ -7,7 +7,7 @@ passes, reading one operand in transposed order in each gradient pass. The
 block `sge` is closed flat on ASAP7 at 850 MHz with eight `fakeram_256x64`
 operand banks and two `fakeregfile_64x64` transpose macros.
 
-![Routed block](runs/closure/layout.png)
+![Routed block, run release-1.0](runs/release/layout.png)
 
 The block is **not signed off**. The RTL was frozen at commit `b3c93de`;
 commit `8d50505` then split each picker's value select into one module per
@@ -16,50 +16,48 @@ row group, with run first-signoff and the sign-off command's `rtl` check as
 the reasons (runs/select-trees, design review section 2). Function, registers
 and cycles are unchanged, and the outline stays as frozen.
 
-Run closure (RTL `8d50505`, flow `c63f520`) is the routed block: routed to
-0 violations, then, in run closure-vt, given the default timing ECO by
-threshold-voltage swaps (flow of commit `864cfa4`, whole sign-off run
-`build/signoff/eco_vt3`). It passes routing, DRC, LVS, electrical, IR drop
-(VDD 2.09%, VSS 2.04%, estimates), rtl, sdc, power (96.4 mW, an estimate),
-goals and 17 further checks, and meets setup at SS, TT and FF (+13.2 ps at
-SS). Open (`signoff/pending`): hold at TT (-1.7 ps, 1 endpoint) and FF
-(-7.2 ps, 10 endpoints, the worst two at scan input ports), 5 clock pins
-over 60 ps of slew at TT (worst 70.3 ps), and the record. Those misses need
-the routing ECO (a hold buffer, stronger clock buffers), whose detailed
-router passes the whole block in each iteration and has not yet run to its
-end (runs/closure, sections 4 to 6).
+Release 1.0 is run release-1.0: `make signoff` from an empty build at commit
+`b53e0f9` (runs/release), every level from the RTL to the GDS, the own target
+checks, the hand-off views and the whole sign-off run, in 3 h 44 min. The
+router converged to 0 violations, and the sign-off run passes routing, DRC,
+LVS, IR drop (VDD 2.37%, VSS 2.02%, estimates), power (96.4 mW, an
+estimate), rtl, sdc, goals and 17 further checks, meets every clock item
+(clock pin slew 48.7 ps at worst at TT; the check failed only on its
+pending row, which has been removed), and meets setup at SS, TT and FF
+(+6.9 ps at SS) and hold at SS and TT. Open (`signoff/pending`): hold at FF (-6.7 ps at 7
+endpoints, which need a routed hold buffer), signal slew at SS at 2 clock
+gate SE pins (322.5 ps against 320), and the record.
 
 ## Targets and results
 
 Bench figures come from the RTL of commit `8d50505` and the bench of commit
 `48ed347` (`make test`). Layout and sign-off figures come from run
-closure-vt (the routed database of run closure after `make final` with the
-default `ECO=vt`, whole sign-off run `build/signoff/eco_vt3`) unless another
-run is named; run closure is the same block without the ECO
-(`build/signoff/closure`). Figures that rest on the typical-only abstract SRAM
-views, power and IR drop among them, are estimates.
+release-1.0 (`make signoff` at commit `b53e0f9`, sign-off run
+`build/signoff/full`) unless another run is named. Figures that rest on the
+typical-only abstract SRAM views, power and IR drop among them, are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +13.2 ps (FP32 accumulation of lane 0), TT +187.5 ps, FF +269.7 ps | closure-vt |
-| Hold, 8 ps | >= 0 | TT -1.7 ps (1 endpoint, `scan_in[1]`), FF -7.2 ps (10 endpoints), SS +3.0 ps; without the ECO TT -3.3 ps (4), FF -12.7 ps (319) | closure-vt, closure |
-| Clock pin slew at TT | <= 60 ps | 70.3 ps, 5 of 18,799 pins over; without the ECO 74.2 ps, 10 over | closure-vt, closure |
-| Signal slew at SS | <= 320 ps | 0 pins over (sign-off `electrical`); without the ECO 39 over, worst 374.8 ps at the scan-out buffer of chain 3 | closure-vt, closure |
-| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 31.9 ps (sign-off `clocks`); own check at most 16.6 ps on closure | closure-vt |
-| Ring clock | 10 ns | met | closure |
+| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +6.9 ps (FP32 accumulation of lane 0), TT +182.0 ps, FF +224.7 ps | release-1.0 |
+| Hold, 8 ps | >= 0 | SS +7.8 ps, TT +4.9 ps, FF -6.7 ps (7 of 38,692 endpoints, 23.7 ps in all) | release-1.0 |
+| Clock pin slew at TT | <= 60 ps | 48.7 ps, 0 of 18,799 pins over (closure-vt 70.3 ps, 5 over) | release-1.0 |
+| Signal slew at SS | <= 320 ps | 2 pins over, 322.5 and 321.5 ps (clock gate SE pins in operand buffer B) | release-1.0 |
+| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 37.4 ps (sign-off `clocks`); own check at most 17.1 ps | release-1.0 |
+| Ring clock | 10 ns | met | release-1.0 |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
-| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max); routed setup slack of the three read cycles +864.8, +751.8 and +669.9 ps at SS | `make opbuf`, `make report-routed-paths` on closure |
+| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max); routed setup slack of the three read cycles +871.0, +759.5 and +671.6 ps at SS | `make opbuf`, `flow/report_paths.tcl` on release-1.0 |
 | Outline | 1.2:1, fixed at RTL freeze; die at most 40,292.2 um2 | core 215.136 x 179.280 um, die 219.456 x 183.600 um (40,292.1 um2) | `flow/floorplan.py`, sign-off `goals` |
-| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.73% | `scripts/check_floorplan.py`, closure |
-| SLVT share of cells | <= 28% | 14.85% (14.84% without the ECO) | `scripts/vt_share.py`, closure-vt |
+| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.73% | `scripts/check_floorplan.py`, release-1.0 |
+| SLVT share of cells | <= 28% | 14.88% | `scripts/vt_share.py`, release-1.0 |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7, 0 nets above M7 | sign-off `routing` |
-| Global route overflow | 0 | 0 after 1 extra iteration, 1,015,056 um; highest 20 um square 33.5% of the tracks (figure 43%) | closure |
-| Detailed-routing violations | 0 | 0 after iteration 8 (2 h 47 min at 12 threads, 46.6 GB) | closure |
-| DRC and LVS | clean | pass (sign-off `drc`, `lvs`) | closure-vt, closure |
-| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.09% (13.2 mV), VSS 2.04% (12.8 mV) | closure-vt |
-| Power at SS, sustained workload (estimate) | | 96.39 mW | closure-vt |
-| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make scan-flush reset-x` on the closure-vt netlist |
-| Synthesized cells | ceiling 1.5 x 96,000 | 113,592 (synthesis report) | closure |
+| Global route overflow | 0 | 0 after 2 extra iterations, 1,014,867 um | release-1.0 |
+| Detailed-routing violations | 0 | 0 after iteration 5 (2 h 9 min at 12 threads, 45.4 GB) | release-1.0 |
+| DRC and LVS | clean | pass (sign-off `drc`, `lvs`) | release-1.0 |
+| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.37% (14.9 mV), VSS 2.02% (12.7 mV) | release-1.0 |
+| Power at SS, sustained workload (estimate) | | 96.43 mW | release-1.0 |
+| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets` in release-1.0 |
+| Synthesized cells | ceiling 1.5 x 96,000 | 113,581 (sign-off `size`) | release-1.0 |
 
 ## Status
 
@@ -80,14 +78,18 @@ Closed:
   scan flush of every chain and the four-state reset simulation in Icarus
   (`tests/netlist`) pass on the stitched netlist in CI; both were seen to
   fail on broken copies.
-- In the whole sign-off run of closure-vt (`build/signoff/eco_vt3`,
-  excerpt in `runs/closure/signoff_closure_vt.txt`): lock, size, bench,
-  design, mutants, coverage, equivalence, rtl, crossings, gate-level
-  simulation, structure, placement, macros, grid, routing, drc, lvs,
-  parasitics, electrical, power, ir, corners, sdc, exceptions, constrained
-  and goals pass; antenna is not applicable, since the kit has no antenna
-  rules. That run ended SIGNOFF FAIL on the open rows and on the pending
-  row of electrical, whose items it passed; that row has been removed.
+- In the whole sign-off run of release-1.0 (`build/signoff/full`, excerpt
+  in `runs/release/signoff_release.txt`): lock, size, bench, design,
+  mutants, coverage, equivalence, rtl, crossings, gate-level simulation,
+  structure, placement, macros, grid, routing, drc, lvs, parasitics, power,
+  ir, corners, sdc, exceptions, constrained and goals pass; antenna is not
+  applicable, since the kit has no antenna rules. Every clock item passes;
+  the clocks check failed only on its stale pending row, which has been
+  removed. The verdict line is `SIGNOFF FAIL sge (not signed off): 25
+  passed; failed: clocks, electrical; open: slack, record`.
+- Clock tree: each macro has its own clock buffer beside its clock pins, fed
+  at the depth of the register leaves (runs/closure, section 8); clock pin
+  slew at TT went from 70.3 ps (closure-vt) to 48.7 ps.
 - Congestion over the intersection unit (runs/select-trees, runs/closure):
   each picker's select tree reduces within its window row, the clock gates
   stand at their registers, the tree roots are BUFx12f and the scan chains no
@@ -95,43 +97,54 @@ Closed:
   tracks in guides (first-signoff 58.0%, figure 43%), and the router reached
   0 violations.
 - Power grid with M6 and M7 straps over the macros and M8 and M9 at 5.4 um
-  (runs/power-grid, specification section 9): routed IR drop 2.03% and 2.04%
-  against 3%.
+  (runs/power-grid, specification section 9): routed IR drop 2.37% and 2.02%
+  against 3% in run release-1.0.
 - Hand-off views (`make views`): GDS, abstract LEF, a Liberty model per
-  corner, netlists, SPEF and standalone SDC, written from the closure-vt
-  database; each Liberty view matches the block without its derates
-  (runs/views).
+  corner, netlists, SPEF and standalone SDC, written from the final
+  database of run release-1.0; each Liberty view matches the block without
+  its derates (runs/views).
 - Timing ECO by threshold-voltage swaps, the default of `make final`: the
   parasitics come from a session that saves no database, since the
   extractor rewrites every routed wire of the database it reads (the cause
   of the earlier ECO's routing, DRC and LVS failures), and the build stops
   if the swaps change any routed wire (`scripts/wire_signature.py`,
-  runs/closure, section 5).
+  runs/closure, section 5). After the cell swaps it tries the clock leaf
+  of each launching register that is left in a slower flavor, and keeps it
+  only if hold improves and nothing else gets worse (runs/closure, section
+  9; 3 leaves kept in run release-1.0).
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- Hold: -1.7 ps at TT (1 endpoint) and -7.2 ps at FF (10 endpoints) after
-  the default swap ECO (run closure-vt). The worst two are the scan inputs
-  `scan_in[1]` and `scan_in[0]`, whose paths hold only the port's buffer,
-  already in the slowest flavor; they need a routed hold buffer. The flow's
-  SDC now gives the scan inputs 20 ps of hold margin for the next full run.
-- Clock pin slew: 5 pins over 60 ps at TT (70.3 ps) on three leaf nets of
-  the register tree whose buffers the ECO made SL; a stronger buffer needs
-  the routing ECO.
-- The routing ECO (`ECO=route`: stronger clock leaves, slower input
-  buffers, then the swaps) has not run to its end: the detailed router
-  passes the whole block in each iteration (about 45 minutes), whatever the
-  size of the change (runs/closure, section 6).
+- Hold at FF: -6.7 ps at 7 endpoints in run release-1.0 (four scan shift
+  paths between gated register groups of the window, write data into two
+  operand banks, and `scan_in[0]` into the core clock's ring synchronizer).
+  Their cells are already in the slowest flavor, and the clock-leaf trials
+  did not mend them; they need a routed hold buffer.
+- Signal slew at SS: 2 pins over 320 ps (322.5 and 321.5 ps), the SE pins of
+  two clock gates of operand buffer B, on a net whose driver the swap ECO
+  already made SL; it needs a stronger or split driver, with routing.
+- The routing ECO (`ECO=route`: hold buffers, stronger clock leaves, then
+  the swaps) has not run to its end: the detailed router passes the whole
+  block in each iteration (about 45 minutes, 45 GB), whatever the size of
+  the change. Two tries stopped with DRT-1231 on a pin that the ECO had not
+  touched; the retry that removes that net's wires and routes again did not
+  reach its end within a session (runs/closure, section 6).
 - Record: `runs/signoff.csv` is written once the block signs off.
-- Release 1.0 has not been made: `make signoff` from a clean checkout has
-  not been run since these changes (it takes about five hours, three of them
-  in detailed routing), and `signoff run --release` would fail while rows
-  are open.
 - The standalone SDCs of the hand-off views were read back only for the
   first-signoff views, and the views carry no OCV derate and no shift-mode
   model (runs/views).
 - The synthesized size is about 2.4 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
+
+## Releases
+
+| Release | Commit | Verdict | Open rows |
+|---|---|---|---|
+| 1.0 | `b53e0f9` | `make signoff` from an empty build: `SIGNOFF FAIL sge (not signed off): 25 passed; failed: clocks, electrical; open: slack, record` (clocks only on its stale pending row, since removed). `signoff run signoff/sge.toml --release` on the same results with the rows of commit `0991aec`: `SIGNOFF FAIL sge (not signed off): 26 passed; failed: slack, electrical, record` | `sge:slack` (hold at FF, -6.7 ps at 7 endpoints), `sge:electrical:slew/*/SS` (2 pins at 322.5 ps), `sge:record` |
+
+Release 1.0 is therefore **not signed off**. Its figures are those of the
+table above; the commits after `b53e0f9` change only the documents and the
+pending rows, not the flow or the RTL.
 
 ## Operand buffer bank maps
 
