@@ -142,3 +142,16 @@ Open:
 
 ``make views`` wrote all 16 views from the final database (runs/views). The
 release's views differ from those of closure-vt by a few picoseconds (runs/views, section 3).
+
+7 Release sign-off
+==================
+
+With the pending rows updated to this run (commit ``0991aec``: the clocks
+row removed, the slack row restated, a row for the two slew pins), ``signoff
+run signoff/sge.toml --release -j 12 --out build/signoff/release`` on the same
+results (25 min, beside a one-thread ECO trial) ended::
+
+    SIGNOFF FAIL sge (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars an open row fails, so slack, electrical and record
+fail on their rows; clocks passes.
