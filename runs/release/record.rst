@@ -149,7 +149,7 @@ release's views differ from those of closure-vt by a few picoseconds (runs/views
 With the pending rows updated to this run (commit ``0991aec``: the clocks
 row removed, the slack row restated, a row for the two slew pins), ``signoff
 run signoff/sge.toml --release -j 12 --out build/signoff/release`` on the same
-results (25 min, beside a one-thread ECO trial) ended::
+results (about 28 min, beside a one-thread ECO trial) ended::
 
     SIGNOFF FAIL sge (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
