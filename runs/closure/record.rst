@@ -436,3 +436,19 @@ flow's SDC margin of section 7 serves them. The slow setup of -2.33 ps is
 the flow's view of the accumulation path, which the sign-off reads at +13.2
 ps. No sign-off run was made on this trial database; the release run takes
 the step in its ECO.
+
+10 Capture leaves, tried on the release database
+================================================
+
+A variant of the leaf trials of section 9 also tried the capturing
+register's leaf buffer in the next faster flavor, and kept a swap when no
+endpoint newly fell under the margin, none under it got worse and their
+total shortfall under the margin shrank. It was run on the routed database
+of run release-1.0 (``build/exp_leaf2``, one thread beside the release's
+sign-off run, 1 h 10 min for 20 trials). It kept 6 leaves (3 capturing, 3
+launching) where the landed version keeps 3, and ended with the same 7
+endpoints under 0 in the flow's view, a fast-corner hold TNS of -30.42 ps
+against -36.25 ps, and 2 slew violations at the slow corner against 0. The
+misses are 3 to 7 ps, and a flavor step of a clock leaf moves the
+arrival by about 1.5 to 3 ps, so no single swap mends one. The variant was
+not landed, and no sign-off run was made on its result.
