@@ -449,6 +449,6 @@ sign-off run, 1 h 10 min for 20 trials). It kept 6 leaves (3 capturing, 3
 launching) where the landed version keeps 3, and ended with the same 7
 endpoints under 0 in the flow's view, a fast-corner hold TNS of -30.42 ps
 against -36.25 ps, and 2 slew violations at the slow corner against 0. The
-misses are 3 to 7 ps, and a flavor step of a clock leaf moves the
-arrival by about 1.5 to 3 ps, so no single swap mends one. The variant was
+misses are 3 to 7 ps, and a flavor step of a clock leaf moved an
+arrival by about 1.5 to 3.5 ps in these trials, so no single swap mends one. The variant was
 not landed, and no sign-off run was made on its result.
