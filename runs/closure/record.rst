@@ -452,3 +452,25 @@ against -36.25 ps, and 2 slew violations at the slow corner against 0. The
 misses are 3 to 7 ps, and a flavor step of a clock leaf moved an
 arrival by about 1.5 to 3.5 ps in these trials, so no single swap mends one. The variant was
 not landed, and no sign-off run was made on its result.
+
+11 Router probe without a change
+================================
+
+To find whether the routing ECO's long router passes and its DRT-1231 stops
+come from the ECO's changes, the routed database of run release-1.0 was
+read in a session of its own and given the ECO's routing steps with no
+change at all: ``remove_fillers``, ``global_route -start_incremental`` and
+``-end_incremental``, then ``detailed_route -verbose 1 -droute_end_iter 1``
+(``build/exp_leaf2``, 12 threads). The router counted 0 violations at 20%
+of its first iteration, 362 at 30%, 904 at 80% and 90%, and then stopped
+after about 29 minutes with::
+
+    [ERROR DRT-1231] Pin u_intersect/u_window/gen_slot\[5\].gen_value\[2\].value\[5\]$_DFF_P_/SE does not have access point
+
+So a routed database that the routing stage left at 0 violations shows
+violations and a pin without an access point as soon as the router runs on
+it again in a new session, whatever the ECO changes; the cause lies in
+those steps or in how the router reads the routed database, not in the
+ECO's cells. Which of the steps brings it (the filler removal, the
+incremental global route, or the router's own pin access on a routed
+database) was not yet separated.
