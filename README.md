@@ -128,7 +128,10 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   block in each iteration (about 45 minutes, 45 GB), whatever the size of
   the change. Two tries stopped with DRT-1231 on a pin that the ECO had not
   touched; the retry that removes that net's wires and routes again did not
-  reach its end within a session (runs/closure, section 6).
+  reach its end within a session (runs/closure, section 6). The router does
+  the same on the routed database with no change at all: 904 violations in
+  its first pass and DRT-1231 on an untouched pin (runs/closure, section
+  11), so the cause lies in re-running the router on a routed database.
 - Record: `runs/signoff.csv` is written once the block signs off.
 - The standalone SDCs of the hand-off views were read back only for the
   first-signoff views, and the views carry no OCV derate and no shift-mode
