@@ -167,29 +167,31 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # slew, slew and hold mended at the slow and fast corners by swaps between
 # threshold-voltage flavors of the same cells, so no cell moves and no wire
 # changes, and the wire signature of its result must equal that of its input.
-# ECO=route first runs flow/eco.tcl, which strengthens the slow clock leaves,
-# slows input buffers for hold and routes the changed nets again in the same
-# session (5_5_eco_route.odb), and then the swaps on its result; its detailed
-# router has not yet been run to its end on this block (runs/closure). ASAP7
-# has no metal fill, so the ECO writes the database that the final stage
-# reads. With ECO=0 the routed database goes to the final stage as it is.
+# ECO=route runs the swaps on the routed database (5_4_swaps.odb), then
+# flow/eco.tcl on their result, which strengthens slow clock leaves and slew
+# drivers, slows input buffers and puts hold cells in front of the endpoints
+# that the swaps left, and routes the block again in the same session
+# (5_5_eco_route.odb), and then the swaps again on its extracted result.
+# ASAP7 has no metal fill, so the ECO writes the database that the final
+# stage reads. With ECO=0 the routed database goes to the final stage as it
+# is.
 ECO          ?= vt
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key FORCE
 	@$(call STAGE_KEY,eco,--eco $(ECO))
 
-# Parasitics of $(1).odb, then its swaps into 6_1_fill.odb, with the wires
+# Parasitics of $(1).odb, then its swaps into $(2).odb, with the wires
 # compared
 ECO_SWAPS = rm -f $(RESULTS)/$(1).spef && \
   SGE_ECO_FROM=$(1) $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract && \
-  SGE_ECO_FROM=$(1) SGE_ECO_TO=6_1_fill $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt && \
+  SGE_ECO_FROM=$(1) SGE_ECO_TO=$(2) $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=$(2)_eco_vt && \
   $(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
-      --odb $(RESULTS)/$(1).odb --output $(FLOW_BUILD)/wires_before_swaps.txt && \
+      --odb $(RESULTS)/$(1).odb --output $(FLOW_BUILD)/wires_before_$(2).txt && \
   $(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
-      --odb $(RESULTS)/6_1_fill.odb --output $(FLOW_BUILD)/wires_after_swaps.txt && \
-  { cmp $(FLOW_BUILD)/wires_before_swaps.txt $(FLOW_BUILD)/wires_after_swaps.txt || \
-    { mv $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.rejected.odb; \
+      --odb $(RESULTS)/$(2).odb --output $(FLOW_BUILD)/wires_after_$(2).txt && \
+  { cmp $(FLOW_BUILD)/wires_before_$(2).txt $(FLOW_BUILD)/wires_after_$(2).txt || \
+    { mv $(RESULTS)/$(2).odb $(RESULTS)/$(2).rejected.odb; \
       echo "eco: the swaps changed routed wires"; exit 1; }; }
 
 $(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
@@ -198,13 +200,14 @@ ifeq ($(ECO),0)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 else ifeq ($(ECO),vt)
-	$(call ECO_SWAPS,5_route)
+	$(call ECO_SWAPS,5_route,6_1_fill)
 else ifeq ($(ECO),route)
-	rm -f $(RESULTS)/5_route.spef $(RESULTS)/5_5_eco_route.odb
-	SGE_ECO_FROM=5_route $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	SGE_ECO_FROM=5_route SGE_ECO_TO=5_5_eco_route SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
+	rm -f $(RESULTS)/5_4_swaps.odb $(RESULTS)/5_5_eco_route.odb
+	$(call ECO_SWAPS,5_route,5_4_swaps)
+	SGE_ECO_FROM=5_4_swaps SGE_ECO_SPEF=5_route SGE_ECO_TO=5_5_eco_route \
+	    SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	$(call ECO_SWAPS,5_5_eco_route)
+	$(call ECO_SWAPS,5_5_eco_route,6_1_fill)
 else
 	$(error ECO must be 0, vt or route)
 endif

@@ -138,6 +138,16 @@ export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 export ECO_ROUTE_END_ITERATION = 64
 # Times the detailed router starts again after DRT-1231 (flow/eco.tcl).
 export ECO_ROUTE_ATTEMPTS      = 3
+# Every signal net is routed again from its guide after the ECO's changes
+# (flow/eco.tcl): the detailed router, run on the routed block with only the
+# changed nets unrouted, left 904 violations in its first iteration and then
+# stopped with DRT-1231 on a pin that the ECO had not touched (runs/closure,
+# section 11).
+export ECO_ROUTE_ALL_NETS      = 1
+# Hold slack in the flow's view at the fast corner that a hold cell of the
+# routing ECO aims for: the hold margin and 7 ps more, since routing the
+# block again from its guides moves slack by a few ps (flow/eco.tcl).
+export ECO_HOLD_TARGET_PS      = 12
 # A clock buffer whose worst register clock pin reads more than this at the
 # slow corner is strengthened. The three leaf nets that broke the 60 ps TT
 # limit in run closure read 85 to 104 ps there, the next one 60 ps.

@@ -1,13 +1,18 @@
 # -----------------------------------------------------------------------------
-# eco.tcl  Timing ECO on the routed block
+# eco.tcl  Timing ECO on the routed block, with routing
 # -----------------------------------------------------------------------------
-# Reads the routed database with the parasitics that flow/extract.tcl wrote
-# from it, strengthens the clock buffers whose register clock pins see too
-# much slew, slows the input buffers whose hold path is too short, legalizes
-# the changed cells and takes the wires off every net whose pins changed or
-# moved. The global router gives those nets new guides (saved as
-# 5_4_eco.odb), the detailed router routes them in the same session, and the
-# result is SGE_ECO_TO, which the swaps of flow/eco_vt.tcl then start from.
+# Reads the routed database SGE_ECO_FROM after the swaps of flow/eco_vt.tcl,
+# with the parasitics that flow/extract.tcl wrote from the routed database
+# (SGE_ECO_SPEF), and mends what the swaps could not: it strengthens the
+# clock buffers whose register clock pins see too much slew, slows the input
+# buffers whose hold path is too short, strengthens the buffers that drive a
+# net over its slew limit, and puts a hold cell in front of each endpoint
+# still under the hold margin. It legalizes the changed and new cells and
+# takes the wires off every net whose pins changed or moved (or off every
+# signal net, ECO_ROUTE_ALL_NETS). The global router gives those nets new
+# guides (saved as 5_4_eco.odb), the detailed router routes them in the same
+# session, and the result is SGE_ECO_TO, which the swaps of flow/eco_vt.tcl
+# then start from again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SGE_FLOW)/eco_common.tcl
 set from $::env(SGE_ECO_FROM)
@@ -17,7 +22,14 @@ load_design $from.odb $from.sdc
 set ::clock_tree_built 1
 read_sdc $::env(SGE_SDC)
 
-set spef   $::env(RESULTS_DIR)/$from.spef
+# The parasitics: SGE_ECO_SPEF, or those of SGE_ECO_FROM. The swaps that run
+# before this ECO change no wire, so their result is read with the
+# parasitics of the routed database that they started from.
+if { [info exists ::env(SGE_ECO_SPEF)] && $::env(SGE_ECO_SPEF) ne "" } {
+  set spef $::env(RESULTS_DIR)/$::env(SGE_ECO_SPEF).spef
+} else {
+  set spef $::env(RESULTS_DIR)/$from.spef
+}
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
 set block  [ord::get_db_block]
 file delete -force $report
@@ -37,27 +49,6 @@ file delete -force $report
 # slow corner becomes a BUFx24 (half the output resistance of a BUFx12f);
 # the repair below then sees the new arrivals.
 set clock_buffer BUFx24_ASAP7_75t_L
-
-# Register clock pins on a net, and the worst slew at any of its sinks (ps)
-proc clock_sink_slew { net } {
-  set worst 0.0
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins -quiet $name]
-    if { $pin eq "" } {
-      error "eco: no timing pin for $name"
-    }
-    if { [[$iterm getMTerm] getName] in {CLK clk rclk wclk} } {
-      incr registers
-    }
-    set worst [expr { max($worst, [get_property $pin slew_max]) }]
-  }
-  return [list $registers $worst]
-}
 
 read_wires $spef
 append_report $report [timing_summary "routed, before the ECO"]
@@ -168,6 +159,7 @@ puts "eco: [llength $upsized] clock buffers strengthened"
 # less than ECO_PORT_HOLD_PS at the fast corner becomes ECO_PORT_HOLD_CELL,
 # which is about 11 ps slower there.
 set port_lines {}
+set port_swaps {}
 foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } {
     continue
@@ -193,11 +185,174 @@ foreach bterm [$block getBTerms] {
     regexp {_ASAP7_75t_(R|L|SL)$} $master -> suffix
     set target "$::env(ECO_PORT_HOLD_CELL)_ASAP7_75t_$suffix"
     lappend port_lines [format "%-40s %s -> %s  hold %6.2f ps at the fast corner" [$inst getName] $master $target $slack]
+    lappend port_swaps [list $inst $master]
     $inst swapMaster [[ord::get_db] findMaster $target]
   }
 }
-append_report $report [list "== input buffers slowed for hold: [llength $port_lines]" {*}$port_lines]
-puts "eco: [llength $port_lines] input buffers slowed for hold"
+
+# The swaps above change no connection, so the parasitics are read again: a
+# swap in a session can leave the timing of its nets wrong until then
+# (flow/eco_vt.tcl). The hold cell drives less than the BUFx2: on release run
+# 1.0's database, input330 became an HB2xp67 and its 20 loads in the ring
+# interface read 359 ps at the slow corner, over the 320 ps limit. A slowed
+# buffer whose net then breaks the slew limit at the slow corner, or whose
+# output keeps less than ECO_VT_SETUP_GUARD_PS of setup slack there, goes
+# back to its master.
+read_wires $spef
+set slew_pins [violating_pins {report_check_types -max_slew -violators -corner slow}]
+set reverted 0
+foreach item $port_swaps {
+  lassign $item inst master
+  set output [get_pins "[$inst getName]/Y"]
+  set broken 0
+  foreach net_pin [get_pins -of_objects [get_nets -of_objects $output]] {
+    if { [get_full_name $net_pin] in $slew_pins } {
+      set broken 1
+    }
+  }
+  set setup [get_property $output slack_max]
+  if { $broken || $setup < $::env(ECO_VT_SETUP_GUARD_PS) } {
+    lappend port_lines [format "%-40s back to %s: %s, setup %.2f ps at its output" [$inst getName] $master \
+                          [expr { $broken ? "its net over the slew limit" : "slew within the limit" }] $setup]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr reverted
+  }
+}
+if { $reverted > 0 } {
+  read_wires $spef
+}
+append_report $report [list "== input buffers slowed for hold: [expr { [llength $port_swaps] - $reverted }] ($reverted put back)" {*}$port_lines]
+puts "eco: [expr { [llength $port_swaps] - $reverted }] input buffers slowed for hold, $reverted put back"
+
+# -----------------------------------------------------------------------------
+# Slew drivers
+# -----------------------------------------------------------------------------
+# In release run 1.0 the swaps left two SE pins of operand buffer B's slice
+# clock gates over the 320 ps slew limit at SS (322.5 and 321.5 ps), on a
+# 34-pin net driven by a BUFx5 that the swaps had already made SL, so no
+# faster flavor was left. The buffer that drives a net still over its slew
+# limit at the slow corner becomes the buffer of the same flavor with at
+# least twice its drive, which at least halves its output resistance.
+set buffer_sizes {2 3 4 5 6f 8 10 12 16f 24}
+proc stronger_buffer { master } {
+  if { ![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> size suffix] } {
+    return ""
+  }
+  foreach candidate $::buffer_sizes {
+    regexp {^(\d+)} $candidate -> drive
+    set name "BUFx${candidate}_ASAP7_75t_$suffix"
+    if { $drive >= 2 * $size && [[ord::get_db] findMaster $name] ne "NULL" } {
+      return $name
+    }
+  }
+  return ""
+}
+set slew_lines {}
+set slew_drivers {}
+foreach name [violating_pins {report_check_types -max_slew -violators -corner slow}] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lappend slew_drivers [list [get_full_name [get_cells -of_objects $driver]] $name [get_property $pin slew_max]]
+  }
+}
+set resized [dict create]
+foreach item $slew_drivers {
+  lassign $item driver pin slew
+  set inst [$block findInst $driver]
+  if { $inst eq "NULL" || [dict exists $resized $driver] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set target [stronger_buffer $master]
+  dict set resized $driver 1
+  if { $target eq "" } {
+    lappend slew_lines [format "%-40s %s: no stronger buffer, %s at %.1f ps at the slow corner left" $driver $master $pin $slew]
+    continue
+  }
+  lappend slew_lines [format "%-40s %s -> %s  %s at %.1f ps at the slow corner" $driver $master $target $pin $slew]
+  $inst swapMaster [[ord::get_db] findMaster $target]
+}
+append_report $report [list "== drivers of nets over the slew limit: [dict size $resized]" {*}$slew_lines]
+puts "eco: [dict size $resized] drivers of nets over the slew limit"
+read_wires $spef
+
+# -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
+# The swaps of flow/eco_vt.tcl, which ran on this database before, leave the
+# endpoints whose hold path has no cell left with a slower flavor: in release
+# run 1.0, 7 endpoints under 0 in the flow's view (-15.7 ps at worst at the
+# fast corner, -6.7 ps at FF in the sign-off): four scan shift paths between
+# the window's gated value groups, write data into two operand banks, and
+# scan_in[0] into the ring synchronizer. Each endpoint still under the hold
+# margin gets a hold cell in R in front of its pin: the smallest of the
+# kit's HB cells whose delay at the fast corner raises it to
+# ECO_HOLD_TARGET_PS, if the
+# endpoint's setup slack at the slow corner keeps ECO_VT_SETUP_GUARD_PS after
+# that cell's slow delay. The delays are the first entries of the cells'
+# tables in the kit's RVT Liberty (5 ps input slew, 0.36 fF load), FF then
+# SS, in ps; the cells stand placed at their endpoint's cell, and the
+# detailed placer below legalizes them.
+set hold_cells {
+  HB1xp67_ASAP7_75t_R 13.1 24.2
+  HB2xp67_ASAP7_75t_R 19.8 37.6
+  HB3xp67_ASAP7_75t_R 27.1 52.5
+  HB4xp67_ASAP7_75t_R 35.2 68.8
+}
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_guard $::env(ECO_VT_SETUP_GUARD_PS)
+set dbu [$block getDbUnitsPerMicron]
+set hold_lines {}
+set hold_buffers {}
+set hold_pins [hold_endpoints $hold_margin]
+foreach name $hold_pins {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    lappend hold_lines [format "%-64s a port, left" $name]
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  set shortfall [expr { $::env(ECO_HOLD_TARGET_PS) - $hold }]
+  set chosen ""
+  foreach {cell fast slow} $hold_cells {
+    set chosen [list $cell $fast $slow]
+    if { $fast >= $shortfall } {
+      break
+    }
+  }
+  lassign $chosen cell fast slow
+  if { $setup - $slow < $setup_guard } {
+    lappend hold_lines [format "%-64s hold %6.2f ps, setup %7.2f ps: %s would leave setup under the guard, left" \
+                          $name $hold $setup $cell]
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set location [$inst getLocation]
+  set x [expr { double([lindex $location 0]) / $dbu }]
+  set y [expr { double([lindex $location 1]) / $dbu }]
+  set index [llength $hold_buffers]
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  lappend hold_buffers [list $name $cell $hold $setup]
+}
+foreach inst [$block getInsts] {
+  if { [string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] ne "PLACED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+set hold_count [llength $hold_buffers]
+foreach item $hold_buffers {
+  lassign $item name cell hold setup
+  set pin [get_pins $name]
+  lappend hold_lines [format "%-64s %-20s hold %6.2f -> %6.2f ps, setup %7.2f -> %7.2f ps (new nets unextracted)" \
+                        $name $cell $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
+}
+append_report $report [list "== hold buffers: $hold_count of [llength $hold_pins] endpoints under the margin" {*}$hold_lines]
+puts "eco: $hold_count hold buffers for [llength $hold_pins] endpoints under the margin"
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -233,7 +388,27 @@ dict for {name pins} $after {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
-append_report $report [list "nets to route again: $rerouted"]
+# Rerouting only the changed nets leaves the router to pass a routed block:
+# in runs/closure, section 11, the router did so on release run 1.0's
+# database with no change at all, and stood at 904 violations at 90% of its
+# first iteration and then stopped with DRT-1231 on a pin that no net of the
+# ECO touched. With ECO_ROUTE_ALL_NETS = 1, every signal net loses its wires
+# here and keeps its guide (the changed nets got new ones above), and the
+# detailed router routes the whole block from the guides, as the routing
+# stage did.
+if { $::env(ECO_ROUTE_ALL_NETS) } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: $cleared nets lose their wires and are routed again from their guides"
+}
+
+append_report $report [list "nets to route again: $rerouted" "every signal net routed again: $::env(ECO_ROUTE_ALL_NETS)"]
 
 # The repaired database, with the new guides of the changed nets, for
 # inspection; the routing below runs in the same session. Before the
@@ -241,6 +416,11 @@ append_report $report [list "nets to route again: $rerouted"]
 # here, which rewrote every routed wire, and the detailed router then stood
 # at 1,521,386 violations at 30% of its first iteration, with 45 GB.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# SGE_ECO_PLAN_ONLY = 1 stops here, for reading the ECO's changes before the
+# detailed router's hours
+if { [info exists ::env(SGE_ECO_PLAN_ONLY)] && $::env(SGE_ECO_PLAN_ONLY) } {
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Routing

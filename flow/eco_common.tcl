@@ -38,3 +38,60 @@ proc append_report { report lines } {
   puts $handle [join $lines "\n"]
   close $handle
 }
+
+# Text that a report command prints; an error in it stops the ECO
+proc report_text { command } {
+  sta::redirect_string_begin
+  set code [catch { {*}$command } message]
+  set text [sta::redirect_string_end]
+  if { $code } {
+    error "eco: $command failed: $message"
+  }
+  return $text
+}
+
+# Endpoint pins whose worst hold slack over the loaded corners is under
+# MARGIN (ps)
+proc hold_endpoints { margin } {
+  set text [report_text [list report_checks -path_delay min -slack_max $margin -group_path_count 100000 \
+                           -endpoint_path_count 1 -format end]]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [llength $line] >= 4 && ([string match "*(VIOLATED)*" $line] || [string is double -strict [lindex $line end]]) } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Pins that a report lists as VIOLATED, the first word of each such line
+proc violating_pins { command } {
+  set pins {}
+  foreach line [split [report_text $command] "\n"] {
+    if { [string match "*(VIOLATED)*" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Register clock pins on a net, and the worst slew at any of its sinks (ps)
+proc clock_sink_slew { net } {
+  set worst 0.0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      error "eco: no timing pin for $name"
+    }
+    if { [[$iterm getMTerm] getName] in {CLK clk rclk wclk} } {
+      incr registers
+    }
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return [list $registers $worst]
+}

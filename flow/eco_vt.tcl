@@ -84,25 +84,6 @@ proc is_register { inst } {
 # the next leaf net 60 ps (52.5 ps at TT). Each clock buffer whose register
 # clock pins read more than ECO_CLOCK_SLEW_PS at the slow corner, and the
 # buffer that drives it, become SL.
-proc clock_sink_slew { net } {
-  set worst 0.0
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins -quiet $name]
-    if { $pin eq "" } {
-      error "eco: no timing pin for $name"
-    }
-    if { [[$iterm getMTerm] getName] in {CLK clk rclk wclk} } {
-      incr registers
-    }
-    set worst [expr { max($worst, [get_property $pin slew_max]) }]
-  }
-  return [list $registers $worst]
-}
 proc driver_of { iterm } {
   set net [$iterm getNet]
   if { $net eq "NULL" } {
@@ -158,28 +139,6 @@ append_report $report [list "== clock nets over ECO_CLOCK_SLEW_PS: [llength $clo
 # -----------------------------------------------------------------------------
 # Slew
 # -----------------------------------------------------------------------------
-# Text that a report command prints; an error in it stops the ECO
-proc report_text { command } {
-  sta::redirect_string_begin
-  set code [catch { {*}$command } message]
-  set text [sta::redirect_string_end]
-  if { $code } {
-    error "eco: $command failed: $message"
-  }
-  return $text
-}
-
-# Pins that a report lists as VIOLATED, the first word of each such line
-proc violating_pins { command } {
-  set pins {}
-  foreach line [split [report_text $command] "\n"] {
-    if { [string match "*(VIOLATED)*" $line] } {
-      lappend pins [lindex $line 0]
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 # The driver of each net with a pin over its slew limit at the slow corner
 # takes the next faster flavor, up to SL, while the net still breaks it.
 set slew_rounds 0
@@ -226,18 +185,6 @@ while { $slew_rounds < 3 } {
 # through single-input cells and left 16 endpoints, at the gather records and
 # the prepare queues, whose paths pass a cell with more inputs.)
 set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) }]
-
-proc hold_endpoints { margin } {
-  set text [report_text [list report_checks -path_delay min -slack_max $margin -group_path_count 100000 \
-                           -endpoint_path_count 1 -format end]]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if { [llength $line] >= 4 && ([string match "*(VIOLATED)*" $line] || [string is double -strict [lindex $line end]]) } {
-      lappend pins [lindex $line 0]
-    }
-  }
-  return [lsort -unique $pins]
-}
 
 # Instances of the worst hold path into an endpoint pin, nearest first, up to
 # and with the launching register
