@@ -17,10 +17,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SGE_FLOW)/eco_common.tcl
 set from $::env(SGE_ECO_FROM)
 set to   $::env(SGE_ECO_TO)
-load_design $from.odb $from.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(SGE_SDC)
+load_routed
 
 # The parasitics: SGE_ECO_SPEF, or those of SGE_ECO_FROM. The swaps that run
 # before this ECO change no wire, so their result is read with the
@@ -248,21 +245,11 @@ proc stronger_buffer { master } {
   return ""
 }
 set slew_lines {}
-set slew_drivers {}
-foreach name [violating_pins {report_check_types -max_slew -violators -corner slow}] {
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    lappend slew_drivers [list [get_full_name [get_cells -of_objects $driver]] $name [get_property $pin slew_max]]
-  }
-}
 set resized [dict create]
-foreach item $slew_drivers {
-  lassign $item driver pin slew
-  set inst [$block findInst $driver]
-  if { $inst eq "NULL" || [dict exists $resized $driver] } {
+foreach item [slew_violations] {
+  lassign $item inst pin slew
+  set driver [$inst getName]
+  if { [dict exists $resized $driver] } {
     continue
   }
   set master [[$inst getMaster] getName]

@@ -3,6 +3,14 @@
 # -----------------------------------------------------------------------------
 # Sourced by flow/eco.tcl and flow/eco_vt.tcl.
 
+# The database SGE_ECO_FROM with the flow's SDC, in a session whose clock
+# tree is built
+proc load_routed { } {
+  load_design $::env(SGE_ECO_FROM).odb $::env(SGE_ECO_FROM).sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(SGE_SDC)
+}
+
 # Parasitics of the routed wires, read for each corner. They come from
 # flow/extract.tcl, run in a session of its own: the extractor rewrites the
 # wires of the database in memory, and a database saved after it fails the
@@ -94,4 +102,23 @@ proc clock_sink_slew { net } {
     set worst [expr { max($worst, [get_property $pin slew_max]) }]
   }
   return [list $registers $worst]
+}
+
+# Each pin over its slew limit at the slow corner, with the driver of its
+# net: {driver's database instance, pin name, slew in ps}
+proc slew_violations { } {
+  set violations {}
+  foreach name [violating_pins {report_check_types -max_slew -violators -corner slow}] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if { $inst ne "NULL" && $inst ne "" } {
+        lappend violations [list $inst $name [get_property $pin slew_max]]
+      }
+    }
+  }
+  return $violations
 }

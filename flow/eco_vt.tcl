@@ -10,10 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SGE_FLOW)/eco_common.tcl
 set from $::env(SGE_ECO_FROM)
 set to   $::env(SGE_ECO_TO)
-load_design $from.odb $from.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(SGE_SDC)
+load_routed
 
 set spef   $::env(RESULTS_DIR)/$from.spef
 set report $::env(REPORTS_DIR)/${to}_vt.rpt
@@ -49,6 +46,14 @@ proc in_flavor { master suffix } {
 }
 set slower [dict create SL L L R]
 set faster [dict create R L L SL]
+# The same cell in the next flavor of TABLE (slower or faster), "" if none
+proc next_flavor { master table } {
+  set suffix [flavor $master]
+  if { ![dict exists $table $suffix] } {
+    return ""
+  }
+  return [in_flavor $master [dict get $table $suffix]]
+}
 
 # Every swap is logged: instance, old master, new master, reason
 set swaps {}
@@ -144,26 +149,15 @@ append_report $report [list "== clock nets over ECO_CLOCK_SLEW_PS: [llength $clo
 set slew_rounds 0
 while { $slew_rounds < 3 } {
   set drivers {}
-  foreach name [violating_pins {report_check_types -max_slew -violators -corner slow}] {
-    set pin [get_pins -quiet $name]
-    if { $pin eq "" } {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    }
+  foreach item [slew_violations] {
+    lappend drivers [lindex $item 0]
   }
   set changed 0
   foreach inst [lsort -unique $drivers] {
-    if { $inst eq "NULL" || $inst eq "" || [is_register $inst] } {
+    if { [is_register $inst] } {
       continue
     }
-    set master [[$inst getMaster] getName]
-    set suffix [flavor $master]
-    if { ![dict exists $faster $suffix] } {
-      continue
-    }
-    set target [in_flavor $master [dict get $faster $suffix]]
+    set target [next_flavor [[$inst getMaster] getName] $faster]
     if { $target ne "" } {
       swap $inst $target "slew"
       incr changed
@@ -229,11 +223,10 @@ while { $hold_rounds < $::env(ECO_VT_HOLD_ROUNDS) } {
   foreach endpoint $endpoints {
     foreach inst [path_cells $endpoint] {
       set master [[$inst getMaster] getName]
-      set suffix [flavor $master]
-      if { ![dict exists $slower $suffix] || [string match {ICG*} $master] || [string match {fake*} $master] } {
+      if { [string match {ICG*} $master] || [string match {fake*} $master] } {
         continue
       }
-      set target [in_flavor $master [dict get $slower $suffix]]
+      set target [next_flavor $master $slower]
       set output [output_pin $inst]
       if { $target eq "" || $output eq "" || [get_property $output slack_max] <= $setup_guard } {
         continue
@@ -312,11 +305,7 @@ while { $leaf_trials < $::env(ECO_VT_LEAF_TRIALS) } {
       continue
     }
     set master [[$leaf getMaster] getName]
-    set suffix [flavor $master]
-    if { ![dict exists $slower $suffix] } {
-      continue
-    }
-    set target [in_flavor $master [dict get $slower $suffix]]
+    set target [next_flavor $master $slower]
     if { $target ne "" } {
       set candidate [list $leaf $master $target $endpoint]
       break
