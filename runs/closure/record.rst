@@ -474,3 +474,64 @@ those steps or in how the router reads the routed database, not in the
 ECO's cells. Which of the steps brings it (the filler removal, the
 incremental global route, or the router's own pin access on a routed
 database) was not yet separated.
+
+12 Routing ECO at the endpoints
+===============================
+
+Sections 6 and 10 leave hold at FF to the 7 endpoints whose path cells are
+already R, and slew at SS to the net of ``place13112``. Both need cells that
+the swaps cannot give, and so routing. ``ECO=route`` now runs three steps:
+the swaps of ``flow/eco_vt.tcl`` on the routed block (``5_4_swaps``), then
+``flow/eco.tcl`` on their result with the routed block's parasitics, then
+the swaps again on the extracted result of the ECO's routing
+(``6_1_fill``). ``flow/eco.tcl`` does, in order:
+
+- strengthens a clock buffer whose register clock pins read over
+  ``ECO_CLOCK_SLEW_PS`` at the slow corner;
+- makes each input buffer whose hold path reads under ``ECO_PORT_HOLD_PS``
+  at the fast corner an ``HB2xp67``, and puts back any whose net then
+  breaks the slow corner's slew limit or the setup guard;
+- gives the buffer that drives a net over the slew limit at the slow corner
+  the same flavor with at least twice the drive;
+- puts the smallest of ``HB1xp67_R`` to ``HB4xp67_R`` that brings the
+  endpoint to ``ECO_HOLD_TARGET_PS`` (12 ps: the flow's hold margin and
+  7 ps for routing the block again) in front of each endpoint still under
+  the margin, where the setup slack at the endpoint keeps
+  ``ECO_VT_SETUP_GUARD_PS``. The kit's RVT Liberty gives these cells 13.1,
+  19.8, 27.1 and 35.2 ps at FF (24.2, 37.6, 52.5 and 68.8 ps at SS);
+- legalizes only the new and resized cells, gives the changed nets new
+  guides by incremental global routing and, with ``ECO_ROUTE_ALL_NETS = 1``,
+  removes the wires of every signal net, so that the detailed router
+  routes the whole block from its guides as the routing stage did
+  (section 11: the router run again on a routed block stops).
+
+Plan on the swapped database of run release-1.0 (``SGE_ECO_PLAN_ONLY = 1``,
+``build/exp_heco``, which stops after writing ``5_4_eco.odb``). The flow's
+view before the ECO: setup +6.95 ps at the slow corner, hold -15.70 ps at
+the fast corner (TNS -36.25 ps), 2 slew violations.
+
+.. table:: Changes of the routing ECO's plan
+
+   ===================================  =================================================
+   Change                               Cells and figures
+   ===================================  =================================================
+   Clock buffers                        none over 70 ps
+   Input buffers to HB2xp67             7 (``input342``, ``input347``, ``hold17854``,
+                                        ``hold17884``, ``hold22848`` at -15.70 ps,
+                                        ``hold19330``, ``scan_buffer_scan_in_6``);
+                                        ``input330`` put back, since its net of 20
+                                        loads then read 359 ps
+   Slew driver                          ``place13112`` BUFx5_SL to BUFx10_SL
+   Hold cells                           6: four window SI endpoints (HB2, -2.49 to
+                                        +18.03, -6.73 to +13.72, -3.31 to +18.32,
+                                        -3.79 to +16.78 ps), ``wd_in[17]`` of bank 2
+                                        (HB2, -3.76 to +28.00 ps), ``wd_in[58]`` of
+                                        bank 3 (HB1, -0.47 to +21.57 ps); setup at
+                                        these endpoints stays over 790 ps
+   Cells resized, cells locked          8, 122,735
+   Nets with changed pins               28
+   Nets routed again from guides        122,551
+   ===================================  =================================================
+
+The figures after the hold cells come from the flow's view before routing,
+with the new cells' nets not extracted.

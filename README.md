@@ -123,15 +123,17 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
 - Signal slew at SS: 2 pins over 320 ps (322.5 and 321.5 ps), the SE pins of
   two clock gates of operand buffer B, on a net whose driver the swap ECO
   already made SL; it needs a stronger or split driver, with routing.
-- The routing ECO (`ECO=route`: hold buffers, stronger clock leaves, then
-  the swaps) has not run to its end: the detailed router passes the whole
-  block in each iteration (about 45 minutes, 45 GB), whatever the size of
-  the change. Two tries stopped with DRT-1231 on a pin that the ECO had not
-  touched; the retry that removes that net's wires and routes again did not
-  reach its end within a session (runs/closure, section 6). The router does
-  the same on the routed database with no change at all: 904 violations in
-  its first pass and DRT-1231 on an untouched pin (runs/closure, section
-  11), so the cause lies in re-running the router on a routed database.
+- The routing ECO (`ECO=route`) has not yet run to its end on a full
+  build. It now runs the swaps, then puts a hold cell (HB1xp67_R to
+  HB4xp67_R) in front of each endpoint that they leave under the margin,
+  slows the input buffers whose hold path is short, gives the net over the
+  slew limit a driver of twice the strength, and routes the whole block
+  again from its guides, then runs the swaps again (runs/closure, section
+  12). Its plan on release-1.0's swapped database: 6 hold cells, 7 input
+  buffers slowed, `place13112` to BUFx10_SL, 28 changed nets. Earlier forms
+  that routed only the changed nets stopped with DRT-1231 on untouched pins,
+  as the router does on the routed database with no change at all
+  (runs/closure, sections 6 and 11).
 - Record: `runs/signoff.csv` is written once the block signs off.
 - The standalone SDCs of the hand-off views were read back only for the
   first-signoff views, and the views carry no OCV derate and no shift-mode
@@ -146,8 +148,9 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
 | 1.0 | `b53e0f9` | `make signoff` from an empty build: `SIGNOFF FAIL sge (not signed off): 25 passed; failed: clocks, electrical; open: slack, record` (clocks only on its stale pending row, since removed). `signoff run signoff/sge.toml --release` on the same results with the rows of commit `0991aec`: `SIGNOFF FAIL sge (not signed off): 26 passed; failed: slack, electrical, record` | `sge:slack` (hold at FF, -6.7 ps at 7 endpoints), `sge:electrical:slew/*/SS` (2 pins at 322.5 ps), `sge:record` |
 
 Release 1.0 is therefore **not signed off**. Its figures are those of the
-table above; the commits after `b53e0f9` change only the documents and the
-pending rows, not the flow or the RTL.
+table above. After `b53e0f9`, commit `aa8f414` changed the routing ECO
+(`ECO=route`, not the default); the RTL and the stages up to the routed
+block are unchanged.
 
 ## Operand buffer bank maps
 
@@ -180,8 +183,9 @@ flush and the four-state reset simulation of the stitched netlist.
 `make route` continues through detailed routing, which runs to
 convergence, and `make final` makes the final reports and the GDS from the
 routed database, after the timing ECO by threshold-voltage swaps
-(`flow/eco_vt.tcl`, `ECO=vt`, the default). `ECO=route` puts the ECO with
-new cells and routing (`flow/eco.tcl`) first, and `ECO=0` takes the routed
+(`flow/eco_vt.tcl`, `ECO=vt`, the default). `ECO=route` adds the ECO with
+hold cells, stronger drivers and routing (`flow/eco.tcl`) between two
+rounds of swaps, and `ECO=0` takes the routed
 database as it is. `make report-routed-paths` reports the read cycles
 and the accumulation loop on the final database. `make views` writes the
 hand-off views of the final database.
