@@ -170,15 +170,19 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # ECO=route runs the swaps on the routed database (5_4_swaps.odb), then
 # flow/eco.tcl on their result, which strengthens slow clock leaves and slew
 # drivers, slows input buffers and puts hold cells in front of the endpoints
-# that the swaps left, and routes the block again in the same session
-# (5_5_eco_route.odb), and then the swaps again on its extracted result.
+# that the swaps left (5_4_eco.odb, with the changed nets unrouted), then
+# flow/eco_route.tcl, which routes the changed nets while every other net is
+# held as it is (5_5_eco_route.odb; scripts/held_wires.py compares the wires
+# of the held nets), and then the swaps again on its extracted result. Each
+# of these steps is a stage with its own key, so a run restarts from the step
+# whose inputs changed.
 # ASAP7 has no metal fill, so the ECO writes the database that the final
 # stage reads. With ECO=0 the routed database goes to the final stage as it
 # is.
 ECO          ?= vt
 eco: $(RESULTS)/6_1_fill.odb
 
-$(KEYS)/eco.key: $(KEYS)/route.key FORCE
+$(KEYS)/eco.key: $(KEYS)/route.key $(if $(filter route,$(ECO)),$(KEYS)/eco_route.key) FORCE
 	@$(call STAGE_KEY,eco,--eco $(ECO))
 
 # Parasitics of $(1).odb, then its swaps into $(2).odb, with the wires
@@ -194,7 +198,38 @@ ECO_SWAPS = rm -f $(RESULTS)/$(1).spef && \
     { mv $(RESULTS)/$(2).odb $(RESULTS)/$(2).rejected.odb; \
       echo "eco: the swaps changed routed wires"; exit 1; }; }
 
-$(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb
+# Steps of ECO=route before the last swaps
+$(KEYS)/eco_swaps.key: $(KEYS)/route.key FORCE
+	@$(call STAGE_KEY,eco_swaps)
+
+$(RESULTS)/5_4_swaps.odb: $(KEYS)/eco_swaps.key | $(RESULTS)/5_route.odb
+	rm -f $@
+	$(call ECO_SWAPS,5_route,5_4_swaps)
+
+$(KEYS)/eco_plan.key: $(KEYS)/eco_swaps.key FORCE
+	@$(call STAGE_KEY,eco_plan)
+
+$(RESULTS)/5_4_eco.odb: $(KEYS)/eco_plan.key | $(RESULTS)/5_4_swaps.odb
+	rm -f $@
+	SGE_ECO_FROM=5_4_swaps SGE_ECO_SPEF=5_route \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(KEYS)/eco_route.key: $(KEYS)/eco_plan.key FORCE
+	@$(call STAGE_KEY,eco_route)
+
+$(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
+	rm -f $@
+	SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
+	    --odb $(RESULTS)/5_4_eco.odb --output $(FLOW_BUILD)/wires_before_5_5_eco_route.txt
+	$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
+	    --odb $@ --output $(FLOW_BUILD)/wires_after_5_5_eco_route.txt
+	$(PYTHON) scripts/held_wires.py --before $(FLOW_BUILD)/wires_before_5_5_eco_route.txt \
+	    --after $(FLOW_BUILD)/wires_after_5_5_eco_route.txt || \
+	  { mv $@ $(RESULTS)/5_5_eco_route.rejected.odb; exit 1; }
+
+$(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb $(if $(filter route,$(ECO)),$(RESULTS)/5_5_eco_route.odb)
 	rm -f $(RESULTS)/6_1_fill.odb
 ifeq ($(ECO),0)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb
@@ -202,11 +237,6 @@ ifeq ($(ECO),0)
 else ifeq ($(ECO),vt)
 	$(call ECO_SWAPS,5_route,6_1_fill)
 else ifeq ($(ECO),route)
-	rm -f $(RESULTS)/5_4_swaps.odb $(RESULTS)/5_5_eco_route.odb
-	$(call ECO_SWAPS,5_route,5_4_swaps)
-	SGE_ECO_FROM=5_4_swaps SGE_ECO_SPEF=5_route SGE_ECO_TO=5_5_eco_route \
-	    SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(call ECO_SWAPS,5_5_eco_route,6_1_fill)
 else
 	$(error ECO must be 0, vt or route)

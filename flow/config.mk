@@ -133,32 +133,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(SGE_FLOW)/post_global_route.tcl
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
-# Last iteration of the detailed router after the timing ECO, as many as the
-# routing stage may run.
-export ECO_ROUTE_END_ITERATION = 64
-# Times the detailed router starts again after DRT-1231 (flow/eco.tcl).
-export ECO_ROUTE_ATTEMPTS      = 3
-# Every signal net is routed again from its guide after the ECO's changes
-# (flow/eco.tcl): the detailed router, run on the routed block with only the
-# changed nets unrouted, left 904 violations in its first iteration and then
-# stopped with DRT-1231 on a pin that the ECO had not touched (runs/closure,
-# section 11).
-export ECO_ROUTE_ALL_NETS      = 1
-# Hold slack in the flow's view at the fast corner that a hold cell of the
-# routing ECO aims for: the hold margin and 7 ps more, since routing the
-# block again from its guides moves slack by a few ps (flow/eco.tcl).
-export ECO_HOLD_TARGET_PS      = 12
 # A clock buffer whose worst register clock pin reads more than this at the
 # slow corner is strengthened. The three leaf nets that broke the 60 ps TT
 # limit in run closure read 85 to 104 ps there, the next one 60 ps.
 export ECO_CLOCK_SLEW_PS       = 70
-# An input buffer whose hold path reads less than this at the fast corner
-# becomes the hold buffer of the same flavor. In run closure, scan_in[1] read
-# +3.4 ps in the flow and -7.2 ps at FF in the sign-off, whose reference
-# register sits 10.6 ps earlier; HB2xp67 is about 11 ps slower than BUFx2 at
-# FF.
-export ECO_PORT_HOLD_PS        = 10
-export ECO_PORT_HOLD_CELL      = HB2xp67
 # Rounds of hold repair by threshold-voltage swaps (flow/eco_vt.tcl), and the
 # setup slack at the slow corner that a cell's output must keep to be swapped
 # to a slower flavor, which slows it at every corner.
@@ -167,6 +145,39 @@ export ECO_VT_SETUP_GUARD_PS   = 30
 # Leaf buffers of launching registers that the ECO may try in a slower flavor
 # for the hold endpoints left after the rounds, one at a time.
 export ECO_VT_LEAF_TRIALS      = 20
+
+# -----------------------------------------------------------------------------
+# Routing ECO
+# -----------------------------------------------------------------------------
+# How flow/eco_route.tcl routes the nets that the timing ECO changed.
+# held: every other net keeps its wires and is held as fixed shapes, and the
+# router routes only the changed nets. all: every signal net is routed again
+# from its guide, as the routing stage did; on run release-1.0's block that
+# is as long as the routing stage (2 h 9 min at 12 threads), since the
+# router, run on the routed block with only the changed nets unrouted, left
+# 904 violations in its first iteration and then stopped with DRT-1231 on a
+# pin that the ECO had not touched (runs/closure, section 11).
+export ECO_ROUTE_MODE          = held
+# Last iteration of the router in mode held. The violations between held
+# shapes, which the router sees on a routed block read again, cannot be
+# mended, so further iterations only repeat them.
+export ECO_HELD_END_ITERATION  = 8
+# Last iteration of the router in mode all, as many as the routing stage may
+# run, and the times it starts again after DRT-1231.
+export ECO_ROUTE_END_ITERATION = 64
+export ECO_ROUTE_ATTEMPTS      = 3
+# Hold slack in the flow's view at the fast corner that a hold cell of the
+# routing ECO aims for: the hold margin and 7 ps more, since the ECO judges
+# the new cells before their nets are routed, and routing the block again
+# from its guides (mode all) moves slack by a few ps (flow/eco.tcl).
+export ECO_HOLD_TARGET_PS      = 12
+# An input buffer whose hold path reads less than this at the fast corner
+# becomes the hold buffer of the same flavor. In run closure, scan_in[1] read
+# +3.4 ps in the flow and -7.2 ps at FF in the sign-off, whose reference
+# register sits 10.6 ps earlier; HB2xp67 is about 11 ps slower than BUFx2 at
+# FF.
+export ECO_PORT_HOLD_PS        = 10
+export ECO_PORT_HOLD_CELL      = HB2xp67
 
 # -----------------------------------------------------------------------------
 # Finishing

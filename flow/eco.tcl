@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl  Timing ECO on the routed block, with routing
+# eco.tcl  Timing ECO on the routed block: new and stronger cells, their guides
 # -----------------------------------------------------------------------------
 # Reads the routed database SGE_ECO_FROM after the swaps of flow/eco_vt.tcl,
 # with the parasitics that flow/extract.tcl wrote from the routed database
@@ -9,14 +9,11 @@
 # net over its slew limit, and puts a hold cell in front of each endpoint
 # still under the hold margin. It legalizes the changed and new cells and
 # takes the wires off every net whose pins changed or moved (or off every
-# signal net, ECO_ROUTE_ALL_NETS). The global router gives those nets new
-# guides (saved as 5_4_eco.odb), the detailed router routes them in the same
-# session, and the result is SGE_ECO_TO, which the swaps of flow/eco_vt.tcl
-# then start from again.
+# signal net, ECO_ROUTE_MODE = all). The global router gives those nets new
+# guides, and the result is 5_4_eco.odb, which flow/eco_route.tcl routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SGE_FLOW)/eco_common.tcl
 set from $::env(SGE_ECO_FROM)
-set to   $::env(SGE_ECO_TO)
 load_routed
 
 # The parasitics: SGE_ECO_SPEF, or those of SGE_ECO_FROM. The swaps that run
@@ -375,15 +372,15 @@ dict for {name pins} $after {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
-# Rerouting only the changed nets leaves the router to pass a routed block:
-# in runs/closure, section 11, the router did so on release run 1.0's
-# database with no change at all, and stood at 904 violations at 90% of its
+# With ECO_ROUTE_MODE = all, every signal net loses its wires here and keeps
+# its guide (the changed nets got new ones above), and flow/eco_route.tcl
+# routes the whole block from the guides, as the routing stage did: in
+# runs/closure, section 11, the router run again on the routed block of run
+# release-1.0 with no change at all stood at 904 violations at 90% of its
 # first iteration and then stopped with DRT-1231 on a pin that no net of the
-# ECO touched. With ECO_ROUTE_ALL_NETS = 1, every signal net loses its wires
-# here and keeps its guide (the changed nets got new ones above), and the
-# detailed router routes the whole block from the guides, as the routing
-# stage did.
-if { $::env(ECO_ROUTE_ALL_NETS) } {
+# ECO touched. With ECO_ROUTE_MODE = held, only the changed nets are without
+# wires, and flow/eco_route.tcl holds every other net as it is.
+if { $::env(ECO_ROUTE_MODE) eq "all" } {
   set cleared 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getWire] eq "NULL" } {
@@ -393,82 +390,16 @@ if { $::env(ECO_ROUTE_ALL_NETS) } {
     incr cleared
   }
   puts "eco: $cleared nets lose their wires and are routed again from their guides"
+} elseif { $::env(ECO_ROUTE_MODE) ne "held" } {
+  error "eco: ECO_ROUTE_MODE must be held or all, not $::env(ECO_ROUTE_MODE)"
 }
 
-append_report $report [list "nets to route again: $rerouted" "every signal net routed again: $::env(ECO_ROUTE_ALL_NETS)"]
+append_report $report [list "nets to route again: $rerouted" "routing mode: $::env(ECO_ROUTE_MODE)"]
 
-# The repaired database, with the new guides of the changed nets, for
-# inspection; the routing below runs in the same session. Before the
+# The database with the ECO's cells and the new guides of the changed nets,
+# which flow/eco_route.tcl routes in a session of its own. Before the
 # extraction moved to a session of its own, this script extracted the wires
 # here, which rewrote every routed wire, and the detailed router then stood
 # at 1,521,386 violations at 30% of its first iteration, with 45 GB.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-# SGE_ECO_PLAN_ONLY = 1 stops here, for reading the ECO's changes before the
-# detailed router's hours
-if { [info exists ::env(SGE_ECO_PLAN_ONLY)] && $::env(SGE_ECO_PLAN_ONLY) } {
-  exit
-}
-
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-
-# The detailed router can stop with DRT-1231 (a pin without an access point)
-# on a net whose wires it kept. That net then loses its wires too, and the
-# router starts again, up to ECO_ROUTE_ATTEMPTS times.
-proc route_changed { block route_args } {
-  for { set attempt 1 } { 1 } { incr attempt } {
-    if { ![catch { detailed_route {*}$route_args } message] } {
-      return
-    }
-    # The error carries only the message's number; the pin is in the
-    # router's line of this session's log.
-    flush stdout
-    after 2000
-    set log ""
-    if { [info exists ::env(SGE_ECO_LOG)] && [file exists $::env(SGE_ECO_LOG)] } {
-      set handle [open $::env(SGE_ECO_LOG)]
-      set log [read $handle]
-      close $handle
-    }
-    set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if { $attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![string match "*DRT-1231*" $message] || [llength $found] == 0 } {
-      error "eco: detailed routing failed: $message"
-    }
-    set name [lindex $found end]
-    # The router names the pin as the database does, brackets escaped
-    set split [string last "/" $name]
-    set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
-    if { $inst eq "NULL" } {
-      error "eco: detailed routing failed on $name, an instance that the database does not hold: $message"
-    }
-    set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
-    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-      error "eco: detailed routing failed on $name, a pin without a net: $message"
-    }
-    set net [$iterm getNet]
-    puts "eco: DRT-1231 at $name, net [$net getName] loses its wires, attempt [expr { $attempt + 1 }]"
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-route_changed $block $route_args
-
-# The rerouted nets can break antenna rules again: one round of diodes, then
-# their nets are routed again.
-if { [repair_antennas] } {
-  route_changed $block $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# No extraction here: it would rewrite the wires of the database saved
-# below. The final stage extracts the result and reports its timing.
-orfs_write_db $::env(RESULTS_DIR)/$to.odb
-orfs_write_sdc $::env(RESULTS_DIR)/$to.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -33,7 +33,13 @@ STAGES = {
     "grt":         ("cts",         ["Routing"],               ["flow/pre_global_route.tcl",
                                                                "flow/post_global_route.tcl"]),
     "route":       ("grt",         ["Detailed routing"],      []),
-    "eco":         ("route",       ["ECO"],                   ["flow/eco.tcl", "flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl", "scripts/wire_signature.py"]),
+    "eco_swaps":   ("route",       ["ECO"],                   ["flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl",
+                                                               "scripts/wire_signature.py"]),
+    "eco_plan":    ("eco_swaps",   ["Routing ECO"],           ["flow/eco.tcl", "flow/eco_common.tcl"]),
+    "eco_route":   ("eco_plan",    [],                        ["flow/eco_route.tcl", "scripts/held_wires.py"]),
+    # ECO=route: previous stage eco_route (see key)
+    "eco":         ("route",       ["ECO"],                   ["flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl",
+                                                               "scripts/wire_signature.py"]),
     "final":       ("eco",         ["Finishing"],             ["flow/layer_rc.tcl"]),
 }
 
@@ -70,6 +76,9 @@ def without_comments(text):
 
 def key(stage, arguments):
     previous, sections, files = STAGES[stage]
+    if stage == "eco" and arguments.eco == "route":
+        # The swaps run again on the routed result of the routing ECO
+        previous = "eco_route"
     digest = hashlib.sha256()
     digest.update(stage.encode())
     if previous:
