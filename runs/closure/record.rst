@@ -535,3 +535,47 @@ the fast corner (TNS -36.25 ps), 2 slew violations.
 
 The figures after the hold cells come from the flow's view before routing,
 with the new cells' nets not extracted.
+
+13 Routing the ECO's nets with every other net held
+===================================================
+
+Section 11 shows that the detailed router, run again on a routed block,
+reports violations and stops with DRT-1231 whatever the change, and the
+rebuild of the routing stage on the build machine of this record took
+59 min for the first iteration alone (29 min in run release-1.0 on the
+earlier machine). Routing the whole block again for six hold cells
+(``ECO_ROUTE_MODE = all``) costs a second routing stage.
+
+``flow/eco_route.tcl`` therefore has a second mode, ``held``, the default.
+It computes the access points of every pin with ``pin_access`` while no net
+is special, then sets aside the wire of every routed net, attaches a copy of
+it, and makes the net special without guides, so that the router takes its
+shapes as fixed. ``detailed_route -no_pin_access`` then routes only the nets
+without wires, the ECO's changed nets. Afterwards each held net gets its own
+wire back. Two steps were found necessary on the way:
+
+- without ``-no_pin_access`` the router stopped at its end with
+  ``[ERROR DRT-0300] Preferred access point is not found``, before writing
+  any wire, since it finds no access point for the pins of special nets;
+- the router rewrote the wires of the two clock nets with a non-default
+  rule even though they were special (2 and 10 more entries in their
+  encoding), so the copy is what the router sees and the set-aside wire is
+  what the result keeps.
+
+The router cannot mend a violation between held shapes, so its iterations
+are capped (``ECO_HELD_END_ITERATION``); a violation in its report that
+names a routed net or a cell on one stops the stage, and
+``scripts/held_wires.py`` compares the wire signatures of every held net
+before and after.
+
+Probe on the flow scripts' example design ``gcd`` (ASAP7, routed by the
+stock flow, 442 signal nets): one BUFx2 put in front of one sink of a
+four-pin net, legalized with every other cell locked, and the two changed
+nets given guides by incremental global routing. The stage routed the 2
+nets in about one minute at 2 threads; the held-wire check passed (430 held
+nets unchanged); the router's own check (``drt::check_drc_cmd`` over the
+die) found the same 5 markers on the routed block before the change and on
+the result, all on nets away from the change (these 5 are not in the stock
+flow's final router count of 0, which is the effect of section 11). The
+router counted 4 markers between held clock-net shapes on M1 in each of
+its iterations.

@@ -124,16 +124,18 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   two clock gates of operand buffer B, on a net whose driver the swap ECO
   already made SL; it needs a stronger or split driver, with routing.
 - The routing ECO (`ECO=route`) has not yet run to its end on a full
-  build. It now runs the swaps, then puts a hold cell (HB1xp67_R to
+  build. It runs the swaps, then puts a hold cell (HB1xp67_R to
   HB4xp67_R) in front of each endpoint that they leave under the margin,
-  slows the input buffers whose hold path is short, gives the net over the
-  slew limit a driver of twice the strength, and routes the whole block
-  again from its guides, then runs the swaps again (runs/closure, section
-  12). Its plan on release-1.0's swapped database: 6 hold cells, 7 input
-  buffers slowed, `place13112` to BUFx10_SL, 28 changed nets. Earlier forms
-  that routed only the changed nets stopped with DRT-1231 on untouched pins,
-  as the router does on the routed database with no change at all
-  (runs/closure, sections 6 and 11).
+  slows the input buffers whose hold path is short and gives the net over
+  the slew limit a driver of twice the strength (runs/closure, section 12;
+  its plan on release-1.0's swapped database: 6 hold cells, 7 input
+  buffers slowed, `place13112` to BUFx10_SL, 28 changed nets). It then
+  routes the changed nets while every other net is held as fixed shapes
+  and gets its own wires back (runs/closure, section 13; tried so far only
+  on the flow scripts' example design), and runs the swaps again. Routing
+  the whole block again instead (`ECO_ROUTE_MODE = all`) costs as long as
+  the routing stage, since the router, run on a routed block, stops with
+  DRT-1231 on untouched pins (runs/closure, sections 6 and 11).
 - Record: `runs/signoff.csv` is written once the block signs off.
 - The standalone SDCs of the hand-off views were read back only for the
   first-signoff views, and the views carry no OCV derate and no shift-mode
@@ -184,8 +186,10 @@ flush and the four-state reset simulation of the stitched netlist.
 convergence, and `make final` makes the final reports and the GDS from the
 routed database, after the timing ECO by threshold-voltage swaps
 (`flow/eco_vt.tcl`, `ECO=vt`, the default). `ECO=route` adds the ECO with
-hold cells, stronger drivers and routing (`flow/eco.tcl`) between two
-rounds of swaps, and `ECO=0` takes the routed
+hold cells and stronger drivers (`flow/eco.tcl`) and the routing of the
+nets it changed while every other net keeps its wires
+(`flow/eco_route.tcl`) between two rounds of swaps, each step a stage of
+its own, and `ECO=0` takes the routed
 database as it is. `make report-routed-paths` reports the read cycles
 and the accumulation loop on the final database. `make views` writes the
 hand-off views of the final database.
