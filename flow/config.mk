@@ -158,10 +158,14 @@ export ECO_VT_LEAF_TRIALS      = 20
 # 904 violations in its first iteration and then stopped with DRT-1231 on a
 # pin that the ECO had not touched (runs/closure, section 11).
 export ECO_ROUTE_MODE          = held
-# Last iteration of the router in mode held. The violations between held
-# shapes, which the router sees on a routed block read again, cannot be
-# mended, so further iterations only repeat them.
-export ECO_HELD_END_ITERATION  = 8
+# Iterations of the router in mode held if violations on the routed nets
+# remain after its first. The violations between held shapes, which the
+# router sees on a routed block read again, cannot be mended. Each of the
+# first three iterations passes the whole block; from the fifth on, the
+# router's stubborn-tile iterations took 2.8 min each on the example design
+# of runs/closure, section 13, against 15 s for the first, so they are not
+# run.
+export ECO_HELD_END_ITERATION  = 4
 # Last iteration of the router in mode all, as many as the routing stage may
 # run, and the times it starts again after DRT-1231.
 export ECO_ROUTE_END_ITERATION = 64

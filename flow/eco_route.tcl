@@ -14,9 +14,9 @@
 # wire signatures). Access points come from pin_access, run on the whole
 # block before the nets are held (with held nets, the router's own pin
 # access stops with DRT-0300). The router sees violations between held
-# shapes that it cannot mend, so its iterations are capped at
-# ECO_HELD_END_ITERATION; a violation that names a routed net or an ECO cell
-# stops the stage, and those that name only held nets and cells are counted
+# shapes that it cannot mend, so it runs one iteration, and more, up to
+# ECO_HELD_END_ITERATION, only while violations name a routed net or a cell
+# on one; such a violation left at the end stops the stage, and those that name only held nets and cells are counted
 # in the report (the sign-off's drc check reads the result).
 #
 # ECO_ROUTE_MODE = all: flow/eco.tcl took the wires off every signal net,
@@ -24,6 +24,7 @@
 # stage did; DRT-1231 makes the net it names lose its wires, and the router
 # starts again, up to ECO_ROUTE_ATTEMPTS times.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SGE_FLOW)/drc_report.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set block  [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_5_eco_route.rpt
@@ -110,38 +111,6 @@ proc route_with_retries { block route_args } {
 # -----------------------------------------------------------------------------
 # Routing with every other net held
 # -----------------------------------------------------------------------------
-# Violations of the router's report, each as {type layer sources}
-proc read_violations { path } {
-  if { ![file exists $path] } {
-    error "eco_route: the router wrote no report $path"
-  }
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set violations {}
-  set current {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^violation type: (.*)$} $line -> type] } {
-      set current [list [string trim $type]]
-    } elseif { [regexp {^\s*srcs: (.*)$} $line -> sources] } {
-      # Names keep their escapes, so the line is split at white space
-      lappend current [regexp -all -inline {\S+} $sources]
-    } elseif { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer] } {
-      if { [llength $current] != 2 } {
-        error "eco_route: line of $path out of order: $line"
-      }
-      lappend violations [list [lindex $current 0] $layer [lindex $current 1]]
-      set current {}
-    } elseif { [string trim $line] ne "" } {
-      error "eco_route: unparsed line of $path: $line"
-    }
-  }
-  if { $current ne {} } {
-    error "eco_route: $path ends inside a violation"
-  }
-  return $violations
-}
-
 proc route_held { block routed to_route route_args report } {
   # Access points of every pin, while no net is special
   pin_access
@@ -155,8 +124,31 @@ proc route_held { block routed to_route route_args report } {
     $net clearGuides
     lappend originals $original
   }
-  lappend route_args -droute_end_iter $::env(ECO_HELD_END_ITERATION) -no_pin_access
-  set code [catch { detailed_route {*}$route_args } message]
+  # Names of the routed nets and of their cells, as the router's report
+  # gives them
+  set names [dict create]
+  foreach net $to_route {
+    dict set names "net:[$net getName]" 1
+    foreach iterm [$net getITerms] {
+      dict set names "inst:[[$iterm getInst] getName]" 1
+    }
+  }
+  # Each optimization iteration passes the whole block, so the router first
+  # runs one; only if violations on the routed nets remain does it run
+  # again, up to ECO_HELD_END_ITERATION iterations.
+  set code 0
+  set lines {}
+  foreach end_iteration [list 1 $::env(ECO_HELD_END_ITERATION)] {
+    set code [catch { detailed_route {*}$route_args -droute_end_iter $end_iteration -no_pin_access } message]
+    if { $code } {
+      break
+    }
+    lassign [split_violations [read_violations $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt] $names] ours held_only
+    lappend lines "router run to iteration $end_iteration: violations naming only held nets and cells $held_only, naming a routed net or its cells [llength $ours]"
+    if { [llength $ours] == 0 } {
+      break
+    }
+  }
   # Every held net gets its own wire back, whatever the router did
   foreach net $routed original $originals {
     $net clearSpecial
@@ -168,32 +160,7 @@ proc route_held { block routed to_route route_args report } {
   if { $code } {
     error "eco_route: detailed routing failed: $message"
   }
-  # Violations that name a routed net or a cell on one
-  set names [dict create]
-  foreach net $to_route {
-    dict set names "net:[$net getName]" 1
-    foreach iterm [$net getITerms] {
-      dict set names "inst:[[$iterm getInst] getName]" 1
-    }
-  }
-  set ours {}
-  set held_only 0
-  foreach violation [read_violations $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt] {
-    lassign $violation type layer sources
-    set mine 0
-    foreach source $sources {
-      if { [dict exists $names $source] } {
-        set mine 1
-      }
-    }
-    if { $mine } {
-      lappend ours "$type on $layer: $sources"
-    } else {
-      incr held_only
-    }
-  }
-  report_lines $report [list "router violations naming only held nets and cells: $held_only" \
-                          "router violations naming a routed net or its cells: [llength $ours]" {*}$ours]
+  report_lines $report [list {*}$lines {*}$ours]
   if { [llength $ours] > 0 } {
     error "eco_route: [llength $ours] violations on the routed nets"
   }

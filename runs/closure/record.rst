@@ -562,17 +562,19 @@ wire back. Two steps were found necessary on the way:
   encoding), so the copy is what the router sees and the set-aside wire is
   what the result keeps.
 
-The router cannot mend a violation between held shapes, so its iterations
-are capped (``ECO_HELD_END_ITERATION``); a violation in its report that
-names a routed net or a cell on one stops the stage, and
-``scripts/held_wires.py`` compares the wire signatures of every held net
-before and after.
+The router cannot mend a violation between held shapes, and each of its
+first iterations passes the whole block, so it runs one iteration, and runs
+again up to ``ECO_HELD_END_ITERATION`` (4) only while a violation in its
+report (``flow/drc_report.tcl``) names a routed net or a cell on one; such
+a violation left at the end stops the stage. ``scripts/held_wires.py``
+compares the wire signatures of every held net before and after. Both
+checks are seen to fail on broken inputs in ``make test``.
 
 Probe on the flow scripts' example design ``gcd`` (ASAP7, routed by the
 stock flow, 442 signal nets): one BUFx2 put in front of one sink of a
 four-pin net, legalized with every other cell locked, and the two changed
 nets given guides by incremental global routing. The stage routed the 2
-nets in about one minute at 2 threads; the held-wire check passed (430 held
+nets in about one minute at 2 threads, with one router iteration; the held-wire check passed (430 held
 nets unchanged); the router's own check (``drt::check_drc_cmd`` over the
 die) found the same 5 markers on the routed block before the change and on
 the result, all on nets away from the change (these 5 are not in the stock
