@@ -139,9 +139,9 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
 - A rebuild from an empty build on the current build machine (commit
   `c497823`, `make route` at 12 threads) took 6 h 8 min to the routed
   block, 5 h 25 min of it in the detailed router (peak 46.4 GB), whose
-  iterations ran 59, 115, 75, 46, 18 and 8 min against 29, 41, 30, 24, 12
-  and 14 min in run release-1.0 on the earlier machine, with the same
-  violation counts (38,710 to 0). At that speed `make signoff` from an
+  iterations ran 59, 115, 75, 46, 18 and 8 min, against 29 and 41 min for
+  the first two and 2 h 9 min in all in run release-1.0 on the earlier
+  machine, with the same violation counts (38,710 to 0). At that speed `make signoff` from an
   empty build does not end within one working session; each stage is keyed
   by the content of its inputs, so a later run restarts from the last stage
   that finished.
