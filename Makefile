@@ -18,6 +18,7 @@ NUM_CORES    ?= 8
 KEYS         := $(FLOW_BUILD)/keys
 RESULTS      := $(FLOW_BUILD)/results/asap7/sge/base
 LOGS         := $(FLOW_BUILD)/logs/asap7/sge/base
+REPORTS      := $(FLOW_BUILD)/reports/asap7/sge/base
 RTL_FILES     = $(shell $(PYTHON) flow/stage_key.py files --design $(DESIGN_JSON))
 PERIOD_PS     = $(shell $(PYTHON) flow/stage_key.py period --design $(DESIGN_JSON))
 OPENROAD     ?= openroad
@@ -218,15 +219,24 @@ $(KEYS)/eco_route.key: $(KEYS)/eco_plan.key FORCE
 	@$(call STAGE_KEY,eco_route)
 
 $(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
-	rm -f $@
-	SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	rm -f $@ $(LOGS)/5_5_eco_route_attempt*.log
+	# Mode held starts another attempt while the last one leaves the retry
+	# file (held nets released for routing); flow/eco_route.tcl bounds the
+	# attempts by ECO_ROUTE_ATTEMPTS
+	for attempt in 1 2 3 4 5 6 7 8 9; do \
+	  SGE_ECO_ROUTE_ATTEMPT=$$attempt SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && break; \
+	  cp $(LOGS)/5_5_eco_route.log $(LOGS)/5_5_eco_route_attempt$$attempt.log; \
+	  [ -f $(REPORTS)/5_5_eco_route.retry ] || exit 1; \
+	done
+	[ -f $@ ]
 	$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
 	    --odb $(RESULTS)/5_4_eco.odb --output $(FLOW_BUILD)/wires_before_5_5_eco_route.txt
 	$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
 	    --odb $@ --output $(FLOW_BUILD)/wires_after_5_5_eco_route.txt
 	$(PYTHON) scripts/held_wires.py --before $(FLOW_BUILD)/wires_before_5_5_eco_route.txt \
-	    --after $(FLOW_BUILD)/wires_after_5_5_eco_route.txt || \
+	    --after $(FLOW_BUILD)/wires_after_5_5_eco_route.txt \
+	    --released $(REPORTS)/5_5_eco_route_released.txt || \
 	  { mv $@ $(RESULTS)/5_5_eco_route.rejected.odb; exit 1; }
 
 $(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb $(if $(filter route,$(ECO)),$(RESULTS)/5_5_eco_route.odb)

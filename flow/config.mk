@@ -159,15 +159,13 @@ export ECO_VT_LEAF_TRIALS      = 20
 # pin that the ECO had not touched (runs/closure, section 11).
 export ECO_ROUTE_MODE          = held
 # Iterations of the router in mode held if violations on the routed nets
-# remain after its first. The violations between held shapes, which the
-# router sees on a routed block read again, cannot be mended. Each of the
-# first three iterations passes the whole block; from the fifth on, the
-# router's stubborn-tile iterations took 2.8 min each on the example design
-# of runs/closure, section 13, against 15 s for the first, so they are not
-# run.
+# remain after its first. Violations between held shapes cannot be mended,
+# so the router runs no further while only those remain.
 export ECO_HELD_END_ITERATION  = 4
 # Last iteration of the router in mode all, as many as the routing stage may
-# run, and the times it starts again after DRT-1231.
+# run. Attempts of the router: in mode all, the times it starts again after
+# DRT-1231; in mode held, the sessions in all, each after releasing the held
+# nets that a violation against a new wire named.
 export ECO_ROUTE_END_ITERATION = 64
 export ECO_ROUTE_ATTEMPTS      = 3
 # Hold slack in the flow's view at the fast corner that a hold cell of the
@@ -182,6 +180,16 @@ export ECO_HOLD_TARGET_PS      = 12
 # FF.
 export ECO_PORT_HOLD_PS        = 10
 export ECO_PORT_HOLD_CELL      = HB2xp67
+
+# -----------------------------------------------------------------------------
+# Routing ECO window
+# -----------------------------------------------------------------------------
+# Mode held: a held net whose pins and guides lie farther than this from
+# every net to route is hidden from the router rather than held as fixed
+# shapes (flow/eco_route.tcl), since the router passes the whole block in
+# each iteration and checks every shape it is given; it reaches at most a
+# few microns outside a net's guides.
+export ECO_HELD_MARGIN_UM      = 10
 
 # -----------------------------------------------------------------------------
 # Finishing

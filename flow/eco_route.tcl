@@ -6,29 +6,53 @@
 # 5_5_eco_route.odb. The nets to route are the signal nets with two or more
 # pins and no wire.
 #
-# ECO_ROUTE_MODE = held: every routed net is held. Its wire is set aside, a
-# copy of it is attached to the net, and the net is made special, so that
-# the detailed router takes its shapes as fixed and routes only the nets
-# without wires. Afterwards each held net gets its own wire back, so its
+# ECO_ROUTE_MODE = held: every routed net is held. Its wire is set aside,
+# its shapes become special wiring, and the net is made special, so that the
+# detailed router takes them as fixed and routes only the nets without
+# wires. A held net farther than ECO_HELD_MARGIN_UM from every net to route
+# is hidden from the router instead (special, without shapes). Afterwards
+# each held net loses its special wiring and gets its own wire back, so its
 # routing is exactly that of the routed block (the Makefile compares the
-# wire signatures). Access points come from pin_access, run on the whole
-# block before the nets are held (with held nets, the router's own pin
-# access stops with DRT-0300). The router sees violations between held
-# shapes that it cannot mend, so it runs one iteration, and more, up to
-# ECO_HELD_END_ITERATION, only while violations name a routed net or a cell
-# on one; such a violation left at the end stops the stage, and those that name only held nets and cells are counted
-# in the report (the sign-off's drc check reads the result).
+# wire signatures). The preferred access points that the routing stage
+# stored are cleared first: with them, the router crashed while writing its
+# own (runs/closure, section 14). The router runs to ECO_HELD_END_ITERATION.
+# A violation left between a routed net and a held one releases the held
+# net: the stage stops, leaving 5_5_eco_route.retry, and the Makefile runs
+# the next attempt in a new session, which routes the released nets from
+# their guides with the ECO's nets; up to ECO_ROUTE_ATTEMPTS attempts. A
+# violation left on a routed net in the last attempt stops the stage, and
+# those that name only held nets and cells are counted in the report (the
+# sign-off's drc check reads the result).
 #
 # ECO_ROUTE_MODE = all: flow/eco.tcl took the wires off every signal net,
 # and the router routes the whole block from its guides, as the routing
 # stage did; DRT-1231 makes the net it names lose its wires, and the router
 # starts again, up to ECO_ROUTE_ATTEMPTS times.
+# The stage's own lines in order with the router's, in the log
+fconfigure stdout -buffering line
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SGE_FLOW)/drc_report.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set block  [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_5_eco_route.rpt
-file delete -force $report
+# Attempt of mode held (the Makefile starts the next session while this one
+# leaves the retry file), and the held nets that earlier attempts released
+set attempt $::env(SGE_ECO_ROUTE_ATTEMPT)
+set released_file $::env(REPORTS_DIR)/5_5_eco_route_released.txt
+set retry_file $::env(REPORTS_DIR)/5_5_eco_route.retry
+file delete -force $retry_file
+if { $attempt == 1 } {
+  file delete -force $report
+  close [open $released_file w]
+}
+set handle [open $released_file]
+set release_names [dict create]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if { $name ne "" } {
+    dict set release_names $name 1
+  }
+}
+close $handle
 set mode $::env(ECO_ROUTE_MODE)
 if { $mode ni {held all} } {
   error "eco_route: ECO_ROUTE_MODE must be held or all, not $mode"
@@ -48,13 +72,20 @@ foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  if { [$net getWire] ne "NULL" } {
+  if { [$net getWire] ne "NULL" && [dict exists $release_names [$net getName]] } {
+    # Released by an earlier attempt: routed again from its guides
+    odb::dbWire_destroy [$net getWire]
+    lappend to_route $net
+  } elseif { [$net getWire] ne "NULL" } {
     lappend routed $net
   } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     lappend to_route $net
   }
 }
-report_lines $report [list "mode: $mode" "nets to route: [llength $to_route]" "routed nets: [llength $routed]"]
+report_lines $report [list "attempt: $attempt" "mode: $mode" "nets to route: [llength $to_route], of them released: [dict size $release_names]" "routed nets: [llength $routed]"]
+if { [dict size $release_names] > 0 && $mode ne "held" } {
+  error "eco_route: released nets in mode $mode"
+}
 if { [llength $to_route] == 0 } {
   error "eco_route: no net to route in 5_4_eco.odb"
 }
@@ -111,19 +142,115 @@ proc route_with_retries { block route_args } {
 # -----------------------------------------------------------------------------
 # Routing with every other net held
 # -----------------------------------------------------------------------------
+# Bounding box {x0 y0 x1 y1} of a net's pins and guides, or {} if it has
+# neither
+proc net_box { net } {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  if { [llength $boxes] == 0 } {
+    return {}
+  }
+  set box [lindex $boxes 0]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  foreach box $boxes {
+    set x0 [expr { min($x0, [$box xMin]) }]
+    set y0 [expr { min($y0, [$box yMin]) }]
+    set x1 [expr { max($x1, [$box xMax]) }]
+    set y1 [expr { max($y1, [$box yMax]) }]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# A held net's wire as special wiring: one rectangle for each segment and
+# one via for each via of its wire. The router reads special wiring as fixed
+# shapes; a net made special that keeps its regular wire is routed again
+# from that wire like any other (runs/closure, section 14).
+proc hold_as_special { net wire } {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $item] } {
+      set shape [$item cget -shape]
+      if { [$shape isVia] } {
+        set point [$item cget -point]
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+}
+
 proc route_held { block routed to_route route_args report } {
-  # Access points of every pin, while no net is special
-  pin_access
+  # The window: each net to route's pins and guides, widened by
+  # ECO_HELD_MARGIN_UM on every side. A held net whose pins and guides lie
+  # outside every window is hidden from the router (its wire set aside, no
+  # special wiring), since the router passes the whole block in each
+  # iteration and checks every held shape it is given; the routed nets stay
+  # within their guides and the router's reach around them, well inside the
+  # margin.
+  set margin [expr { round($::env(ECO_HELD_MARGIN_UM) * [$block getDbUnitsPerMicron]) }]
+  set windows {}
+  foreach net $to_route {
+    set box [net_box $net]
+    if { $box eq {} } {
+      error "eco_route: net to route [$net getName] has no pin and no guide"
+    }
+    lassign $box x0 y0 x1 y1
+    lappend windows [list [expr { $x0 - $margin }] [expr { $y0 - $margin }] [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
+  }
   set originals {}
+  set held [dict create]
+  set hidden 0
   foreach net $routed {
+    set box [net_box $net]
+    set near [expr { $box eq {} }]
+    if { !$near } {
+      lassign $box x0 y0 x1 y1
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if { $x0 <= $wx1 && $x1 >= $wx0 && $y0 <= $wy1 && $y1 >= $wy0 } {
+          set near 1
+          break
+        }
+      }
+    }
     set original [$net getWire]
+    if { $near } {
+      hold_as_special $net $original
+      dict set held "net:[$net getName]" 1
+    } else {
+      incr hidden
+    }
     $original detach
-    set copy [odb::dbWire_create $net]
-    $copy append $original
     $net setSpecial
     $net clearGuides
     lappend originals $original
   }
+  # The routing stage's preferred access points: with them stored, the
+  # router crashed in writing its own (dbITerm::setAccessPoint) on a block
+  # with special signal nets
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  report_lines $report [list "held nets within $::env(ECO_HELD_MARGIN_UM) um of a net to route: [expr { [llength $routed] - $hidden }], hidden from the router: $hidden"]
   # Names of the routed nets and of their cells, as the router's report
   # gives them
   set names [dict create]
@@ -133,24 +260,24 @@ proc route_held { block routed to_route route_args report } {
       dict set names "inst:[[$iterm getInst] getName]" 1
     }
   }
-  # Each optimization iteration passes the whole block, so the router first
-  # runs one; only if violations on the routed nets remain does it run
-  # again, up to ECO_HELD_END_ITERATION iterations.
-  set code 0
+  # The router runs to ECO_HELD_END_ITERATION. A violation between a routed
+  # net and a held one that is left at the end releases the held net: the
+  # next attempt, in a session of its own (the router reads the database
+  # only once a session), routes it from its guides with the ECO's nets, and
+  # it keeps its new wire. On the routed block, three shorts on M2 between
+  # new wires and held ones stayed after four iterations.
+  set code [catch { detailed_route {*}$route_args -droute_end_iter $::env(ECO_HELD_END_ITERATION) } message]
+  set ours {}
   set lines {}
-  foreach end_iteration [list 1 $::env(ECO_HELD_END_ITERATION)] {
-    set code [catch { detailed_route {*}$route_args -droute_end_iter $end_iteration -no_pin_access } message]
-    if { $code } {
-      break
-    }
+  if { !$code } {
     lassign [split_violations [read_violations $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt] $names] ours held_only
-    lappend lines "router run to iteration $end_iteration: violations naming only held nets and cells $held_only, naming a routed net or its cells [llength $ours]"
-    if { [llength $ours] == 0 } {
-      break
-    }
+    lappend lines "router run to iteration $::env(ECO_HELD_END_ITERATION): violations naming only held nets and cells $held_only, naming a routed net or its cells [llength $ours]"
   }
   # Every held net gets its own wire back, whatever the router did
   foreach net $routed original $originals {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
     $net clearSpecial
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -161,13 +288,34 @@ proc route_held { block routed to_route route_args report } {
     error "eco_route: detailed routing failed: $message"
   }
   report_lines $report [list {*}$lines {*}$ours]
-  if { [llength $ours] > 0 } {
-    error "eco_route: [llength $ours] violations on the routed nets"
+  if { [llength $ours] == 0 } {
+    return
   }
+  set release {}
+  foreach line $ours {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      if { [dict exists $held $source] && $source ni $release } {
+        lappend release $source
+      }
+    }
+  }
+  if { [llength $release] > 0 && $::env(SGE_ECO_ROUTE_ATTEMPT) < $::env(ECO_ROUTE_ATTEMPTS) } {
+    set handle [open $::env(REPORTS_DIR)/5_5_eco_route_released.txt a]
+    foreach source $release {
+      puts $handle [string range $source 4 end]
+    }
+    close $handle
+    report_lines $report [list "released for the next attempt: [join $release " "]"]
+    close [open $::env(REPORTS_DIR)/5_5_eco_route.retry w]
+  }
+  error "eco_route: [llength $ours] violations on the routed nets"
 }
 
 if { $mode eq "held" } {
-  route_held $block $routed $to_route $route_args $report
+  if { [catch { route_held $block $routed $to_route $route_args $report } message] } {
+    puts $::errorInfo
+    error $message
+  }
 } else {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
   route_with_retries $block $route_args

@@ -1,12 +1,15 @@
 """Check that the routing ECO changed no wire of a net that it held.
 
-Usage: python3 scripts/held_wires.py --before FILE --after FILE
+Usage: python3 scripts/held_wires.py --before FILE --after FILE [--released FILE]
 
 Both files are written by scripts/wire_signature.py: BEFORE from the
 database that flow/eco_route.tcl reads (the nets to route without wires),
 AFTER from its result. Every net that is routed in BEFORE must have the same
 line in AFTER, and both must list the same nets. Nets unrouted in BEFORE may
-be routed in AFTER. Exit status 1 on any difference or unreadable line.
+be routed in AFTER. RELEASED names, one a line, the routed nets that
+flow/eco_route.tcl released for routing after a violation against a new
+wire: each must be routed in BEFORE and in AFTER, and may change. Exit
+status 1 on any difference or unreadable line.
 """
 import argparse
 import sys
@@ -35,10 +38,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--released")
     arguments = parser.parse_args()
     before = read(arguments.before)
     after = read(arguments.after)
     errors = []
+    released = set()
+    if arguments.released:
+        with open(arguments.released) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 1:
+                    sys.exit(f"held_wires: {arguments.released}, line {number} not understood: {line.rstrip()}")
+                released.add(fields[0])
+    for name in sorted(released):
+        if name not in before or before[name].endswith(" unrouted"):
+            errors.append(f"released net {name} is not routed in the input")
+        elif name not in after or after[name].endswith(" unrouted"):
+            errors.append(f"released net {name} is not routed in the result")
     for name in sorted(set(before) ^ set(after)):
         errors.append(f"net {name} is only in {'the result' if name in after else 'the input'}")
     held = 0
@@ -50,6 +67,8 @@ def main():
             if not after[name].endswith(" unrouted"):
                 routed += 1
             continue
+        if name in released:
+            continue
         held += 1
         if after[name] != line:
             errors.append(f"held net {name} changed: {line} -> {after[name]}")
@@ -57,7 +76,7 @@ def main():
         print(f"held_wires: {error}")
     if errors:
         sys.exit(f"held_wires: FAIL, {len(errors)} differences")
-    print(f"held_wires: PASS, {held} held nets unchanged, {routed} nets routed")
+    print(f"held_wires: PASS, {held} held nets unchanged, {routed} nets routed, {len(released)} released nets routed again")
 
 
 if __name__ == "__main__":

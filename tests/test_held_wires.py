@@ -18,17 +18,21 @@ d unrouted
 """
 
 
-def run(tmp_path, before, after):
+def run(tmp_path, before, after, released=None):
     (tmp_path / "before.txt").write_text(before)
     (tmp_path / "after.txt").write_text(after)
-    return subprocess.run([sys.executable, str(SCRIPT), "--before", str(tmp_path / "before.txt"),
-                           "--after", str(tmp_path / "after.txt")], capture_output=True, text=True)
+    command = [sys.executable, str(SCRIPT), "--before", str(tmp_path / "before.txt"),
+               "--after", str(tmp_path / "after.txt")]
+    if released is not None:
+        (tmp_path / "released.txt").write_text(released)
+        command += ["--released", str(tmp_path / "released.txt")]
+    return subprocess.run(command, capture_output=True, text=True)
 
 
 def test_equal_held_wires_pass(tmp_path):
     result = run(tmp_path, BEFORE, AFTER)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "2 held nets unchanged, 1 nets routed" in result.stdout
+    assert "2 held nets unchanged, 1 nets routed, 0 released" in result.stdout
 
 
 def test_changed_held_wire_fails(tmp_path):
@@ -57,3 +61,27 @@ def test_unreadable_line_fails(tmp_path):
 def test_empty_file_fails(tmp_path):
     result = run(tmp_path, BEFORE, "")
     assert result.returncode == 1
+
+
+def test_released_net_may_change(tmp_path):
+    result = run(tmp_path, BEFORE, AFTER.replace("599 670147701945", "598 670147701945"), "b\n")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 held nets unchanged, 1 nets routed, 1 released" in result.stdout
+
+
+def test_released_net_left_unrouted_fails(tmp_path):
+    result = run(tmp_path, BEFORE, AFTER.replace("b 14 37 599 670147701945c69305e4eefe2eafe8a0", "b unrouted"), "b\n")
+    assert result.returncode == 1
+    assert "released net b is not routed in the result" in result.stdout
+
+
+def test_released_net_not_routed_before_fails(tmp_path):
+    result = run(tmp_path, BEFORE, AFTER, "d\n")
+    assert result.returncode == 1
+    assert "released net d is not routed in the input" in result.stdout
+
+
+def test_unreadable_released_list_fails(tmp_path):
+    result = run(tmp_path, BEFORE, AFTER, "b c\n")
+    assert result.returncode == 1
+    assert "not understood" in result.stderr
