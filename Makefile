@@ -222,7 +222,7 @@ $(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
 	rm -f $@ $(LOGS)/5_5_eco_route_attempt*.log
 	# Mode held starts another attempt while the last one leaves the retry
 	# file (held nets released for routing); flow/eco_route.tcl bounds the
-	# attempts by ECO_ROUTE_ATTEMPTS
+	# attempts by ECO_HELD_ATTEMPTS
 	for attempt in 1 2 3 4 5 6 7 8 9; do \
 	  SGE_ECO_ROUTE_ATTEMPT=$$attempt SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && break; \

@@ -163,9 +163,7 @@ export ECO_ROUTE_MODE          = held
 # so the router runs no further while only those remain.
 export ECO_HELD_END_ITERATION  = 4
 # Last iteration of the router in mode all, as many as the routing stage may
-# run. Attempts of the router: in mode all, the times it starts again after
-# DRT-1231; in mode held, the sessions in all, each after releasing the held
-# nets that a violation against a new wire named.
+# run, and the times it starts again after DRT-1231.
 export ECO_ROUTE_END_ITERATION = 64
 export ECO_ROUTE_ATTEMPTS      = 3
 # Hold slack in the flow's view at the fast corner that a hold cell of the
@@ -190,6 +188,18 @@ export ECO_PORT_HOLD_CELL      = HB2xp67
 # each iteration and checks every shape it is given; it reaches at most a
 # few microns outside a net's guides.
 export ECO_HELD_MARGIN_UM      = 10
+# Mode held: a new wire and a held shape on one layer that lie diagonal to
+# each other closer than this count as a violation that releases the held
+# net. The router did not report them against held shapes, and the kit's
+# deck has a corner-to-corner spacing of 20 nm on M2 and M3 (M2.S.6,
+# M3.S.6), which two such pairs broke after the routing ECO of run
+# eco-route.
+export ECO_HELD_CORNER_UM      = 0.020
+# Mode held: attempts in all, each a session of its own after releasing the
+# held nets that a violation against a new wire named (at most 9, the
+# Makefile's loop). A release can bring a further pair: in run eco-route,
+# the net released for a short then lay diagonal to another held net.
+export ECO_HELD_ATTEMPTS       = 5
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -19,7 +19,7 @@
 # A violation left between a routed net and a held one releases the held
 # net: the stage stops, leaving 5_5_eco_route.retry, and the Makefile runs
 # the next attempt in a new session, which routes the released nets from
-# their guides with the ECO's nets; up to ECO_ROUTE_ATTEMPTS attempts. A
+# their guides with the ECO's nets; up to ECO_HELD_ATTEMPTS attempts. A
 # violation left on a routed net in the last attempt stops the stage, and
 # those that name only held nets and cells are counted in the report (the
 # sign-off's drc check reads the result).
@@ -169,6 +169,80 @@ proc net_box { net } {
   return [list $x0 $y0 $x1 $y1]
 }
 
+# Metal rectangles {layer x0 y0 x1 y1} of a wire: its segments, and the
+# metal boxes of its vias
+proc wire_rects { wire } {
+  set rects {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $item] } {
+      set shape [$item cget -shape]
+      if { [$shape isVia] } {
+        set point [$item cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if { [$layer getType] eq "ROUTING" } {
+            lappend rects [list [$layer getName] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+                             [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+          }
+        }
+      } else {
+        lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $rects
+}
+
+# Bins of BIN database units that a rectangle, widened by GROW, covers
+proc rect_bins { x0 y0 x1 y1 grow bin } {
+  set bins {}
+  for { set i [expr { ($x0 - $grow) / $bin }] } { $i <= ($x1 + $grow) / $bin } { incr i } {
+    for { set j [expr { ($y0 - $grow) / $bin }] } { $j <= ($y1 + $grow) / $bin } { incr j } {
+      lappend bins "$i,$j"
+    }
+  }
+  return $bins
+}
+
+# Corner-to-corner pairs: a rectangle of RECTS (routed nets) and one of the
+# held shapes in BINS on the same layer that lie diagonal to each other,
+# closer than LIMIT database units. The router does not report these
+# against held shapes (runs/closure, section 14), and the kit's deck does
+# (M2.S.6, M3.S.6 and the like: corner-to-corner spacing of 20 nm).
+proc corner_pairs { rects bins limit bin } {
+  set pairs {}
+  foreach rect $rects {
+    lassign $rect net layer x0 y0 x1 y1
+    foreach key [rect_bins $x0 $y0 $x1 $y1 $limit $bin] {
+      if { ![dict exists $bins $key] } {
+        continue
+      }
+      foreach other [dict get $bins $key] {
+        lassign $other held held_layer hx0 hy0 hx1 hy1
+        if { $held_layer ne $layer } {
+          continue
+        }
+        set dx [expr { max($hx0 - $x1, $x0 - $hx1) }]
+        set dy [expr { max($hy0 - $y1, $y0 - $hy1) }]
+        if { $dx > 0 && $dy > 0 && $dx * $dx + $dy * $dy < $limit * $limit } {
+          lappend pairs [list $net $held $layer [expr { max($x0, $hx0) }] [expr { max($y0, $hy0) }]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $pairs]
+}
+
 # A held net's wire as special wiring: one rectangle for each segment and
 # one via for each via of its wire. The router reads special wiring as fixed
 # shapes; a net made special that keeps its regular wire is routed again
@@ -214,6 +288,21 @@ proc route_held { block routed to_route route_args report } {
     lassign $box x0 y0 x1 y1
     lappend windows [list [expr { $x0 - $margin }] [expr { $y0 - $margin }] [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
   }
+  # Bins of 2 um that the guides of the nets to route cover, widened by 1 um:
+  # held shapes there are kept for the corner check after routing
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr { 2 * $dbu }]
+  set corner [expr { round($::env(ECO_HELD_CORNER_UM) * $dbu) }]
+  set guide_bins [dict create]
+  foreach net $to_route {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach key [rect_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax] $dbu $bin] {
+        dict set guide_bins $key 1
+      }
+    }
+  }
+  set held_bins [dict create]
   set originals {}
   set held [dict create]
   set hidden 0
@@ -234,6 +323,18 @@ proc route_held { block routed to_route route_args report } {
     if { $near } {
       hold_as_special $net $original
       dict set held "net:[$net getName]" 1
+      foreach rect [wire_rects $original] {
+        lassign $rect layer x0 y0 x1 y1
+        set keys [rect_bins $x0 $y0 $x1 $y1 0 $bin]
+        foreach key $keys {
+          if { [dict exists $guide_bins $key] } {
+            foreach key $keys {
+              dict lappend held_bins $key [list "net:[$net getName]" {*}$rect]
+            }
+            break
+          }
+        }
+      }
     } else {
       incr hidden
     }
@@ -272,6 +373,22 @@ proc route_held { block routed to_route route_args report } {
   if { !$code } {
     lassign [split_violations [read_violations $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt] $names] ours held_only
     lappend lines "router run to iteration $::env(ECO_HELD_END_ITERATION): violations naming only held nets and cells $held_only, naming a routed net or its cells [llength $ours]"
+    # Corner-to-corner spacing between the new wires and held shapes
+    set rects {}
+    foreach net $to_route {
+      if { [$net getWire] ne "NULL" } {
+        foreach rect [wire_rects [$net getWire]] {
+          lappend rects [list "net:[$net getName]" {*}$rect]
+        }
+      }
+    }
+    set pairs [corner_pairs $rects $held_bins $corner $bin]
+    lappend lines "corner check: [llength $rects] new rectangles, [llength $pairs] held shapes diagonal and closer than $::env(ECO_HELD_CORNER_UM) um"
+    foreach pair $pairs {
+      lassign $pair net other layer x y
+      lappend ours [format "Corner spacing (flow check) on %s: %s %s at (%.3f, %.3f)" $layer $net $other \
+                      [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    }
   }
   # Every held net gets its own wire back, whatever the router did
   foreach net $routed original $originals {
@@ -299,7 +416,7 @@ proc route_held { block routed to_route route_args report } {
       }
     }
   }
-  if { [llength $release] > 0 && $::env(SGE_ECO_ROUTE_ATTEMPT) < $::env(ECO_ROUTE_ATTEMPTS) } {
+  if { [llength $release] > 0 && $::env(SGE_ECO_ROUTE_ATTEMPT) < $::env(ECO_HELD_ATTEMPTS) } {
     set handle [open $::env(REPORTS_DIR)/5_5_eco_route_released.txt a]
     foreach source $release {
       puts $handle [string range $source 4 end]
