@@ -219,14 +219,20 @@ $(KEYS)/eco_route.key: $(KEYS)/eco_plan.key FORCE
 	@$(call STAGE_KEY,eco_route)
 
 $(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
-	rm -f $@ $(LOGS)/5_5_eco_route_attempt*.log
-	# Mode held starts another attempt while the last one leaves the retry
-	# file (held nets released for routing); flow/eco_route.tcl bounds the
-	# attempts by ECO_HELD_ATTEMPTS
+	rm -f $@ $(LOGS)/5_5_eco_route_attempt*.log $(LOGS)/5_5_eco_route_check*.log
+	# Routing, then the router's check of the result in a session of its own
+	# (flow/eco_route_check.tcl). Mode held starts another attempt while the
+	# last one leaves the retry file (held nets released for routing); the
+	# scripts bound the attempts by ECO_HELD_ATTEMPTS
 	for attempt in 1 2 3 4 5 6 7 8 9; do \
 	  SGE_ECO_ROUTE_ATTEMPT=$$attempt SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && break; \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
+	  SGE_ECO_ROUTE_ATTEMPT=$$attempt \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_eco_route_check && break; \
+	  rm -f $@; \
 	  cp $(LOGS)/5_5_eco_route.log $(LOGS)/5_5_eco_route_attempt$$attempt.log; \
+	  [ ! -f $(LOGS)/5_5_eco_route_check.log ] || \
+	    mv $(LOGS)/5_5_eco_route_check.log $(LOGS)/5_5_eco_route_check_attempt$$attempt.log; \
 	  [ -f $(REPORTS)/5_5_eco_route.retry ] || exit 1; \
 	done
 	[ -f $@ ]

@@ -464,5 +464,11 @@ check_placement -verbose
 
 # No extraction here: it would rewrite the wires of the database saved
 # below. The swaps that follow extract the result in a session of their own.
+# The routed nets, for flow/eco_route_check.tcl
+set handle [open $::env(REPORTS_DIR)/5_5_eco_route_nets.txt w]
+foreach net $to_route {
+  puts $handle [$net getName]
+}
+close $handle
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_route.sdc

@@ -36,7 +36,8 @@ STAGES = {
     "eco_swaps":   ("route",       ["ECO"],                   ["flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl",
                                                                "scripts/wire_signature.py"]),
     "eco_plan":    ("eco_swaps",   ["Routing ECO"],           ["flow/eco.tcl", "flow/eco_common.tcl"]),
-    "eco_route":   ("eco_plan",    ["Routing ECO window"],    ["flow/eco_route.tcl", "flow/drc_report.tcl", "scripts/held_wires.py"]),
+    "eco_route":   ("eco_plan",    ["Routing ECO window"],    ["flow/eco_route.tcl", "flow/eco_route_check.tcl",
+                                                               "flow/drc_report.tcl", "scripts/held_wires.py"]),
     # ECO=route: previous stage eco_route (see key)
     "eco":         ("route",       ["ECO"],                   ["flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl",
                                                                "scripts/wire_signature.py"]),
