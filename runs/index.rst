@@ -34,6 +34,7 @@ first iteration with the router violations shown).
    closure        ECO by swaps    +0.013     0.000      -0.0072     0         (g)         not read
    closure-vt     ECO by swaps    +0.013     0.000      -0.0072     0         0 (h)       16,842
    release-1.0    ECO by swaps    +0.007     0.000      -0.0067     0         0 (i)       16,818
+   eco-route      routing ECO     +0.007     0.000      0.0000      0         21 (j)      16,819
    =============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -73,3 +74,10 @@ passed routing, drc and lvs and met every clock item (48.7 ps of clock pin
 slew at worst);
 hold misses at 7 endpoints at FF (6.7 ps at most) and slew at 2 pins at SS
 (322.5 ps at most); the cell area is the sign-off's figure.
+(j) is the routing ECO (``ECO=route``, commit ``aed27c7``) on the routed
+block of a rebuild of the same RTL and stages: hold cells, slower input
+buffers and a stronger slew driver, routed with every other net held, then
+the swaps. The whole sign-off run met setup, hold (0.0 ps at FF) and slew
+(317.1 ps at SS), but its routing check found 21 markers and the deck two,
+all between the ECO's wires and held nets, which the router had not
+reported (run eco-route).

@@ -539,6 +539,10 @@ with the new cells' nets not extracted.
 13 Routing the ECO's nets with every other net held
 ===================================================
 
+Section 14 shows that in this mode the router never saw the held copies:
+it routed every net again, and the result kept the set-aside wires. The
+text below describes the mode as it was first written.
+
 Section 11 shows that the detailed router, run again on a routed block,
 reports violations and stops with DRT-1231 whatever the change, and the
 rebuild of the routing stage on the build machine of this record took
@@ -581,3 +585,108 @@ the result, all on nets away from the change (these 5 are not in the stock
 flow's final router count of 0, which is the effect of section 11). The
 router counted 4 markers between held clock-net shapes on M1 in each of
 its iterations.
+
+14 Held nets as special wiring, on the routed block
+===================================================
+
+The first run of section 13's mode on the routed block (``make signoff
+ECO=route``, 12 threads, at commit ``b8b7a6a``) took 55 min and 42 GB for
+the router's first iteration, as long as the routing stage's own first
+iteration (59 min), and then stopped:
+
+.. code-block:: text
+
+   Completing 90% with 1069 violations.
+   elapsed time = 00:55:05, memory = 41609.05 (MB).
+   [ERROR DRT-1231] Pin u_intersect/u_window/gen_slot\[5\].gen_value\[2\].value\[5\]$_DFF_P_/SE does not have access point
+
+The pin's net (``net13828``, a scan enable) was a held net, so the router
+was routing held nets. The cause: ``pin_access`` loads the design into the
+router, and ``detailed_route -no_pin_access`` in the same session works on
+that copy; the log shows ``Reading design`` once. The router therefore saw
+every net as it was before the stage made them special, with its wire.
+On ``gcd``, with every held net hidden (special, with no wire at all), the
+router still reported ``Total wire length = 761 um`` and 2,987 vias, the
+routed design's totals (758 um, 2,982), where the two changed nets alone
+have 5 um. The result of section 13's probe still held the routed block's
+wires, because each held net got its set-aside wire back; the rewritten
+clock nets of section 13 were the router's own routes.
+
+``flow/eco_route.tcl`` now holds a net by writing its wire's shapes as
+special wiring (``dbSWire``: one rectangle for each segment, one via for
+each via, read with ``dbWirePathItr``), setting its regular wire aside and
+making it special without guides (a special net with guides stops the
+router with DRT-0218). The router runs its own pin access. With the routing
+stage's preferred access points still stored, it crashed as it wrote its
+own (``odb::dbITerm::setAccessPoint`` in ``io::Writer::updateDbAccessPoints``;
+with ``pin_access`` run after the nets were made special, a double free in
+the same step), so the stage clears them first
+(``dbITerm::clearPrefAccessPoints``). A held net farther than
+``ECO_HELD_MARGIN_UM`` (10 um) from the pins and guides of every net to
+route is hidden: special, without shapes. A violation left between a new
+wire and a held net releases the held net. Since the router reads the
+database only once a session, the stage then stops and leaves
+``5_5_eco_route.retry``. The Makefile starts the next attempt in a new
+session, which routes the released nets from their guides along with the
+ECO's nets, up to ``ECO_ROUTE_ATTEMPTS`` (3) attempts. ``scripts/held_wires.py``
+takes the released list (each released net must be routed before and after,
+and may change). Its new cases are seen to fail in ``make test``.
+
+Probe on ``gcd`` (same change as section 13, 2 threads): the router routed
+5 um, the two changed nets, in 3 s with 0 violations (held_wires: 430 held
+nets unchanged). ``drt::check_drc_cmd`` over the die gave a report identical
+to the routed block's (5 markers). With ``net85`` released by hand, the
+second attempt routed 3 nets (9 um) with 0 violations, and held_wires
+passed with 429 held nets unchanged and 1 released.
+
+.. table:: Routing ECO on the routed block (run eco-route, commit ``aed27c7``, 12 threads)
+
+   =======  ============  ================  ========  ===========  ==========================================
+   Attempt  Nets routed   Held / hidden     Router    Peak memory  Violations left
+   =======  ============  ================  ========  ===========  ==========================================
+   1        30            67,252 / 55,299   8 min 46  15.9 GB      1: short on M2, ``_2169_`` (new wire, a
+                                                                   window register's QN to its hold cell)
+                                                                   against held ``gen_lane[3].u_picker/net12406``
+   2        31 (1         72,580 / 49,970   9 min 09  17.6 GB      0
+            released)
+   =======  ============  ================  ========  ===========  ==========================================
+
+The router counted no violation between held shapes in either attempt.
+held_wires: ``PASS, 122550 held nets unchanged, 30 nets routed, 1 released
+nets routed again``. The stage took 25 min from the plan's end to the
+checked result, against 5 h 25 min for routing the block again.
+
+
+15 Checks of the new wires against held nets
+============================================
+
+The whole sign-off run of run eco-route (runs/eco-route) met setup, hold
+and slew, but its routing check found 21 markers and the deck 2, every one
+between a wire that the routing ECO routed and a held net: corner spacing
+on M2 and M3 (``net13111`` and ``net13113`` of the slew fix, the hold cell
+net ``net19329``, the released ``net12406``), and spacing and end-of-line
+violations on M5 (``net12406`` against ``net12344``, ``net11967`` against
+``_0985_``). The router, which reads held nets as special wiring, had
+reported a short against a held shape in attempt 1 but none of these.
+
+Two checks now follow the router in mode held:
+
+- in the routing session, each new wire's metal rectangles (segments and
+  the metal boxes of its vias) are compared with the held shapes near the
+  guides of the nets to route; a pair on one layer that lies diagonal and
+  closer than ``ECO_HELD_CORNER_UM`` (20 nm, the deck's corner-to-corner
+  spacing on M2 and M3) counts as a violation. On ``gcd`` it finds no pair
+  at 20 nm, and 145 pairs at 0.2 um, where it releases 25 nets and asks for
+  another attempt;
+- ``flow/eco_route_check.tcl`` reads the result in a session of its own,
+  where every net is a regular one again, and runs the router's DRC check
+  (``drt::check_drc``) over each routed net's pins and guides widened by
+  1 um. A violation that names a routed net counts; only nets count, since
+  on a routed block read again the check also marks cells' own shapes
+  (section 11). Run on run eco-route's final database with that run's routed
+  and released nets, it found the 17 distinct violations behind the
+  sign-off's 21 markers in 10 min 29 s at 12 threads, 692 others that name
+  no routed net, and released 11 nets.
+
+Either check releases the held nets that its violations name, and the
+Makefile starts another attempt, up to ``ECO_HELD_ATTEMPTS`` (5).

@@ -24,9 +24,24 @@ LVS, IR drop (VDD 2.37%, VSS 2.02%, estimates), power (96.4 mW, an
 estimate), rtl, sdc, goals and 17 further checks, meets every clock item
 (clock pin slew 48.7 ps at worst at TT; the check failed only on its
 pending row, which has been removed), and meets setup at SS, TT and FF
-(+6.9 ps at SS) and hold at SS and TT. Open (`signoff/pending`): hold at FF (-6.7 ps at 7
-endpoints, which need a routed hold buffer), signal slew at SS at 2 clock
-gate SE pins (322.5 ps against 320), and the record.
+(+6.9 ps at SS) and hold at SS and TT. It missed hold at FF (-6.7 ps at 7
+endpoints, which need a routed hold buffer) and signal slew at SS at 2 clock
+gate SE pins (322.5 ps against 320).
+
+Run eco-route (runs/eco-route) ran the routing ECO (`make signoff
+ECO=route` at commit `aed27c7`) on the routed block of a rebuild of the same
+RTL and stages: 6 hold cells, 7 slower input buffers and a stronger driver
+for the slew net, routed with every other net held, then the swaps. Its
+whole sign-off run met setup (+7.0 ps at SS), hold (0.0 ps at FF) and slew
+(317.1 ps at SS), so those rows left `signoff/pending`; but routing failed
+on 21 markers and drc on 2 (corner-to-corner spacing), every one between a
+wire that the ECO routed and a held net, which the router had not reported.
+Commits `8589823` and `2c9db51` add checks of the ECO's wires against the
+held nets that release those nets for another attempt; whether the routing
+ECO with them passes routing and drc on the full block is open (closure
+record, section 15). The verdict of run eco-route is `SIGNOFF FAIL sge (not
+signed off): 24 passed; failed: routing, drc, slack, electrical; open:
+record`, where slack and electrical failed only on their pending rows.
 
 ## Targets and results
 
@@ -39,10 +54,10 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +6.9 ps (FP32 accumulation of lane 0), TT +182.0 ps, FF +224.7 ps | release-1.0 |
-| Hold, 8 ps | >= 0 | SS +7.8 ps, TT +4.9 ps, FF -6.7 ps (7 of 38,692 endpoints, 23.7 ps in all) | release-1.0 |
+| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +7.0 ps (FP32 accumulation of lane 0), TT +183.0 ps, FF +224.8 ps; release-1.0: SS +6.9 ps | eco-route |
+| Hold, 8 ps | >= 0 | SS +7.8 ps, TT +4.9 ps, FF 0.0 ps (met); release-1.0: FF -6.7 ps (7 of 38,692 endpoints) | eco-route |
 | Clock pin slew at TT | <= 60 ps | 48.7 ps, 0 of 18,799 pins over (closure-vt 70.3 ps, 5 over) | release-1.0 |
-| Signal slew at SS | <= 320 ps | 2 pins over, 322.5 and 321.5 ps (clock gate SE pins in operand buffer B) | release-1.0 |
+| Signal slew at SS | <= 320 ps | 317.1 ps at worst, met (clock gate SE pin in operand buffer B); release-1.0: 2 pins over, 322.5 and 321.5 ps | eco-route |
 | Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 37.4 ps (sign-off `clocks`); own check at most 17.1 ps | release-1.0 |
 | Ring clock | 10 ns | met | release-1.0 |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
@@ -53,7 +68,7 @@ estimates.
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7, 0 nets above M7 | sign-off `routing` |
 | Global route overflow | 0 | 0 after 2 extra iterations, 1,014,867 um | release-1.0 |
 | Detailed-routing violations | 0 | 0 after iteration 5 (2 h 9 min at 12 threads, 45.4 GB) | release-1.0 |
-| DRC and LVS | clean | pass (sign-off `drc`, `lvs`) | release-1.0 |
+| DRC and LVS | clean | pass (sign-off `drc`, `lvs`) in release-1.0; in eco-route LVS passes, and drc finds 2 corner-to-corner markers (M2.S.6, M3.S.6) and the routing check 21, at the routing ECO's wires | release-1.0, eco-route |
 | Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.37% (14.9 mV), VSS 2.02% (12.7 mV) | release-1.0 |
 | Power at SS, sustained workload (estimate) | | 96.43 mW | release-1.0 |
 | Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets` in release-1.0 |
@@ -115,27 +130,22 @@ Closed:
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- Hold at FF: -6.7 ps at 7 endpoints in run release-1.0 (four scan shift
-  paths between gated register groups of the window, write data into two
-  operand banks, and `scan_in[0]` into the core clock's ring synchronizer).
-  Their cells are already in the slowest flavor, and the clock-leaf trials
-  did not mend them; they need a routed hold buffer.
-- Signal slew at SS: 2 pins over 320 ps (322.5 and 321.5 ps), the SE pins of
-  two clock gates of operand buffer B, on a net whose driver the swap ECO
-  already made SL; it needs a stronger or split driver, with routing.
-- The routing ECO (`ECO=route`) has not yet run to its end on a full
-  build. It runs the swaps, then puts a hold cell (HB1xp67_R to
-  HB4xp67_R) in front of each endpoint that they leave under the margin,
-  slows the input buffers whose hold path is short and gives the net over
-  the slew limit a driver of twice the strength (runs/closure, section 12;
-  its plan on release-1.0's swapped database: 6 hold cells, 7 input
-  buffers slowed, `place13112` to BUFx10_SL, 28 changed nets). It then
-  routes the changed nets while every other net is held as fixed shapes
-  and gets its own wires back (runs/closure, section 13; tried so far only
-  on the flow scripts' example design), and runs the swaps again. Routing
-  the whole block again instead (`ECO_ROUTE_MODE = all`) costs as long as
-  the routing stage, since the router, run on a routed block, stops with
-  DRT-1231 on untouched pins (runs/closure, sections 6 and 11).
+- The routing ECO (`ECO=route`, the default since run eco-route) on the full block: in run
+  eco-route it met hold and slew (above), but left 21 routing-check markers
+  and 2 DRC markers between its wires and held nets. It runs the swaps,
+  then puts a hold cell (HB1xp67_R to HB4xp67_R) in front of each endpoint
+  that they leave under the margin, slows the input buffers whose hold path
+  is short and gives the net over the slew limit a driver of twice the
+  strength (runs/closure, section 12), then routes the changed nets while
+  every other net is held as special wiring and gets its own wire back
+  (runs/closure, sections 13 and 14), and runs the swaps again. After run
+  eco-route, the stage checks the new wires against the held nets in the
+  routing session (corner-to-corner spacing) and with the router's own
+  check in a session of its own, and releases the nets that a violation
+  names for another attempt (commits `8589823`, `2c9db51`); its run on the
+  full block is recorded in runs/closure, section 15. The swaps alone
+  (`ECO=vt`, the default until run eco-route) left hold at FF 6.7 ps and
+  slew at SS 2.5 ps short in release-1.0.
 - A rebuild from an empty build on the current build machine (commit
   `c497823`, `make route` at 12 threads) took 6 h 8 min to the routed
   block, 5 h 25 min of it in the detailed router (peak 46.4 GB), whose
@@ -159,9 +169,9 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
 | 1.0 | `b53e0f9` | `make signoff` from an empty build: `SIGNOFF FAIL sge (not signed off): 25 passed; failed: clocks, electrical; open: slack, record` (clocks only on its stale pending row, since removed). `signoff run signoff/sge.toml --release` on the same results with the rows of commit `0991aec`: `SIGNOFF FAIL sge (not signed off): 26 passed; failed: slack, electrical, record` | `sge:slack` (hold at FF, -6.7 ps at 7 endpoints), `sge:electrical:slew/*/SS` (2 pins at 322.5 ps), `sge:record` |
 
 Release 1.0 is therefore **not signed off**. Its figures are those of the
-table above. After `b53e0f9`, commit `aa8f414` changed the routing ECO
-(`ECO=route`, not the default); the RTL and the stages up to the routed
-block are unchanged.
+table above. After `b53e0f9`, commits `aa8f414` to `2c9db51` changed the
+routing ECO and made it the default (`ECO=route`); the RTL and the stages
+up to the routed block are unchanged.
 
 ## Operand buffer bank maps
 
@@ -193,12 +203,12 @@ the floorplan, placement and the scan stitch with their checks, then the scan
 flush and the four-state reset simulation of the stitched netlist.
 `make route` continues through detailed routing, which runs to
 convergence, and `make final` makes the final reports and the GDS from the
-routed database, after the timing ECO by threshold-voltage swaps
-(`flow/eco_vt.tcl`, `ECO=vt`, the default). `ECO=route` adds the ECO with
-hold cells and stronger drivers (`flow/eco.tcl`) and the routing of the
-nets it changed while every other net keeps its wires
-(`flow/eco_route.tcl`) between two rounds of swaps, each step a stage of
-its own, and `ECO=0` takes the routed
+routed database, after the timing ECO. The default, `ECO=route`, runs
+the threshold-voltage swaps (`flow/eco_vt.tcl`), the ECO with hold cells
+and stronger drivers (`flow/eco.tcl`), the routing of the nets it changed
+while every other net keeps its wires (`flow/eco_route.tcl`, checked by
+`flow/eco_route_check.tcl`) and the swaps again, each step a stage of its
+own. `ECO=vt` runs the swaps alone, and `ECO=0` takes the routed
 database as it is. `make report-routed-paths` reports the read cycles
 and the accumulation loop on the final database. `make views` writes the
 hand-off views of the final database.
