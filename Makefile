@@ -164,11 +164,11 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # Timing ECO on the routed block. flow/extract.tcl writes the parasitics of
 # a routed database in a session that saves no database, since the extractor
 # rewrites every wire of the database in memory (runs/closure, section 5).
-# ECO=vt runs flow/eco_vt.tcl on the routed database: clock
+# ECO=vt, the default, runs flow/eco_vt.tcl on the routed database: clock
 # slew, slew and hold mended at the slow and fast corners by swaps between
 # threshold-voltage flavors of the same cells, so no cell moves and no wire
 # changes, and the wire signature of its result must equal that of its input.
-# ECO=route, the default, runs the swaps on the routed database (5_4_swaps.odb), then
+# ECO=route runs the swaps on the routed database (5_4_swaps.odb), then
 # flow/eco.tcl on their result, which strengthens slow clock leaves and slew
 # drivers, slows input buffers and puts hold cells in front of the endpoints
 # that the swaps left (5_4_eco.odb, with the changed nets unrouted), then
@@ -180,7 +180,7 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # ASAP7 has no metal fill, so the ECO writes the database that the final
 # stage reads. With ECO=0 the routed database goes to the final stage as it
 # is.
-ECO          ?= route
+ECO          ?= vt
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key $(if $(filter route,$(ECO)),$(KEYS)/eco_route.key) FORCE

@@ -690,3 +690,29 @@ Two checks now follow the router in mode held:
 
 Either check releases the held nets that its violations name, and the
 Makefile starts another attempt, up to ``ECO_HELD_ATTEMPTS`` (5).
+
+.. table:: Routing ECO with the corner check (``make signoff ECO=route`` at commit ``2c9db51``, 12 threads, on run eco-route's build folder)
+
+   =======  ==================  ==========  ===========  ==========================
+   Attempt  Nets routed         Router      Peak memory  Pairs of the corner check
+            (released)
+   =======  ==================  ==========  ===========  ==========================
+   1        30 (0)              8 min 49    16.4 GB      16, and 1 short reported
+                                                         by the router
+   2        44 (14)             10 min 03   20.2 GB      44
+   3        82 (52)             15 min 23   23.0 GB      140
+   4        192 (162)           stopped
+   =======  ==================  ==========  ===========  ==========================
+
+Releasing does not converge: each released net, routed again among held
+shapes, lies diagonal to further held shapes, since the router keeps no
+corner spacing to special wiring. The run was stopped in attempt 4; the
+router's check in a session of its own (``flow/eco_route_check.tcl``) was
+not reached, since the corner check stopped every attempt first. The
+routing ECO therefore has no result that passes routing and drc. Two causes
+are left to separate before the next run, each on ``gcd`` first: whether
+the router keeps spacing rules to special wiring of a signal net at all
+(a held shape placed at a spacing violation from a net to route), and
+whether holding only the shapes far from the changed nets, with every net
+within a few microns of them routed again as a regular net, keeps the
+sign-off's routing check clean at the border.

@@ -60,8 +60,10 @@ The flow's view of the result, before and after the swaps that follow
 
 ``SIGNOFF FAIL sge (not signed off): 24 passed; failed: routing, drc,
 slack, electrical; open: record``. Slack and electrical failed only on
-their pending rows, since nothing failed under them any longer; the rows
-were removed in commit ``2c9db51``.
+their pending rows, since nothing failed under them any longer. The rows
+were removed in commit ``2c9db51`` and put back for the default build
+(``ECO=vt``) once the routing ECO's releases failed to converge (closure
+record, section 15).
 
 .. table:: Timing and electrical figures against run release-1.0 (sign-off run)
 

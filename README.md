@@ -33,15 +33,19 @@ ECO=route` at commit `aed27c7`) on the routed block of a rebuild of the same
 RTL and stages: 6 hold cells, 7 slower input buffers and a stronger driver
 for the slew net, routed with every other net held, then the swaps. Its
 whole sign-off run met setup (+7.0 ps at SS), hold (0.0 ps at FF) and slew
-(317.1 ps at SS), so those rows left `signoff/pending`; but routing failed
-on 21 markers and drc on 2 (corner-to-corner spacing), every one between a
+(317.1 ps at SS); but routing failed on 21 markers and drc on 2 (spacing,
+end-of-line and corner-to-corner spacing), every one between a
 wire that the ECO routed and a held net, which the router had not reported.
 Commits `8589823` and `2c9db51` add checks of the ECO's wires against the
-held nets that release those nets for another attempt; whether the routing
-ECO with them passes routing and drc on the full block is open (closure
-record, section 15). The verdict of run eco-route is `SIGNOFF FAIL sge (not
-signed off): 24 passed; failed: routing, drc, slack, electrical; open:
-record`, where slack and electrical failed only on their pending rows.
+held nets that release those nets for another attempt; on the full block
+the releases did not converge (16, 44 and 140 corner-spacing pairs in
+three attempts, closure record, section 15), so the routing ECO has no
+result that passes routing and drc, and the default stays the swaps alone
+(`ECO=vt`), with release-1.0's hold and slew misses. The verdict of run
+eco-route is `SIGNOFF FAIL sge (not signed off): 24 passed; failed:
+routing, drc, slack, electrical; open: record`, where slack and electrical
+failed only on their pending rows (nothing failed under them); those rows
+stay in `signoff/pending` for the default build.
 
 ## Targets and results
 
@@ -130,7 +134,7 @@ Closed:
 
 Open (the sign-off command's misses are listed in `signoff/pending`):
 
-- The routing ECO (`ECO=route`, the default since run eco-route) on the full block: in run
+- The routing ECO (`ECO=route`, not the default) on the full block: in run
   eco-route it met hold and slew (above), but left 21 routing-check markers
   and 2 DRC markers between its wires and held nets. It runs the swaps,
   then puts a hold cell (HB1xp67_R to HB4xp67_R) in front of each endpoint
@@ -142,10 +146,12 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   eco-route, the stage checks the new wires against the held nets in the
   routing session (corner-to-corner spacing) and with the router's own
   check in a session of its own, and releases the nets that a violation
-  names for another attempt (commits `8589823`, `2c9db51`); its run on the
-  full block is recorded in runs/closure, section 15. The swaps alone
-  (`ECO=vt`, the default until run eco-route) left hold at FF 6.7 ps and
-  slew at SS 2.5 ps short in release-1.0.
+  names for another attempt (commits `8589823`, `2c9db51`). On the full
+  block the releases did not converge (16, 44 and 140 pairs in three
+  attempts; runs/closure, section 15): the router keeps no corner spacing
+  to held nets' special wiring, so each net routed again meets further
+  held shapes. The default build keeps the swaps alone (`ECO=vt`), which
+  leave hold at FF 6.7 ps and slew at SS 2.5 ps short (release-1.0).
 - A rebuild from an empty build on the current build machine (commit
   `c497823`, `make route` at 12 threads) took 6 h 8 min to the routed
   block, 5 h 25 min of it in the detailed router (peak 46.4 GB), whose
@@ -169,9 +175,9 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
 | 1.0 | `b53e0f9` | `make signoff` from an empty build: `SIGNOFF FAIL sge (not signed off): 25 passed; failed: clocks, electrical; open: slack, record` (clocks only on its stale pending row, since removed). `signoff run signoff/sge.toml --release` on the same results with the rows of commit `0991aec`: `SIGNOFF FAIL sge (not signed off): 26 passed; failed: slack, electrical, record` | `sge:slack` (hold at FF, -6.7 ps at 7 endpoints), `sge:electrical:slew/*/SS` (2 pins at 322.5 ps), `sge:record` |
 
 Release 1.0 is therefore **not signed off**. Its figures are those of the
-table above. After `b53e0f9`, commits `aa8f414` to `2c9db51` changed the
-routing ECO and made it the default (`ECO=route`); the RTL and the stages
-up to the routed block are unchanged.
+table above. After `b53e0f9`, commits `aa8f414` onwards changed the
+routing ECO (`ECO=route`, not the default); the RTL and the stages up to
+the routed block are unchanged.
 
 ## Operand buffer bank maps
 
@@ -203,12 +209,12 @@ the floorplan, placement and the scan stitch with their checks, then the scan
 flush and the four-state reset simulation of the stitched netlist.
 `make route` continues through detailed routing, which runs to
 convergence, and `make final` makes the final reports and the GDS from the
-routed database, after the timing ECO. The default, `ECO=route`, runs
-the threshold-voltage swaps (`flow/eco_vt.tcl`), the ECO with hold cells
-and stronger drivers (`flow/eco.tcl`), the routing of the nets it changed
-while every other net keeps its wires (`flow/eco_route.tcl`, checked by
-`flow/eco_route_check.tcl`) and the swaps again, each step a stage of its
-own. `ECO=vt` runs the swaps alone, and `ECO=0` takes the routed
+routed database, after the timing ECO by threshold-voltage swaps
+(`flow/eco_vt.tcl`, `ECO=vt`, the default). `ECO=route` runs the swaps,
+the ECO with hold cells and stronger drivers (`flow/eco.tcl`), the routing
+of the nets it changed while every other net keeps its wires
+(`flow/eco_route.tcl`, checked by `flow/eco_route_check.tcl`) and the
+swaps again, each step a stage of its own, and `ECO=0` takes the routed
 database as it is. `make report-routed-paths` reports the read cycles
 and the accumulation loop on the final database. `make views` writes the
 hand-off views of the final database.
