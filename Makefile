@@ -181,6 +181,8 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # stage reads. With ECO=0 the routed database goes to the final stage as it
 # is.
 ECO          ?= vt
+# The routing ECO's mode, as flow/config.mk sets it for the flow's scripts
+ECO_ROUTE_MODE := $(shell sed -n 's/^export ECO_ROUTE_MODE *= *//p' flow/config.mk)
 eco: $(RESULTS)/6_1_fill.odb
 
 $(KEYS)/eco.key: $(KEYS)/route.key $(if $(filter route,$(ECO)),$(KEYS)/eco_route.key) FORCE
@@ -221,9 +223,10 @@ $(KEYS)/eco_route.key: $(KEYS)/eco_plan.key FORCE
 $(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
 	rm -f $@ $(LOGS)/5_5_eco_route_attempt*.log $(LOGS)/5_5_eco_route_check*.log
 	# Routing, then the router's check of the result in a session of its own
-	# (flow/eco_route_check.tcl). Mode held starts another attempt while the
-	# last one leaves the retry file (held nets released for routing); the
-	# scripts bound the attempts by ECO_HELD_ATTEMPTS
+	# (flow/eco_route_check.tcl). Modes held and incremental start another
+	# attempt while the last one leaves the retry file (nets released for
+	# routing); the scripts bound the attempts by ECO_HELD_ATTEMPTS and
+	# ECO_ROUTE_ATTEMPTS
 	for attempt in 1 2 3 4 5 6 7 8 9; do \
 	  SGE_ECO_ROUTE_ATTEMPT=$$attempt SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
@@ -242,7 +245,8 @@ $(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
 	    --odb $@ --output $(FLOW_BUILD)/wires_after_5_5_eco_route.txt
 	$(PYTHON) scripts/held_wires.py --before $(FLOW_BUILD)/wires_before_5_5_eco_route.txt \
 	    --after $(FLOW_BUILD)/wires_after_5_5_eco_route.txt \
-	    --released $(REPORTS)/5_5_eco_route_released.txt || \
+	    --released $(REPORTS)/5_5_eco_route_released.txt \
+	    $(if $(filter incremental,$(ECO_ROUTE_MODE)),--rerouting-allowed) || \
 	  { mv $@ $(RESULTS)/5_5_eco_route.rejected.odb; exit 1; }
 
 $(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb $(if $(filter route,$(ECO)),$(RESULTS)/5_5_eco_route.odb)

@@ -150,20 +150,27 @@ export ECO_VT_LEAF_TRIALS      = 20
 # Routing ECO
 # -----------------------------------------------------------------------------
 # How flow/eco_route.tcl routes the nets that the timing ECO changed.
-# held: every other net keeps its wires and is held as fixed shapes, and the
-# router routes only the changed nets. all: every signal net is routed again
+# incremental: every other net keeps its regular wire, and the router, run to
+# convergence, routes the changed nets and may reroute any net where it mends
+# a violation, with every spacing rule between all wires. held: every other
+# net keeps its wires and is held as fixed shapes, and the router routes only
+# the changed nets; the router keeps no corner, spacing or end-of-line rule
+# against such shapes, so run eco-route left 21 markers at the new wires, and
+# releasing the nets concerned did not converge (runs/closure, section 15).
+# all: every signal net is routed again
 # from its guide, as the routing stage did; on run release-1.0's block that
 # is as long as the routing stage (2 h 9 min at 12 threads), since the
 # router, run on the routed block with only the changed nets unrouted, left
 # 904 violations in its first iteration and then stopped with DRT-1231 on a
 # pin that the ECO had not touched (runs/closure, section 11).
-export ECO_ROUTE_MODE          = held
+export ECO_ROUTE_MODE          = incremental
 # Iterations of the router in mode held if violations on the routed nets
 # remain after its first. Violations between held shapes cannot be mended,
 # so the router runs no further while only those remain.
 export ECO_HELD_END_ITERATION  = 4
-# Last iteration of the router in mode all, as many as the routing stage may
-# run, and the times it starts again after DRT-1231.
+# Last iteration of the router in modes incremental and all, as many as the
+# routing stage may run, and the attempts after DRT-1231 (mode all restarts
+# in its session; mode incremental releases the net and starts a session).
 export ECO_ROUTE_END_ITERATION = 64
 export ECO_ROUTE_ATTEMPTS      = 3
 # Hold slack in the flow's view at the fast corner that a hold cell of the

@@ -379,7 +379,9 @@ global_route -end_incremental
 # release-1.0 with no change at all stood at 904 violations at 90% of its
 # first iteration and then stopped with DRT-1231 on a pin that no net of the
 # ECO touched. With ECO_ROUTE_MODE = held, only the changed nets are without
-# wires, and flow/eco_route.tcl holds every other net as it is.
+# wires, and flow/eco_route.tcl holds every other net as it is; with
+# ECO_ROUTE_MODE = incremental, every other net keeps its wire and the router
+# may reroute it where it mends a violation.
 if { $::env(ECO_ROUTE_MODE) eq "all" } {
   set cleared 0
   foreach net [$block getNets] {
@@ -390,8 +392,8 @@ if { $::env(ECO_ROUTE_MODE) eq "all" } {
     incr cleared
   }
   puts "eco: $cleared nets lose their wires and are routed again from their guides"
-} elseif { $::env(ECO_ROUTE_MODE) ne "held" } {
-  error "eco: ECO_ROUTE_MODE must be held or all, not $::env(ECO_ROUTE_MODE)"
+} elseif { $::env(ECO_ROUTE_MODE) ni {held incremental} } {
+  error "eco: ECO_ROUTE_MODE must be held, incremental or all, not $::env(ECO_ROUTE_MODE)"
 }
 
 append_report $report [list "nets to route again: $rerouted" "routing mode: $::env(ECO_ROUTE_MODE)"]

@@ -24,6 +24,17 @@
 # those that name only held nets and cells are counted in the report (the
 # sign-off's drc check reads the result).
 #
+# ECO_ROUTE_MODE = incremental: every other net keeps its regular wire, and
+# the router, run to convergence, routes the nets without wires and may
+# reroute any net where it mends a violation. The preferred access points
+# that the routing stage stored are cleared first: with them stored, the
+# router stopped twice with DRT-1231 on a pin that no change touched
+# (runs/closure, sections 11 and 14), and with them cleared its own pin
+# access finds a point for every cell pin of the block. DRT-1231 releases
+# the net that it names, which the next attempt, in a new session, routes
+# from its guides; up to ECO_ROUTE_ATTEMPTS attempts. Violations left when
+# the router ends stop the stage.
+#
 # ECO_ROUTE_MODE = all: flow/eco.tcl took the wires off every signal net,
 # and the router routes the whole block from its guides, as the routing
 # stage did; DRT-1231 makes the net it names lose its wires, and the router
@@ -54,8 +65,8 @@ foreach name [split [string trim [read $handle]] "\n"] {
 }
 close $handle
 set mode $::env(ECO_ROUTE_MODE)
-if { $mode ni {held all} } {
-  error "eco_route: ECO_ROUTE_MODE must be held or all, not $mode"
+if { $mode ni {held incremental all} } {
+  error "eco_route: ECO_ROUTE_MODE must be held, incremental or all, not $mode"
 }
 
 proc report_lines { report lines } {
@@ -83,14 +94,14 @@ foreach net [$block getNets] {
   }
 }
 report_lines $report [list "attempt: $attempt" "mode: $mode" "nets to route: [llength $to_route], of them released: [dict size $release_names]" "routed nets: [llength $routed]"]
-if { [dict size $release_names] > 0 && $mode ne "held" } {
+if { [dict size $release_names] > 0 && $mode eq "all" } {
   error "eco_route: released nets in mode $mode"
 }
 if { [llength $to_route] == 0 } {
   error "eco_route: no net to route in 5_4_eco.odb"
 }
-if { $mode eq "held" && [llength $routed] == 0 } {
-  error "eco_route: mode held, but no routed net to hold"
+if { $mode in {held incremental} && [llength $routed] == 0 } {
+  error "eco_route: mode $mode, but no routed net to keep"
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verbose 1]
@@ -98,6 +109,36 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt -verb
 # -----------------------------------------------------------------------------
 # Routing the whole block from its guides
 # -----------------------------------------------------------------------------
+# The pin that the router's DRT-1231 names in this session's log, as
+# {pin net}, or {} if the log names none. The error carries only the
+# message's number; the pin is in the router's line of the log.
+proc drt_1231_net { block } {
+  flush stdout
+  after 2000
+  set log ""
+  if { [info exists ::env(SGE_ECO_LOG)] && [file exists $::env(SGE_ECO_LOG)] } {
+    set handle [open $::env(SGE_ECO_LOG)]
+    set log [read $handle]
+    close $handle
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if { [llength $found] == 0 } {
+    return {}
+  }
+  set name [lindex $found end]
+  # The router names the pin as the database does, brackets escaped
+  set split [string last "/" $name]
+  set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
+  if { $inst eq "NULL" } {
+    error "eco_route: DRT-1231 on $name, an instance that the database does not hold"
+  }
+  set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "eco_route: DRT-1231 on $name, a pin without a net"
+  }
+  return [list $name [$iterm getNet]]
+}
+
 # The detailed router can stop with DRT-1231 (a pin without an access point)
 # on a net whose wires it kept. That net then loses its wires too, and the
 # router starts again, up to ECO_ROUTE_ATTEMPTS times.
@@ -106,32 +147,11 @@ proc route_with_retries { block route_args } {
     if { ![catch { detailed_route {*}$route_args } message] } {
       return
     }
-    # The error carries only the message's number; the pin is in the
-    # router's line of this session's log.
-    flush stdout
-    after 2000
-    set log ""
-    if { [info exists ::env(SGE_ECO_LOG)] && [file exists $::env(SGE_ECO_LOG)] } {
-      set handle [open $::env(SGE_ECO_LOG)]
-      set log [read $handle]
-      close $handle
-    }
-    set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if { $attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![string match "*DRT-1231*" $message] || [llength $found] == 0 } {
+    set found [drt_1231_net $block]
+    if { $attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![string match "*DRT-1231*" $message] || $found eq {} } {
       error "eco_route: detailed routing failed: $message"
     }
-    set name [lindex $found end]
-    # The router names the pin as the database does, brackets escaped
-    set split [string last "/" $name]
-    set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
-    if { $inst eq "NULL" } {
-      error "eco_route: detailed routing failed on $name, an instance that the database does not hold: $message"
-    }
-    set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
-    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-      error "eco_route: detailed routing failed on $name, a pin without a net: $message"
-    }
-    set net [$iterm getNet]
+    lassign $found name net
     puts "eco_route: DRT-1231 at $name, net [$net getName] loses its wires, attempt [expr { $attempt + 1 }]"
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -428,8 +448,46 @@ proc route_held { block routed to_route route_args report } {
   error "eco_route: [llength $ours] violations on the routed nets"
 }
 
+# -----------------------------------------------------------------------------
+# Routing with every other net kept as it is
+# -----------------------------------------------------------------------------
+proc route_incremental { block route_args report } {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  set last $::env(ECO_ROUTE_END_ITERATION)
+  if { [catch { detailed_route {*}$route_args -droute_end_iter $last } message] } {
+    set found {}
+    if { [string match "*DRT-1231*" $message] } {
+      set found [drt_1231_net $block]
+    }
+    if { $found eq {} || $::env(SGE_ECO_ROUTE_ATTEMPT) >= $::env(ECO_ROUTE_ATTEMPTS) } {
+      error "eco_route: detailed routing failed: $message"
+    }
+    lassign $found name net
+    set handle [open $::env(REPORTS_DIR)/5_5_eco_route_released.txt a]
+    puts $handle [$net getName]
+    close $handle
+    report_lines $report [list "DRT-1231 at $name: net [$net getName] released for the next attempt"]
+    close [open $::env(REPORTS_DIR)/5_5_eco_route.retry w]
+    error "eco_route: detailed routing stopped with DRT-1231 at $name"
+  }
+  set left [read_violations $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]
+  report_lines $report [list "router run to convergence (at most iteration $last): violations left [llength $left]" {*}$left]
+  if { [llength $left] > 0 } {
+    error "eco_route: [llength $left] violations left by the router"
+  }
+}
+
 if { $mode eq "held" } {
   if { [catch { route_held $block $routed $to_route $route_args $report } message] } {
+    puts $::errorInfo
+    error $message
+  }
+} elseif { $mode eq "incremental" } {
+  if { [catch { route_incremental $block $route_args $report } message] } {
     puts $::errorInfo
     error $message
   }
@@ -451,8 +509,8 @@ if { [llength $unrouted] > 0 } {
 # The rerouted nets can break antenna rules: one round of diodes, then their
 # nets are routed again (ASAP7 has no antenna rules, so no diode is expected)
 if { [repair_antennas] } {
-  if { $mode eq "held" } {
-    error "eco_route: repair_antennas added diodes, which mode held does not route"
+  if { $mode ne "all" } {
+    error "eco_route: repair_antennas added diodes, which mode $mode does not route"
   }
   route_with_retries $block $route_args
 }

@@ -1,6 +1,7 @@
 """Check that the routing ECO changed no wire of a net that it held.
 
 Usage: python3 scripts/held_wires.py --before FILE --after FILE [--released FILE]
+                                     [--rerouting-allowed]
 
 Both files are written by scripts/wire_signature.py: BEFORE from the
 database that flow/eco_route.tcl reads (the nets to route without wires),
@@ -8,7 +9,10 @@ AFTER from its result. Every net that is routed in BEFORE must have the same
 line in AFTER, and both must list the same nets. Nets unrouted in BEFORE may
 be routed in AFTER. RELEASED names, one a line, the routed nets that
 flow/eco_route.tcl released for routing after a violation against a new
-wire: each must be routed in BEFORE and in AFTER, and may change. Exit
+wire: each must be routed in BEFORE and in AFTER, and may change. With
+--rerouting-allowed (the routing ECO's mode incremental, where the router may
+reroute any net to mend a violation) a net routed in BEFORE may change but
+must still be routed in AFTER, and the changed nets are counted. Exit
 status 1 on any difference or unreadable line.
 """
 import argparse
@@ -39,6 +43,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--released")
+    parser.add_argument("--rerouting-allowed", action="store_true")
     arguments = parser.parse_args()
     before = read(arguments.before)
     after = read(arguments.after)
@@ -60,6 +65,7 @@ def main():
         errors.append(f"net {name} is only in {'the result' if name in after else 'the input'}")
     held = 0
     routed = 0
+    rerouted = 0
     for name, line in before.items():
         if name not in after:
             continue
@@ -69,14 +75,24 @@ def main():
             continue
         if name in released:
             continue
-        held += 1
-        if after[name] != line:
+        if after[name] == line:
+            held += 1
+        elif after[name].endswith(" unrouted"):
+            errors.append(f"net {name} is routed in the input and unrouted in the result")
+        elif arguments.rerouting_allowed:
+            rerouted += 1
+        else:
             errors.append(f"held net {name} changed: {line} -> {after[name]}")
     for error in errors[:20]:
         print(f"held_wires: {error}")
     if errors:
         sys.exit(f"held_wires: FAIL, {len(errors)} differences")
-    print(f"held_wires: PASS, {held} held nets unchanged, {routed} nets routed, {len(released)} released nets routed again")
+    if arguments.rerouting_allowed:
+        print(f"held_wires: PASS, {held} routed nets unchanged, {rerouted} rerouted by the router, "
+              f"{routed} nets routed, {len(released)} released nets routed again")
+    else:
+        print(f"held_wires: PASS, {held} held nets unchanged, {routed} nets routed, "
+              f"{len(released)} released nets routed again")
 
 
 if __name__ == "__main__":

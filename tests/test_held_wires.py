@@ -18,7 +18,7 @@ d unrouted
 """
 
 
-def run(tmp_path, before, after, released=None):
+def run(tmp_path, before, after, released=None, rerouting=False):
     (tmp_path / "before.txt").write_text(before)
     (tmp_path / "after.txt").write_text(after)
     command = [sys.executable, str(SCRIPT), "--before", str(tmp_path / "before.txt"),
@@ -26,6 +26,8 @@ def run(tmp_path, before, after, released=None):
     if released is not None:
         (tmp_path / "released.txt").write_text(released)
         command += ["--released", str(tmp_path / "released.txt")]
+    if rerouting:
+        command.append("--rerouting-allowed")
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -85,3 +87,21 @@ def test_unreadable_released_list_fails(tmp_path):
     result = run(tmp_path, BEFORE, AFTER, "b c\n")
     assert result.returncode == 1
     assert "not understood" in result.stderr
+
+
+def test_rerouted_net_counted_with_rerouting_allowed(tmp_path):
+    result = run(tmp_path, BEFORE, AFTER.replace("599 670147701945", "598 670147701945"), rerouting=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 routed nets unchanged, 1 rerouted by the router, 1 nets routed" in result.stdout
+
+
+def test_net_left_unrouted_fails_with_rerouting_allowed(tmp_path):
+    result = run(tmp_path, BEFORE, AFTER.replace("b 14 37 599 670147701945c69305e4eefe2eafe8a0", "b unrouted"),
+                 rerouting=True)
+    assert result.returncode == 1
+    assert "net b is routed in the input and unrouted in the result" in result.stdout
+
+
+def test_missing_net_fails_with_rerouting_allowed(tmp_path):
+    result = run(tmp_path, BEFORE, "".join(AFTER.splitlines(keepends=True)[:3]), rerouting=True)
+    assert result.returncode == 1
