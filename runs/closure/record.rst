@@ -716,3 +716,88 @@ the router keeps spacing rules to special wiring of a signal net at all
 whether holding only the shapes far from the changed nets, with every net
 within a few microns of them routed again as a regular net, keeps the
 sign-off's routing check clean at the border.
+
+
+16 Incremental routing of the ECO's nets
+========================================
+
+Section 15 leaves mode held without a result that passes routing and drc:
+the router reads a held net's special wiring as a fixed shape, keeps no
+corner, spacing or end-of-line rule to it, and each net released for
+another attempt meets further held shapes. ``ECO_ROUTE_MODE = incremental``
+(commit ``a18fee9``, now the mode of ``ECO=route``) gives the router the
+block as the routing stage left it: every net keeps its regular wire, the
+ECO's changed nets have none, and the router, run to convergence
+(``ECO_ROUTE_END_ITERATION``), routes them with every rule between all
+wires and may reroute any net where it mends a violation. Its own count at
+the end must be 0, and ``flow/eco_route_check.tcl`` then checks the routed
+nets in a session of its own as before. ``scripts/held_wires.py
+--rerouting-allowed`` counts the nets that the router changed, and still
+fails on a net that is routed before and unrouted after, or missing (new
+cases in ``make test``).
+
+DRT-1231, which stopped the router on this block in sections 11 and 14,
+releases the net that it names: the stage leaves the retry file, and the
+next attempt, in a new session, routes that net from its guides as well,
+up to ``ECO_ROUTE_ATTEMPTS`` (3). The stage also clears the preferred
+access points that the routing stage stored. A probe on the plan's
+database (``5_4_eco.odb``; stored points cleared, then the router's
+``pin_access`` alone, 30 s at 12 threads) found a preferred access point
+for every standard-cell pin of every signal net; the 1,528 pins without one
+were all macro pins (1,112 on the operand banks, 416 on the transpose
+macros), for which the router stores none.
+
+Run ``make signoff ECO=route NUM_CORES=12 SIGNOFF_JOBS=4`` at commit
+``a18fee9``, on the build folder of run eco-route (routed block of the
+rebuild at commit ``c497823``). The plan ran again, since the mode is one of
+its keyed settings, and gave the plan of section 12 unchanged (6 hold
+cells, 7 input buffers to HB2xp67 with ``input330`` put back,
+``place13112`` to BUFx10_SL, 28 nets with changed pins, 15 min).
+
+.. table:: Routing ECO, mode incremental (commit ``a18fee9``, 12 threads)
+
+   =======  ==============  =====================================================
+   Attempt  Nets routed     Router
+            (released)
+   =======  ==============  =====================================================
+   1        30 (0)          iteration 0 stopped after 71 min, at 90% with 992
+                            violations: ``[ERROR DRT-1231] Pin
+                            u_intersect/u_window/gen_slot\[5\].gen_value\[2\].value\[5\]$_DFF_P_/SE
+                            does not have access point``, the pin of sections 11
+                            and 14; ``net13828`` released
+   2        31 (1)          iteration 0: 1,180 violations in 78 min 40 s, peak
+                            43.1 GB (15 h 11 min of processor time)
+   =======  ==============  =====================================================
+
+So the stored access points were not the cause of DRT-1231: with them
+cleared, and a preferred point found for the pin by the router's own pin
+access, iteration 0 stopped at the same pin. With the scan enable net
+``net13828`` routed from its guides, iteration 0 passed the whole block.
+Its violations, by type and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0      0      8      0      1      0      2
+    EOL                  0      0      0      1      0      3      0      0      0
+    Metal Spacing      235    829      0      4      0      2      0      0      0
+    Recheck              0      8      0      7      0      4      0      0      0
+    Short                0      8      1     16      0     17      0     10      0
+    eolKeepOut           0      6      0      3      0     15      0      0      0
+
+Their number is that of section 11, where the router ran on the routed
+block with no change at all (904 at 90% of iteration 0), so they come from
+the router's first pass over a routed block, not from the ECO's 31 nets.
+Iteration 1 (68 min, peak 45.0 GB) mended every type but metal spacing on
+M1 and M2, which it left almost unchanged::
+
+    [INFO DRT-0199]   Number of violations = 1065.
+    Viol/Layer          M1     M2     M3     M4
+    Metal Spacing      235    827      1      0
+    Short                0      1      0      1
+
+The routing stage's iteration 1 on the same guides mended 86% of its
+violations (section 2), this one 10%. The run went on into iteration 2
+when this section was written; whether the M1 and M2 spacing violations
+can be mended by the router, or lie between shapes that it does not
+reroute, was not yet found. The router's report of their places is
+written only at its end. No routed result of mode incremental exists yet,
+and no sign-off run has been made on one.

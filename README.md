@@ -150,8 +150,21 @@ Open (the sign-off command's misses are listed in `signoff/pending`):
   block the releases did not converge (16, 44 and 140 pairs in three
   attempts; runs/closure, section 15): the router keeps no corner spacing
   to held nets' special wiring, so each net routed again meets further
-  held shapes. The default build keeps the swaps alone (`ECO=vt`), which
-  leave hold at FF 6.7 ps and slew at SS 2.5 ps short (release-1.0).
+  held shapes. `ECO=route` now routes in mode incremental (commit
+  `a18fee9`, runs/closure, section 16): every other net keeps its regular
+  wire and the router, run to convergence with every rule between all
+  wires, may reroute any net to mend a violation; DRT-1231 releases the net
+  that it names for a new session. In its first run the router's first pass
+  over the block stopped after 71 min with DRT-1231 on the pin of sections
+  11 and 14, although the stored access points had been cleared; with that
+  scan enable net released, the first pass took 79 min at 12 threads
+  (43.1 GB) and left 1,180 violations, and the second pass (68 min) mended
+  every type but metal spacing on M1 (235) and M2 (827), which it left
+  unchanged (1,065 in all). That run had not converged when this was
+  written, so mode incremental has no routed result and no sign-off run
+  yet. The default build keeps the swaps alone
+  (`ECO=vt`), which leave hold at FF 6.7 ps and slew at SS 2.5 ps short
+  (release-1.0).
 - A rebuild from an empty build on the current build machine (commit
   `c497823`, `make route` at 12 threads) took 6 h 8 min to the routed
   block, 5 h 25 min of it in the detailed router (peak 46.4 GB), whose
