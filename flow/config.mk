@@ -207,6 +207,12 @@ export ECO_HELD_CORNER_UM      = 0.020
 # Makefile's loop). A release can bring a further pair: in run eco-route,
 # the net released for a short then lay diagonal to another held net.
 export ECO_HELD_ATTEMPTS       = 5
+# Mode incremental: pins (instance/pin) whose nets the first attempt routes
+# again from their guides, as DRT-1231 would release them. The router stopped
+# with DRT-1231 at this scan enable pin in three runs on the routed block
+# (runs/closure, sections 11, 14 and 16), each time after an hour; a pin
+# that the block does not have is reported and skipped.
+export ECO_ROUTE_RELEASE_PINS  = u_intersect/u_window/gen_slot[5].gen_value[2].value[5]$$_DFF_P_/SE
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -56,6 +56,25 @@ if { $attempt == 1 } {
   file delete -force $report
   close [open $released_file w]
 }
+set mode $::env(ECO_ROUTE_MODE)
+# Mode incremental: the nets of ECO_ROUTE_RELEASE_PINS are released from the
+# first attempt on
+if { $attempt == 1 && $mode eq "incremental" } {
+  set handle [open $released_file a]
+  foreach pin_name $::env(ECO_ROUTE_RELEASE_PINS) {
+    set iterm [$block findITerm $pin_name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      puts "eco_route: release pin $pin_name: not in the block, skipped"
+      set skipped [open $report a]
+      puts $skipped "release pin $pin_name: not in the block, skipped"
+      close $skipped
+      continue
+    }
+    puts $handle [[$iterm getNet] getName]
+    puts "eco_route: release pin $pin_name: net [[$iterm getNet] getName] released"
+  }
+  close $handle
+}
 set handle [open $released_file]
 set release_names [dict create]
 foreach name [split [string trim [read $handle]] "\n"] {
@@ -64,7 +83,6 @@ foreach name [split [string trim [read $handle]] "\n"] {
   }
 }
 close $handle
-set mode $::env(ECO_ROUTE_MODE)
 if { $mode ni {held incremental all} } {
   error "eco_route: ECO_ROUTE_MODE must be held, incremental or all, not $mode"
 }
@@ -457,6 +475,18 @@ proc route_incremental { block route_args report } {
       $iterm clearPrefAccessPoints
     }
   }
+  # Non-default rules off: run again on the routed gcd, the router left M1
+  # spacing violations at the clock net that keeps the clock tree's rule
+  # until its iteration 3, and none with the rule taken off (runs/closure,
+  # section 16). The wires keep their widths and vias.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  report_lines $report [list "non-default rules taken off: $ndr_nets nets"]
   set last $::env(ECO_ROUTE_END_ITERATION)
   if { [catch { detailed_route {*}$route_args -droute_end_iter $last } message] } {
     set found {}

@@ -81,21 +81,14 @@ module sge #(
   logic desc_accept_ready;
   logic res_valid_raw;
   logic ring_out_valid_raw;
-  logic tile_valid_active;
-  logic desc_valid_active;
-  logic res_ready_active;
-  logic ring_in_valid_active;
 
+  // The asynchronous active signal gates the output handshakes alone. Every
+  // flop of a domain sees its reset on one clocked edge; a transfer that a
+  // unit takes between the assertion and that edge is cleared by it.
   assign tile_tready    = tile_accept_ready & core_active;
   assign desc_ready     = desc_accept_ready & core_active;
   assign res_tvalid     = res_valid_raw & core_active;
   assign ring_out_valid = ring_out_valid_raw & ring_active;
-
-  // Gate the inputs too, so that no unit counts a transfer the port refused
-  assign tile_valid_active    = tile_tvalid & core_active;
-  assign desc_valid_active    = desc_valid & core_active;
-  assign res_ready_active     = res_tready & core_active;
-  assign ring_in_valid_active = ring_in_valid & ring_active;
 
   // ===========================================================================
   // Register ring
@@ -117,9 +110,8 @@ module sge #(
   sge_ring u_ring (
     .ring_clk             (ring_clk),
     .ring_reset           (ring_reset),
-    .ring_active          (ring_active),
     .ring_in_data         (ring_in_data),
-    .ring_in_valid        (ring_in_valid_active),
+    .ring_in_valid        (ring_in_valid),
     .ring_out_data        (ring_out_data),
     .ring_out_valid_raw   (ring_out_valid_raw),
     .clk                  (clk),
@@ -160,7 +152,7 @@ module sge #(
     .clk                  (clk),
     .reset                (reset),
     .desc_data            (desc_data),
-    .desc_valid           (desc_valid_active),
+    .desc_valid           (desc_valid),
     .desc_accept_ready    (desc_accept_ready),
     .cfg_enable           (cfg_enable),
     .cfg_halt_on_error    (cfg_halt_on_error),
@@ -200,7 +192,7 @@ module sge #(
     .clk                 (clk),
     .reset               (reset),
     .tile_tdata          (tile_tdata),
-    .tile_tvalid         (tile_valid_active),
+    .tile_tvalid         (tile_tvalid),
     .tile_tlast          (tile_tlast),
     .tile_accept_ready   (tile_accept_ready),
     .load_valid          (load_valid),
@@ -499,7 +491,7 @@ module sge #(
     .res_tuser           (res_tuser),
     .res_valid_raw       (res_valid_raw),
     .res_tlast           (res_tlast),
-    .res_tready          (res_ready_active),
+    .res_tready          (res_tready),
     .event_product_done  (event_product_done)
   );
 

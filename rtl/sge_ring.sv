@@ -6,7 +6,6 @@ module sge_ring (
   // Ring domain
   input  logic        ring_clk,
   input  logic        ring_reset,
-  input  logic        ring_active,
   input  logic [31:0] ring_in_data,
   input  logic        ring_in_valid,
   output logic [31:0] ring_out_data,
@@ -74,7 +73,9 @@ module sge_ring (
   // Core side
   logic       config_request_core;
   logic       config_ack;
+  logic       config_stale;
   logic       capture_need;
+  logic       need_raised;
   logic       snap_request_core;
   logic       snap_ack;
   snapshot_t  snap_hold;
@@ -89,15 +90,24 @@ module sge_ring (
   sge_sync #(.WIDTH(1)) u_sync_need (
     .clk   (ring_clk),
     .reset (ring_reset),
-    .d     (capture_need),
+    .d     (need_raised),
     .q     (capture_need_ring)
   );
 
-  sge_sync #(.WIDTH(2)) u_sync_core (
+  // The request keeps crossing during a core reset, so that the core can tell
+  // a request that was already open when its reset ended
+  sge_sync #(.WIDTH(1)) u_sync_config (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (config_request),
+    .q     (config_request_core)
+  );
+
+  sge_sync #(.WIDTH(1)) u_sync_snap (
     .clk   (clk),
     .reset (reset),
-    .d     ({config_request, snap_request}),
-    .q     ({config_request_core, snap_request_core})
+    .d     (snap_request),
+    .q     (snap_request_core)
   );
 
   // ===========================================================================
@@ -156,7 +166,6 @@ module sge_ring (
   logic       config_idle;
   logic       config_start;
   logic       config_busy;
-  logic       handshake_stop;
   logic       snap_busy;
   logic       snap_start;
   logic       snap_copy;
@@ -173,21 +182,17 @@ module sge_ring (
       config_value <= config_next;
   end
 
-  // Handshakes stop on the first edge of a ring reset
-  // ring_active falls at the assertion of ring_rst_n, two edges before
-  // ring_reset. Dropping the requests there keeps a capture started with the
-  // old CONFIG from reaching a core that leaves its own reset meanwhile.
-  assign handshake_stop = ~ring_active;
-
   // Configuration capture
   // A capture starts only when both handshake flops are low, so a new request
-  // never meets the acknowledge of the previous one.
+  // never meets the acknowledge of the previous one. No capture or snapshot
+  // starts during a ring reset, so the holding register and the clear flag
+  // stay stable while the core may still see a request that the reset ended.
   assign config_idle  = ~config_request & ~config_ack_ring;
-  assign config_start = ~handshake_stop & config_idle & (config_pending | config_write | capture_need_ring);
+  assign config_start = ~ring_reset & config_idle & (config_pending | config_write | capture_need_ring);
   assign config_busy  = config_request | config_ack_ring | config_pending;
 
   always_ff @(posedge ring_clk) begin
-    if (handshake_stop) begin
+    if (ring_reset) begin
       config_request <= 1'b0;
       config_pending <= 1'b0;
     end else if (config_start) begin
@@ -208,11 +213,11 @@ module sge_ring (
 
   // Snapshot request
   assign snap_busy  = snap_request | snap_ack_ring;
-  assign snap_start = ~handshake_stop & command_write & ~snap_busy;
+  assign snap_start = ~ring_reset & command_write & ~snap_busy;
   assign snap_copy  = snap_request & snap_ack_ring;
 
   always_ff @(posedge ring_clk) begin
-    if (handshake_stop)
+    if (ring_reset)
       snap_request <= 1'b0;
     else if (snap_start)
       snap_request <= 1'b1;
@@ -267,19 +272,29 @@ module sge_ring (
   // ===========================================================================
 
   logic       config_capture;
+  logic       config_use;
   logic [1:0] core_config;
 
+  // A request that is open at the end of the core reset carries a holding
+  // register loaded before it: it is acknowledged but not used. The ring sees
+  // the capture need only after the reset, so the need is met by a capture
+  // that starts after E4.
   assign config_capture = config_request_core & ~config_ack;
+  assign config_use     = config_capture & ~config_stale;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       config_ack   <= 1'b0;
+      config_stale <= config_request_core;
       capture_need <= 1'b1;
+      need_raised  <= 1'b0;
       core_config  <= 2'b00;
       cfg_valid    <= 1'b0;
     end else begin
-      config_ack <= config_request_core;
-      if (config_capture) begin
+      config_ack   <= config_request_core;
+      config_stale <= config_stale & config_request_core;
+      need_raised  <= capture_need & ~config_use;
+      if (config_use) begin
         capture_need <= 1'b0;
         core_config  <= config_hold;
         cfg_valid    <= 1'b1;

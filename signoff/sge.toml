@@ -64,7 +64,7 @@ reason = "descriptor bits that no field names are ignored (interface, section 3.
 # -----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.capture_need", "u_ring.config_ack", "u_ring.config_request", "u_ring.snap_ack", "u_ring.snap_request"]
+from   = ["u_ring.need_raised", "u_ring.config_ack", "u_ring.config_request", "u_ring.snap_ack", "u_ring.snap_request"]
 reason = "four-phase handshake flops, each held until the other side's acknowledge returns through a two-stage synchronizer"
 
 [[crossing]]
