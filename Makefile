@@ -301,7 +301,7 @@ targets: $(RESULTS)/6_final.gds
 # targets have built the final database.
 signoff: targets
 	$(MAKE) --no-print-directory views
-	signoff run signoff/sge.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run signoff/sge.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # Continuous integration: placement to the scan stitch, the floorplan checks,
 # and the scan flush and four-state reset simulations of the stitched netlist
@@ -381,6 +381,9 @@ $(VIEWS)/reports/arcs_%.txt: $(VIEWS)/lib/sge_%.lib $(VIEWS)/reports/wrapper.v
 # test
 # =============================================================================
 SIGNOFF_JOBS ?= 4
+# --record writes the run's figures to runs/signoff.csv, which the record
+# check compares later runs with
+SIGNOFF_FLAGS ?=
 
 include tests/lane/Makefile
 include tests/netlist/Makefile

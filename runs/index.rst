@@ -17,25 +17,26 @@ first iteration with the router violations shown).
 
 .. table:: Runs
 
-   =============  ==============  =========  =========  ==========  ========  ==========  ===============
-   Run            Stage reached   WNS (ns)   TNS (ns)   Hold (ns)   Overflow  Violations  Cell area (um2)
-   =============  ==============  =========  =========  ==========  ========  ==========  ===============
-   trial-place    detailed place  0.000      0.000      not judged  not run   n/a         13,960 (synth)
-   trial-route    global route    -0.050     -0.050     -0.096      0         n/a         16,641 (tree)
-   trial-route    detailed route  -0.299     -41.1      -0.103      0         104,211     16,641 (tree)
-   first-route    detailed route  -0.244     -17.8      -0.064      0         41,403 (a)  not kept
-   first-route    global route    0.007 (b)  0.000 (b)  0.004 (b)   64        n/a         16,464 (tree)
-   first-route    detailed route  -0.446     -50.0      -0.362      0         70,411 (c)  16,464 (tree)
-   first-pass     detailed route  -0.446     -50.0      -0.362      0         29,448 (d)  16,464 (tree)
-   first-signoff  final, GDS      -0.675     -90.3      -0.347      0         30,388 (e)  16,476 (final)
-   select-trees   global route    -0.076     -4.10      -0.014      0         n/a         16,876 (tree)
-   closure        global route    -0.023     -0.17      -0.017      0         n/a         16,842 (grt)
-   closure        final, GDS      +0.013     0.000      -0.0127     0         0 (f)       not read
-   closure        ECO by swaps    +0.013     0.000      -0.0072     0         (g)         not read
-   closure-vt     ECO by swaps    +0.013     0.000      -0.0072     0         0 (h)       16,842
-   release-1.0    ECO by swaps    +0.007     0.000      -0.0067     0         0 (i)       16,818
-   eco-route      routing ECO     +0.007     0.000      0.0000      0         21 (j)      16,819
-   =============  ==============  =========  =========  ==========  ========  ==========  ===============
+   ===============  ==============  =========  =========  ==========  ========  ==========  ===============
+   Run              Stage reached   WNS (ns)   TNS (ns)   Hold (ns)   Overflow  Violations  Cell area (um2)
+   ===============  ==============  =========  =========  ==========  ========  ==========  ===============
+   trial-place      detailed place  0.000      0.000      not judged  not run   n/a         13,960 (synth)
+   trial-route      global route    -0.050     -0.050     -0.096      0         n/a         16,641 (tree)
+   trial-route      detailed route  -0.299     -41.1      -0.103      0         104,211     16,641 (tree)
+   first-route      detailed route  -0.244     -17.8      -0.064      0         41,403 (a)  not kept
+   first-route      global route    0.007 (b)  0.000 (b)  0.004 (b)   64        n/a         16,464 (tree)
+   first-route      detailed route  -0.446     -50.0      -0.362      0         70,411 (c)  16,464 (tree)
+   first-pass       detailed route  -0.446     -50.0      -0.362      0         29,448 (d)  16,464 (tree)
+   first-signoff    final, GDS      -0.675     -90.3      -0.347      0         30,388 (e)  16,476 (final)
+   select-trees     global route    -0.076     -4.10      -0.014      0         n/a         16,876 (tree)
+   closure          global route    -0.023     -0.17      -0.017      0         n/a         16,842 (grt)
+   closure          final, GDS      +0.013     0.000      -0.0127     0         0 (f)       not read
+   closure          ECO by swaps    +0.013     0.000      -0.0072     0         (g)         not read
+   closure-vt       ECO by swaps    +0.013     0.000      -0.0072     0         0 (h)       16,842
+   release-1.0      ECO by swaps    +0.007     0.000      -0.0067     0         0 (i)       16,818
+   eco-route        routing ECO     +0.007     0.000      0.0000      0         21 (j)      16,819
+   eco-incremental  routing ECO     +0.007     0.000      0.0000      0         0 (k)       not kept
+   ===============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
 iteration, which was stopped, and the timing beside it is at global route
@@ -81,3 +82,10 @@ the swaps. The whole sign-off run met setup, hold (0.0 ps at FF) and slew
 (317.1 ps at SS), but its routing check found 21 markers and the deck two,
 all between the ECO's wires and held nets, which the router had not
 reported (run eco-route).
+(k) is the routing ECO in mode incremental with the non-default rules taken
+off and the scan enable net of the DRT-1231 pin released (run
+eco-incremental, closure record, section 16), on the routed block of the
+same rebuild: the router converged after iteration 3, and the whole
+sign-off run passed routing, drc and lvs and met setup, hold (0.0 ps at FF)
+and slew (318.9 ps at SS); slack and electrical failed only on their stale
+pending rows. The build folder was not kept.
