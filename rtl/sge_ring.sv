@@ -189,7 +189,7 @@ module sge_ring (
   // stay stable while the core may still see a request that the reset ended.
   assign config_idle  = ~config_request & ~config_ack_ring;
   assign config_start = ~ring_reset & config_idle & (config_pending | config_write | capture_need_ring);
-  assign config_busy  = config_request | config_ack_ring | config_pending;
+  assign config_busy  = config_request | config_ack_ring | config_pending | capture_need_ring;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
