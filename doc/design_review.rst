@@ -156,9 +156,11 @@ run that covers it, and its status (fixed in plan, test pending or covered).
        configuration.
      - Serious
      - Settled. Two further plain flops after each synchronizer drive every
-       synchronous reset, and the asynchronous signal only gates the port
-       handshakes. The minimum reset lengths include these cycles
-       (specification, section 7.2).
+       synchronous reset, and the asynchronous signal gates only the output
+       handshakes. No capture starts during a ring reset, and after a core
+       reset the core uses only a capture that takes CONFIG at E4 or later.
+       The minimum reset lengths include these cycles (specification,
+       sections 7.2 and 7.4).
      - Reset runs at the minimum length and at each cycle of a handshake
      - covered
    * - DR-14

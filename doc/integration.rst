@@ -104,28 +104,28 @@ of every pin is in the LEF.
 ---------------
 
 The supply pins are the block's M9 straps, which run upright from y = 2.151
-to 181.449 um. The M8 straps below them run across the block from x = 3.752
-to 209.496 um and are included in the same pins. The straps are listed in the
-table below.
+to 181.449 um. The M8 straps below them run across the core and are included
+in the same pins. The straps are listed in the table below.
 
 .. table:: Supply straps
 
    ====  =====  ======  ==========  ==================  ============
    Net   Layer  Straps  Width (um)  First centre (um)   Pitch (um)
    ====  =====  ======  ==========  ==================  ============
-   VDD   M9     10      1.6         x = 7.36            21.6
-   VSS   M9     10      1.6         x = 4.16            21.6
-   VDD   M8     9       1.6         y = 7.36            21.6
-   VSS   M8     9       1.6         y = 4.16            21.6
+   VDD   M9     39      1.6         x = 6.86            5.4
+   VSS   M9     40      1.6         x = 4.16            5.4
+   VDD   M8     33      1.6         y = 7.652           5.4
+   VSS   M8     33      1.6         y = 4.952           5.4
    ====  =====  ======  ==========  ==================  ============
 
 3.2 Grid at the pins
 --------------------
 
 The block's IR analysis feeds each rail from bumps every 43.2 um in both
-directions, the VSS bumps offset by half a pitch from the VDD bumps, each bump
-a 16 um pad over the M9 straps of its rail. Each bump is modelled as five feed
-points 4 um apart along the strap under it. The feed points are generated
+directions. The VDD bumps lie on a grid through the die centre (x = 109.73,
+y = 91.8 um), and the VSS bumps are offset by half a pitch in x and y. Each
+bump is a 16 um pad over three M9 straps of its rail, modelled as 15 feed
+points, five 4 um apart along each strap. The feed points are generated
 from the floorplan by ``scripts/power_sources.py`` (``make power-sources``)
 and are held in the sign-off configuration. The bumps are listed in the table
 below, and the chip's bump map must put a bump of the right rail over each.
@@ -135,8 +135,8 @@ below, and the chip's bump map must put a bump of the right rail over each.
    ====  =====  ==========================================  ===========================  ===========
    Net   Bumps  Centres in x (um)                           Centres in y (um)            Feed points
    ====  =====  ==========================================  ===========================  ===========
-   VDD   15     28.96, 72.16, 115.36, 158.56, 201.76        48.6, 91.8, 135.0            75
-   VSS   16     47.36, 90.56, 133.76, 176.96                27.0, 70.2, 113.4, 156.6     80
+   VDD   15     23.33, 66.53, 109.73, 152.93, 196.13        48.6, 91.8, 135.0            225
+   VSS   16     44.93, 88.13, 131.33, 174.53                27.0, 70.2, 113.4, 156.6     240
    ====  =====  ==========================================  ===========================  ===========
 
 3.3 IR drop
@@ -155,9 +155,11 @@ drop figures are estimates, because the macro power is a stated figure.
 ---------
 
 In run release-1.0 the block drew 96.43 mW at SS on the sustained workload
-(closure-vt 96.39 mW, first-signoff 96.78 mW). The macros are counted at 5 mW for each ``fakeram_256x64`` and
-3 mW for each ``fakeregfile_64x64``, 46 mW in all. All of these figures are
-estimates, because the macros have only abstract, typical views.
+(closure-vt 96.39 mW, first-signoff 96.78 mW). The power and IR analysis
+counts each ``fakeram_256x64`` at 7.42 mW and each ``fakeregfile_64x64`` at
+7.71 mW, 74.8 mW for the ten macros (specification, section 9.2). All of
+these figures are estimates, because the macros have only abstract, typical
+views.
 
 4 Clocks and port timing
 ========================
@@ -336,9 +338,9 @@ is listed in the table below.
    ==============  =========================  =========================================  ===============================
    Reset           Minimum low time           Clears                                     Keeps
    ==============  =========================  =========================================  ===============================
-   ``rst_n``       4 ``ring_clk`` cycles      Descriptor queue, loader, transpose unit,  Operand buffer contents, ring
-                   (40 ns, 34 ``clk``         lanes, result path, counters, STATUS,      registers
-                   cycles)                    the core's copy of CONFIG
+   ``rst_n``       4 ``ring_clk`` cycles      Descriptor queue, loader, transpose unit,  Operand buffer contents except
+                   (40 ns, 34 ``clk``         lanes, result path, counters, STATUS,      the words of a LOAD in flight,
+                   cycles)                    the core's copy of CONFIG                  ring registers
    ``ring_rst_n``  2 ``ring_clk`` cycles      Sets CONFIG to 0x0001, clears the          The core's captured
                    (20 ns, 17 ``clk``         snapshot registers, SNAP_STATUS and the    configuration and the core
                    cycles)                    ring stage, ends a capture or snapshot
@@ -346,16 +348,20 @@ is listed in the table below.
 
 During a core reset ``tile_tready``, ``desc_ready`` and ``res_tvalid`` are 0
 from the instant of assertion, and descriptors, tiles and results in flight
-are lost. The first transfer can be taken at E5, the fifth rising edge of
-``clk`` counted from the first at which ``rst_n`` is sampled high.
-``desc_ready`` then stays 0 until the configuration capture that the end of
-the reset starts has completed, at most 8 ``ring_clk`` cycles plus 9 ``clk``
-cycles once the ring is out of reset. During a ring reset ``ring_out_valid``
-is 0, and the first packet is taken at R5, counted on ``ring_clk`` in the same
-way. The tile source, the descriptor source and the result sink must share
-``rst_n`` with the block, so that each stream starts again at a tile,
-descriptor and product boundary. The cycle-exact rules are in the interface
-specification, section 8.
+are lost. The inputs are not gated, so a transfer that the block takes at the
+first two ``clk`` edges after the assertion is not shown at the port, and
+the reset clears it. The first transfer can be taken at E5, the fifth rising
+edge of ``clk`` counted from the first at which ``rst_n`` is sampled high.
+``desc_ready`` then stays 0 until a capture that takes CONFIG as it stands at
+E4 or later has landed in the core, at most 8 ``ring_clk`` cycles plus 9
+``clk`` cycles after E4 once the ring is out of reset. During a ring reset
+``ring_out_valid`` is 0. A packet taken at the first two ``ring_clk`` edges
+after the assertion is still served, later packets up to R4 are lost, and
+the first packet is taken at R5, counted on ``ring_clk`` like E5. The tile
+source, the descriptor source and the result sink must share ``rst_n`` with
+the block, so that each stream starts again at a tile, descriptor and product
+boundary. The cycle-exact rules are in the interface specification,
+section 8.
 
 6 Scan test
 ===========
@@ -368,11 +374,11 @@ In functional use ``test_mode`` and ``scan_en`` are 0. In scan shift both are
 1. Only these two modes are constrained. In OpenSTA a clock gate whose SE is
 held at 1 passes no clock edge, so the shift SDC read there leaves the
 registers behind the clock gates untimed (run views), while the block's
-sign-off times them. A capture cycle with ``test_mode`` at
-1 and ``scan_en`` at 0 is not timed by the block's sign-off modes. Every
-flip-flop except those of the two reset synchronizers is on a chain, no
-chain crosses a clock domain and none ends on the first stage of a
-synchronizer.
+sign-off times them. A capture cycle with ``test_mode`` at 1 and ``scan_en``
+at 0 is not timed by the block's sign-off modes. Every flip-flop except the
+two asynchronously reset stages of each reset synchronizer is on a chain, so
+a capture cycle can drive each domain's synchronous reset. No chain crosses a
+clock domain and none ends on the first stage of a synchronizer.
 
 6.2 Chains
 ----------
@@ -424,7 +430,8 @@ the table below.
 
 A write to CONFIG is in use in the core no later than 8 ``ring_clk`` cycles
 plus 9 ``clk`` cycles after the packet is served, and a snapshot lands in the
-snapshot registers within the same time.
+snapshot registers within the same time. Either one that a core reset meets
+completes within the same time after E4.
 
 8 Memories and the build check
 ==============================

@@ -99,25 +99,28 @@ PRODUCT.
    WGRAD   2      C = A^T x B     sum over k of A[k][i] B[k][j]
    ======  =====  ==============  ================================
 
-A descriptor with an unknown opcode, or a PRODUCT with pass 3, is dropped. It
-increments DROPPED and sets STATUS.UNKNOWN_OPCODE or STATUS.UNKNOWN_PASS.
+A descriptor with an unknown opcode, or a PRODUCT with pass 3, is dropped as
+it is accepted and takes no queue entry. It increments DROPPED and sets
+STATUS.UNKNOWN_OPCODE or STATUS.UNKNOWN_PASS.
 
 3.2 Execution order
 -------------------
 
 Descriptors take effect exactly as if they were executed one at a time in the
-order in which they were accepted. The block holds up to four accepted
-descriptors and issues them in order. The rules that follow from this are
-listed below.
+order in which they were accepted. The queue holds up to four accepted
+descriptors that have not issued, and descriptors issue in order. A LOAD
+issues when the loader starts it. The rules that follow from this are listed
+below.
 
 * A LOAD takes the next tile from the tile stream. Tiles are taken in the
   order of the LOADs.
-* A PRODUCT reads the tiles that the latest earlier LOADs to its addresses
-  stored. It waits for every earlier LOAD to complete.
+* A PRODUCT reads the words from each of its addresses upward as the earlier
+  LOADs left them, whichever LOAD wrote each word. It waits for every earlier
+  LOAD to complete.
 * A LOAD that overlaps a tile read by an earlier PRODUCT that has not finished
   reading waits for that PRODUCT. Each tile is taken as 17 words for this
   check, from its address upwards, wrapping from word 255 to word 0.
-* A PRODUCT never reads a tile that a later LOAD stores.
+* A PRODUCT never reads a word that a later LOAD writes.
 * Products return their results in the order of their descriptors.
 
 The operand buffers are not cleared by a reset. A PRODUCT that reads a range
@@ -156,7 +159,8 @@ beyond value n-1 are stored but never used.
 take a beat. Beats offered while no LOAD runs wait. The loader stores beat m
 of the tile at word (address + m) mod 256 of the named buffer. A LOAD
 completes when every word of its tile has been written, and then increments
-TILES.
+TILES. Reads of the same buffer can delay the completion by over a hundred
+cycles after the last beat.
 
 The loader frames each tile by the popcount of its bitmap, and ``tile_tlast``
 never moves a tile boundary. The two errors in the table below are flagged.
@@ -170,6 +174,9 @@ Each tile with one or both errors increments FORMAT_ERRORS once.
    tlast = 1 before the last beat   STATUS.EARLY_TLAST      The tile continues to its popcount length
    tlast = 0 on the last beat       STATUS.MISSING_TLAST    The next beat is the next tile's bitmap
    ===============================  ======================  =============================================
+
+The errors are flagged when the LOAD completes, so with CONFIG.HALT_ON_ERROR
+set, further descriptors can be accepted after the last beat of a bad tile.
 
 5 Result stream
 ===============
@@ -254,28 +261,32 @@ snapshot, and are 0 after a ring reset.
 
 .. table:: Registers
 
-   =======  ===============  ======  ===========  ===============================================
-   Address  Name             Access  Reset        Contents
-   =======  ===============  ======  ===========  ===============================================
-   0x00     ID               RO      0x5347       Block identifier
-   0x01     CONFIG           RW      0x0001       [0] ENABLE, [1] HALT_ON_ERROR, [15:2] read 0
-   0x02     COMMAND          WO      0x0000       [0] SNAPSHOT, [1] CLEAR, reads 0
-   0x03     SNAP_STATUS      RO      0x0000       [0] SNAP_BUSY, [1] CONFIG_BUSY
-   0x04     STATUS           snap    0x0000       [0] UNKNOWN_OPCODE, [1] UNKNOWN_PASS,
-                                                  [2] EARLY_TLAST, [3] MISSING_TLAST
-   0x05     ACTIVE_CONFIG    snap    0x0000       Configuration in use by the core
-   0x08     PRODUCTS_LO      snap    0x0000       Products completed, bits 15:0
-   0x09     PRODUCTS_HI      snap    0x0000       Products completed, bits 31:16
-   0x0A     TILES_LO         snap    0x0000       Tiles loaded, bits 15:0
-   0x0B     TILES_HI         snap    0x0000       Tiles loaded, bits 31:16
-   0x0C     DROPPED_LO       snap    0x0000       Descriptors dropped, bits 15:0
-   0x0D     DROPPED_HI       snap    0x0000       Descriptors dropped, bits 31:16
-   0x0E     FORMAT_ERRORS_LO snap    0x0000       Tiles with a tlast error, bits 15:0
-   0x0F     FORMAT_ERRORS_HI snap    0x0000       Tiles with a tlast error, bits 31:16
-   =======  ===============  ======  ===========  ===============================================
+   =======  ================  ======  ===========  ===============================================
+   Address  Name              Access  Reset        Contents
+   =======  ================  ======  ===========  ===============================================
+   0x00     ID                RO      0x5347       Block identifier
+   0x01     CONFIG            RW      0x0001       [0] ENABLE, [1] HALT_ON_ERROR, [15:2] read 0
+   0x02     COMMAND           WO      0x0000       [0] SNAPSHOT, [1] CLEAR, reads 0
+   0x03     SNAP_STATUS       RO      0x0000       [0] SNAP_BUSY, [1] CONFIG_BUSY
+   0x04     STATUS            snap    0x0000       [0] UNKNOWN_OPCODE, [1] UNKNOWN_PASS,
+                                                   [2] EARLY_TLAST, [3] MISSING_TLAST
+   0x05     ACTIVE_CONFIG     snap    0x0000       Configuration in use by the core
+   0x08     PRODUCTS_LO       snap    0x0000       Products completed, bits 15:0
+   0x09     PRODUCTS_HI       snap    0x0000       Products completed, bits 31:16
+   0x0A     TILES_LO          snap    0x0000       Tiles loaded, bits 15:0
+   0x0B     TILES_HI          snap    0x0000       Tiles loaded, bits 31:16
+   0x0C     DROPPED_LO        snap    0x0000       Descriptors dropped, bits 15:0
+   0x0D     DROPPED_HI        snap    0x0000       Descriptors dropped, bits 31:16
+   0x0E     FORMAT_ERRORS_LO  snap    0x0000       Tiles with a tlast error, bits 15:0
+   0x0F     FORMAT_ERRORS_HI  snap    0x0000       Tiles with a tlast error, bits 31:16
+   =======  ================  ======  ===========  ===============================================
 
 The counters and the STATUS bits are kept in the core. The counters are 32
-bits wide and wrap. The counters and STATUS are cleared by a core reset.
+bits wide and wrap. The counters and STATUS are cleared by a core reset. Each
+counter and STATUS bit takes its event within two ``clk`` cycles: PRODUCTS
+of the accepted 32nd beat, TILES, FORMAT_ERRORS, EARLY_TLAST and
+MISSING_TLAST of the LOAD's completion, and DROPPED, UNKNOWN_OPCODE and
+UNKNOWN_PASS of the descriptor's acceptance. Bits that no field names read 0.
 
 7.3 Configuration capture
 -------------------------
@@ -286,8 +297,16 @@ to CONFIG during a capture is not lost: it starts one more capture when the
 current one ends, which takes the value of CONFIG at that time. The core's
 copy is always a value that CONFIG held, never a mix of two. The value of the
 last write to CONFIG is in use in the core no later than 8 ``ring_clk``
-cycles plus 9 ``clk`` cycles after the write packet is served.
-SNAP_STATUS.CONFIG_BUSY is 1 while a capture runs or waits.
+cycles plus 9 ``clk`` cycles after the write packet is served. A capture that
+a core reset meets waits for it and completes within the same bound after E4
+(section 8.1). SNAP_STATUS.CONFIG_BUSY is 1 while a capture runs or waits.
+
+The capture that the end of a core reset starts takes CONFIG as it stands at
+E4 or later. The ring side sees its need on the second rising edge of
+``ring_clk`` after E5, or the third if a synchronizer resolves late.
+CONFIG_BUSY is 1 from that edge until the capture completes, and the request
+rises on the next edge. A capture that is already open at E4 is acknowledged
+but not used, and this capture follows it, with CONFIG_BUSY 1 throughout.
 
 7.4 Snapshot
 ------------
@@ -298,7 +317,10 @@ copy then appears in the snapshot registers. If bit 1 (CLEAR) is set, STATUS
 and the counters are cleared in the same cycle as the copy, so no event is
 lost between two snapshots. SNAP_STATUS.SNAP_BUSY is 1 from the write until
 the snapshot registers hold the copy, at most 8 ``ring_clk`` cycles plus 9
-``clk`` cycles. A COMMAND write while SNAP_BUSY is 1 is ignored.
+``clk`` cycles. A snapshot that a core reset meets waits for it and completes
+within the same bound after E4. A COMMAND write while SNAP_BUSY is 1 is
+ignored, and so is one served on the ``ring_clk`` edge at which the copy
+lands.
 
 8 Resets
 ========
@@ -306,14 +328,18 @@ the snapshot registers hold the copy, at most 8 ``ring_clk`` cycles plus 9
 8.1 Core reset
 --------------
 
-``rst_n`` is asserted asynchronously. While it is 0, ``tile_tready``,
-``desc_ready`` and ``res_tvalid`` are 0, from the instant of assertion, so no
-beat is taken on the edge at which the reset arrives. A core reset clears the
+``rst_n`` is asserted asynchronously. ``tile_tready``, ``desc_ready`` and
+``res_tvalid`` are 0 from the instant of assertion until the reset ends. The
+inputs ``tile_tvalid``, ``desc_valid`` and ``res_tready`` are not gated, and
+the core takes the reset at the third rising edge of ``clk`` after the
+assertion. A transfer that a unit takes at either of the first two edges is
+not shown at the port, and the reset clears it. A core reset clears the
 descriptor queue, the loader, the transpose unit, the lanes, the result path,
-the counters and STATUS. Descriptors, tiles and results in flight are lost.
-The ring registers keep their values. The tile source, the descriptor source
-and the result sink share ``rst_n`` with the block, so after a core reset
-each stream starts again at a tile, descriptor and product boundary.
+the counters and STATUS. Descriptors, tiles and results in flight are lost,
+and the words that a LOAD in flight was to write are undefined. The ring
+registers keep their values. The tile source, the descriptor source and the
+result sink share ``rst_n`` with the block, so after a core reset each stream
+starts again at a tile, descriptor and product boundary.
 
 The minimum low time of ``rst_n`` is 4 ``ring_clk`` cycles (40 ns, which is
 34 ``clk`` cycles), with both clocks running. The core side needs only 2
@@ -323,42 +349,52 @@ that register again until the copy is over.
 
 Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high.
 The core reset ends at E4. A transfer can be accepted at E5 at the earliest.
-``desc_ready`` stays 0 after E4 until the configuration capture that the end
-of the reset starts has completed, which takes at most 8 ``ring_clk`` cycles
-plus 9 ``clk`` cycles while the ring is out of reset. During a ring reset the
-capture waits for the ring reset to end.
+``desc_ready`` stays 0 after E4 until a capture that takes CONFIG as it
+stands at E4 or later has landed in the core, at most 8 ``ring_clk`` cycles
+plus 9 ``clk`` cycles after E4 while the ring is out of reset. During a ring
+reset the capture waits for the ring reset to end. A CONFIG write served
+during a core reset is the value in use after it.
 
 8.2 Ring reset
 --------------
 
-``ring_rst_n`` is asserted asynchronously. While it is 0, ``ring_out_valid``
-is 0 from the instant of assertion. A ring reset sets CONFIG to 0x0001, clears
+``ring_rst_n`` is asserted asynchronously. ``ring_out_valid`` is 0 from the
+instant of assertion until the reset ends. A packet taken at either of the
+first two rising edges of ``ring_clk`` after the assertion is still served,
+though ``ring_out_valid`` does not show it. A write there updates its
+register, a CONFIG write can start a capture and a COMMAND write a snapshot,
+which the core may still complete. A ring reset sets CONFIG to 0x0001, clears
 the snapshot registers, SNAP_STATUS and the ring stage, and ends any capture
 or snapshot in progress. The core keeps running with the configuration that
-it last captured, and no capture follows the end of a ring reset.
+it last captured, which is always a value that CONFIG held, and the end of a
+ring reset starts no capture.
 
 The minimum low time of ``ring_rst_n`` is 2 ``ring_clk`` cycles (20 ns, which
 is 17 ``clk`` cycles), with both clocks running. The core side of each
 handshake needs 5 ``clk`` cycles of it to see the request fall and drop its
 acknowledge. Let R1 be the first rising edge of
 ``ring_clk`` at which ``ring_rst_n`` is sampled high. The ring reset ends at
-R4. Packets that arrive at any edge up to and including R4 are lost and do not
-appear at ``ring_out``. A packet presented in the cycle after R4 (taken at R5)
-is served.
+R4. From the third edge after the assertion up to and including R4, packets
+are lost and do not appear at ``ring_out``, CONFIG is 0x0001 and no capture
+or snapshot starts. A packet presented in the cycle after R4 (taken at R5) is
+served.
 
 8.3 Both resets
 ---------------
 
 The two resets are independent and can overlap in any way. The outcome of
 each is as stated above. After both have ended, the core's configuration is
-the ring's CONFIG value, taken by the capture that the end of the core reset
-starts.
+the value taken by the capture that the end of the core reset starts. It is
+the ring's CONFIG value unless that capture started before the ring reset
+set CONFIG to 0x0001.
 
 9 Test modes
 ============
 
 In scan shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-10 ns. Every flip-flop except those of the reset synchronizers is on one of
-the 16 chains, and no chain ends on the first stage of a synchronizer. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Chains
-0 to 14 hold ``clk`` flip-flops and chain 15 holds ``ring_clk`` flip-flops.
+10 ns. Every flip-flop except the two asynchronously reset stages of each
+reset synchronizer is on one of the 16 chains, and no chain ends on the first
+stage of a synchronizer. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``.
+Chains 0 to 14 hold ``clk`` flip-flops and chain 15 holds ``ring_clk``
+flip-flops.
 Clock gates pass the clock while ``test_mode`` or ``scan_en`` is 1.

@@ -208,11 +208,13 @@ counters and pointers) have a reset. Datapath registers have none.
 4.1 Scheduler
 -------------
 
-The scheduler holds up to four descriptors and decodes them at the head of the
-queue. A descriptor with an unknown opcode or pass is dropped there and raises
-its event pulse for the ring node. A LOAD issues when the loader is ready and
-its 17-word range, taken modulo 256 in the same buffer, overlaps the A or B
-range of no issued product whose reads are still running. The scheduler tracks
+The scheduler decodes each descriptor as it is accepted. A descriptor with an
+unknown opcode or pass is dropped as it is accepted and takes no queue entry,
+and its event pulse for the ring node follows on the next edge. The queue
+holds up to four descriptors that have not issued. A LOAD issues when the
+loader is ready and its 17-word range, taken modulo 256 in the same buffer,
+overlaps the A or B range of no issued product whose reads are still
+running. The scheduler tracks
 up to four such products and stalls PRODUCT issue while the tracker is full. A
 PRODUCT issues when every issued LOAD has completed. These rules give the
 execution order of the interface specification, section 3.2.
@@ -588,30 +590,36 @@ Each domain has one reset synchronizer (``u_core_reset`` on ``clk``,
 ``u_ring_reset`` on ``ring_clk``). It contains two flops with an asynchronous
 reset, asserted at once and released synchronously, followed by two plain
 flops. The inverted output of the fourth flop is the domain's synchronous,
-active-high reset, and it drives all reset logic of the domain. The output of
-the second flop, ANDed with the inverse of the synchronous reset, is the
-domain's active signal. It falls at the instant of assertion and rises after
-the reset has ended. The active signal only gates the port handshakes
-(``tile_tready``, ``desc_ready`` and ``res_tvalid`` in the core,
-``ring_out_valid`` in the ring), so that no transfer is taken on the edge at
-which a reset arrives.
+active-high reset, and it drives all reset logic of the domain, which takes
+the reset at the third rising edge of its clock after the assertion. The
+output of the second flop, ANDed with the inverse of the synchronous reset,
+is the domain's active signal. It falls at the instant of assertion and rises
+after the reset has ended. The active signal gates only the output
+handshakes (``tile_tready``, ``desc_ready`` and ``res_tvalid`` in the core,
+``ring_out_valid`` in the ring), so that no port shows a transfer once a
+reset has arrived. The inputs ``tile_tvalid``, ``desc_valid``,
+``res_tready`` and ``ring_in_valid`` reach the units ungated.
 
 An asynchronous reset wired straight to the synchronous reset logic would
 reach the flops at different times relative to a clock edge. A reset arriving
 near an edge could then reset only some of them, and a core capture of a
 half-reset configuration could follow. The two plain flops turn the reset
 into a clocked signal that static timing checks, so the whole domain enters
-and leaves reset on the same edge.
+and leaves reset on the same edge. The active signal is asynchronous as well,
+so it gates no input. A unit can therefore take a transfer at the first two
+edges after the assertion that its port does not show. The core reset clears
+it, and a ring packet taken there is still served.
 
 7.3 Each reset alone
 --------------------
 
 A core reset clears the scheduler, the loader, the transpose unit, the
 intersection unit, the lanes, the packer, the counters, STATUS and the core's
-copy of the configuration. It leaves the contents of the operand buffers and
-the ring registers unchanged. A ring reset sets CONFIG to 0x0001, clears the
-snapshot registers, SNAP_STATUS and the ring stage, and ends any capture or
-snapshot in progress. The core keeps running with its captured configuration.
+copy of the configuration. It leaves the ring registers unchanged, and the
+operand buffers except the words that a LOAD in flight was to write, which
+are undefined. A ring reset sets CONFIG to 0x0001, clears the snapshot
+registers, SNAP_STATUS and the ring stage, and ends any capture or snapshot
+in progress. The core keeps running with its captured configuration.
 
 The minimum low time of ``rst_n`` is 4 ``ring_clk`` cycles (40 ns, or 34
 ``clk`` cycles) with both clocks running. The core side needs only two edges
@@ -621,26 +629,34 @@ ring side's copy of the core-side holding register, or the core could load
 that register again during the copy. The minimum low time of ``ring_rst_n``
 is 2 ``ring_clk`` cycles (20 ns, or 17 ``clk`` cycles), of which the core
 side needs 5 ``clk`` cycles to see a request fall and drop its acknowledge.
-A core reset ends
-at E4, the fourth rising edge of ``clk`` counted from the first at which
-``rst_n`` is sampled high, and the first transfer can be taken at E5. A ring
-reset ends at R4, counted in the same way on ``ring_clk``, and the first
-packet is taken at R5. The interface specification, section 8, gives the
-cycle-exact rule and the outcome of overlapping resets.
+A core reset ends at E4, the fourth rising edge of ``clk`` counted from the
+first at which ``rst_n`` is sampled high, and the first transfer can be
+taken at E5. A ring reset ends at R4, counted in the same way on
+``ring_clk``, and the first packet is taken at R5. The interface
+specification, section 8, gives the cycle-exact rule and the outcome of
+overlapping resets.
 
 7.4 Clock-domain crossings
 --------------------------
 
 Configuration is held in the ring domain and the core works with a copy. A
 capture is started by each write to CONFIG and by the end of each core reset.
-The core side keeps a capture-need level, set by the core reset and cleared
-when a capture lands, and the ring side sees it through a synchronizer. At the
-start of a capture the ring side loads CONFIG into a holding register, which
-is not reset and stays stable until the acknowledge returns. A four-phase
-request and acknowledge then carries the value across. A write to CONFIG
-during a capture sets a pending flag, which starts one more capture when the
-current one ends. ``desc_ready`` stays low after a core reset until its
-capture has completed.
+At the start of a capture the ring side loads CONFIG into a holding register,
+which is not reset and stays stable until the acknowledge returns. A
+four-phase request and acknowledge then carries the value across. A write to
+CONFIG during a capture sets a pending flag, which starts one more capture
+when the current one ends. No capture or snapshot starts during a ring reset.
+
+The core keeps a capture need, set by its reset and met when a capture lands
+in the core after the reset. The core raises the need to the ring only after
+the reset has ended (from E5), through a two-stage synchronizer on
+``ring_clk``. The configuration request crosses to the core through a
+synchronizer that the core reset does not clear, so the core sees at E4
+whether a request is already open. Such a request carries a holding register
+loaded before E4, and it is acknowledged but not used. The need is therefore
+met only by a capture started after E4, or at the last ``ring_clk`` edge
+before E4, which holds CONFIG as it stands at E4. ``desc_ready`` stays low
+after a core reset until the need is met.
 
 A snapshot uses a four-phase request and acknowledge as well. On the
 synchronized request the core loads a core-side holding register in one cycle
@@ -648,9 +664,10 @@ with STATUS, its configuration and the four counters, and clears STATUS and
 the counters in the same cycle when CLEAR is set. The ring side copies the
 holding register into the snapshot registers when the synchronized
 acknowledge arrives. The holding register is not reset, only the request and
-acknowledge are, so a core reset does not clear a copy in transit. The core loads it again
-only on a request that it synchronizes after its reset has ended, and the
-minimum length of ``rst_n`` covers the ring side's copy (section 7.3).
+acknowledge are, so a core reset does not clear a copy in transit. The core
+loads it again only on a request that it synchronizes after its reset has
+ended, and the minimum length of ``rst_n`` covers the ring side's copy
+(section 7.3).
 
 The signals that cross are listed in the table below.
 
@@ -659,11 +676,11 @@ The signals that cross are listed in the table below.
    ================================  =========  ======  =========================================
    Signal                            Direction  Bits    Crossing
    ================================  =========  ======  =========================================
-   Configuration request             to core    1       ``sge_sync``
+   Configuration request             to core    1       ``sge_sync`` without reset
    Configuration acknowledge         to ring    1       ``sge_sync``
-   Capture need                      to ring    1       ``sge_sync``
+   Capture need, raised after reset  to ring    1       ``sge_sync``
    Configuration holding register    to core    2       Qualified by the synchronized request
-   Snapshot request                  to core    1       ``sge_sync``
+   Snapshot request                  to core    1       ``sge_sync``, reset by the core reset
    Snapshot clear flag               to core    1       Held with the request
    Snapshot acknowledge              to ring    1       ``sge_sync``
    Snapshot holding register         to ring    134     Qualified by the synchronized acknowledge
@@ -680,10 +697,11 @@ which takes at least one full cycle of the receiving clock.
 The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and both clocks run at 10 ns. Full scan uses 16 chains,
 chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``. No chain crosses a
-domain and none ends on the first stage of a synchronizer. The flops of the
-two reset synchronizers stay off the chains. The scan flops are swapped in
-after the floorplan and stitched after global placement
-(``flow/scan_stitch.tcl``), and ``scan_out`` is tied low in the RTL until then.
+domain and none ends on the first stage of a synchronizer. Only the two
+asynchronously reset stages of each reset synchronizer stay off the chains.
+The scan flops are swapped in after the floorplan and stitched after global
+placement (``flow/scan_stitch.tcl``), and ``scan_out`` is tied low in the RTL
+until then.
 
 The stitch keeps the flops behind one clock gate together, because the tree
 clocks a gate's registers up to about 70 ps ahead of the ungated ones and a
@@ -818,22 +836,35 @@ detailed router (``flow/pre_global_route.tcl``) and routes clock and signal
 nets on M2 to M7. M2 and M3 carry the cells' pin access, so they keep the
 larger reserve, which moves long wires up to M4 to M7; a larger reserve still
 leaves overflow over the window and the pickers. The router may take up to
-100 extra iterations to remove the overflow. Timing is not repaired at global route. The routed block
-instead goes through a scripted timing ECO (``flow/eco.tcl``, ``make eco ECO=1``):
-the routed wires are extracted and read for the slow and the fast corner,
-slew and capacitance are repaired, then setup and hold with the 5 ps hold
-margin, the changed cells are legalized, and only the nets whose pins changed
-or moved lose their wires and are routed again. The ECO writes the database
-from which the final reports, the netlist and the GDS are made.
+100 extra iterations to remove the overflow. Timing is not repaired at
+global route but on the routed block.
 
-The detailed router saves the routed database after its iterations 0 and
-1 (``make route``), and the ECO's own routing continues the repair for up to
-21 more iterations (0 to 20). Iteration 1 took about twice as long as iteration 0 and cut the
-violations from 70,411 to 30,388, and iteration 2 took as long again for
-29,448 (run first-pass). By default (``ECO=0``) the routed database goes
-to the final stage without the ECO, as in run first-signoff, and ``make
-final ECO=1`` runs the ECO first. The ECO has not yet run to its end on a
-routed block.
+The detailed router runs to convergence, up to its default of 64 iterations
+(``make route``). ``make final`` then takes the routed database through the
+timing ECO that ``ECO`` selects, and makes the final reports, the netlist and
+the GDS from its result. The ECOs are listed in the table below.
+
+.. list-table:: Timing ECO of make final
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ``ECO``
+     - Steps
+   * - ``vt`` (default)
+     - Threshold-voltage swaps (``flow/eco_vt.tcl``). The routed wires are
+       extracted in a session that saves no database, then clock slew, slew
+       and hold with the 5 ps hold margin are repaired at the slow and fast
+       corners by swapping cells between the R, L and SL flavors of the same
+       cell. No cell moves, and the stage stops if a routed wire changes.
+   * - ``route``
+     - The swaps, then ``flow/eco.tcl``, which puts hold cells in front of the
+       endpoints that the swaps leave, slows input buffers with short hold
+       paths and strengthens the drivers of nets over the slew limit and the
+       clock buffers whose register pins see too much slew. The changed
+       nets are then routed by ``flow/eco_route.tcl`` while every other net
+       keeps its wire, and the swaps run again.
+   * - ``0``
+     - None. The routed database goes to the final stage as it is.
 
 9 Power and layers
 ==================

@@ -39,10 +39,10 @@ in the order in which they run:
 ``write_abstract_lef -bloat_occupied_layers`` obstructed every occupied layer
 over the whole block, the implant layers and M8 and M9 included, and its M9
 obstruction covered the supply pins. ``flow/views/abstract.tcl`` cuts the
-obstructions back to M1 to M7 and adds the block's M8 straps (9 per net) to
-the M9 supply pins (10 straps per net, 1.6 um wide at a 21.6 um pitch). The
-three SPEF files differ only in their date line, because ASAP7 has one set of
-extraction rules.
+obstructions back to M1 to M7 and adds the block's M8 straps (33 per net) to
+the M9 supply pins (39 VDD and 40 VSS straps, 1.6 um wide at a 5.4 um
+pitch). The three SPEF files differ only in their date line, because ASAP7
+has one set of extraction rules.
 
 ``flow/views/check.py`` passed all 16 files in every run. On a copy with an empty TT
 Liberty, no shift SDC, a LEF without M9 shapes and a func SDC that sources
