@@ -164,23 +164,23 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # Timing ECO on the routed block. flow/extract.tcl writes the parasitics of
 # a routed database in a session that saves no database, since the extractor
 # rewrites every wire of the database in memory (runs/closure, section 5).
-# ECO=vt, the default, runs flow/eco_vt.tcl on the routed database: clock
-# slew, slew and hold mended at the slow and fast corners by swaps between
-# threshold-voltage flavors of the same cells, so no cell moves and no wire
-# changes, and the wire signature of its result must equal that of its input.
-# ECO=route runs the swaps on the routed database (5_4_swaps.odb), then
-# flow/eco.tcl on their result, which strengthens slow clock leaves and slew
+# ECO=vt runs flow/eco_vt.tcl on the routed database: clock slew, slew and
+# hold mended at the slow and fast corners by swaps between threshold-voltage
+# flavors of the same cells, so no cell moves and no wire changes, and the
+# wire signature of its result must equal that of its input. ECO=route, the
+# default, runs the swaps on the routed database (5_4_swaps.odb), then
+# flow/eco.tcl on their result, which strengthens clock buffers and slew
 # drivers, slows input buffers and puts hold cells in front of the endpoints
 # that the swaps left (5_4_eco.odb, with the changed nets unrouted), then
-# flow/eco_route.tcl, which routes the changed nets while every other net is
-# held as it is (5_5_eco_route.odb; scripts/held_wires.py compares the wires
-# of the held nets), and then the swaps again on its extracted result. Each
+# flow/eco_route.tcl, which routes the changed nets while every other net
+# keeps its wire (5_5_eco_route.odb; scripts/held_wires.py compares the wires
+# before and after), and then the swaps again on its extracted result. Each
 # of these steps is a stage with its own key, so a run restarts from the step
 # whose inputs changed.
 # ASAP7 has no metal fill, so the ECO writes the database that the final
 # stage reads. With ECO=0 the routed database goes to the final stage as it
 # is.
-ECO          ?= vt
+ECO          ?= route
 # The routing ECO's mode, as flow/config.mk sets it for the flow's scripts
 ECO_ROUTE_MODE := $(shell sed -n 's/^export ECO_ROUTE_MODE *= *//p' flow/config.mk)
 eco: $(RESULTS)/6_1_fill.odb

@@ -850,13 +850,13 @@ the GDS from its result. The ECOs are listed in the table below.
 
    * - ``ECO``
      - Steps
-   * - ``vt`` (default)
+   * - ``vt``
      - Threshold-voltage swaps (``flow/eco_vt.tcl``). The routed wires are
        extracted in a session that saves no database, then clock slew, slew
        and hold with the 5 ps hold margin are repaired at the slow and fast
        corners by swapping cells between the R, L and SL flavors of the same
        cell. No cell moves, and the stage stops if a routed wire changes.
-   * - ``route``
+   * - ``route`` (default)
      - The swaps, then ``flow/eco.tcl``, which puts hold cells in front of the
        endpoints that the swaps leave, slows input buffers with short hold
        paths and strengthens the drivers of nets over the slew limit and the

@@ -1847,34 +1847,131 @@ module sge_tb;
   // ===========================================================================
   // Ring reset alone
   // ===========================================================================
-  // Packets go out in every ring cycle around the reset. Those that the ring
-  // would take up to R4 are CONFIG writes, which must be lost, and the later
-  // ones are reads.
-  task automatic ring_reset_with_packets();
-    logic [31:0] packet;
-    int          last;
+  // Packets go out in every ring cycle around the reset, all queued at one
+  // negedge so that packet i is taken 1.5 + i ring periods later. The reset
+  // falls after the edge of packet fall_index, which makes the next two
+  // packets the last served ones until R5. Every packet from fall_index to
+  // R4 is a random CONFIG write, COMMAND or read, and the reads after R4 see
+  // CONFIG at 0x0001.
+  localparam int BURST_PACKETS = 24;
 
-    fork
-      begin
-        for (int cycle = 0; cycle < 16; cycle++) begin
-          @(negedge ring_clk);
-          if (!ring_rst_n || u_ring_master.high_edges <= 2)
-            packet = {2'b01, 6'd0, 8'h01, 16'h0002};
-          else
-            packet = {2'b00, 6'd0, (cycle % 2 == 0) ? 8'h01 : 8'h00, 16'h0000};
-          last = u_ring_master.send(packet);
-        end
+  task automatic ring_reset_with_packets(input logic allow_clear);
+    logic [31:0] packet [0:BURST_PACKETS-1];
+    logic        served [0:BURST_PACKETS-1];
+    int          number [0:BURST_PACKETS-1];
+    logic [15:0] data;
+    logic        config_started;
+    logic        snapshot_started;
+    logic        clear_expected;
+    logic [15:0] captured;
+    realtime     first_edge;
+    realtime     fall;
+    realtime     low_time;
+    real         phase;
+    int          fall_index;
+    int          last_lost;
+    int          count;
+    int          pick;
+
+    wait_handshakes_idle();
+    @(negedge ring_clk);
+    if (!u_ring_master.queue_empty())
+      bench_fail("bench: ring packets still queued before a reset burst");
+    first_edge = $realtime + 1.5 * RING_PERIOD_NS;
+
+    // reset times, with the rise kept off the ring_clk edges
+    fall_index = 2 + random_below(3);
+    // the fall avoids the negedge too, where the output check samples
+    phase = 0.1 + 0.35 * random_fraction() + 0.45 * random_below(2);
+    fall = first_edge + RING_PERIOD_NS * (fall_index + phase);
+    low_time = 2.0 * RING_PERIOD_NS + 0.01 + 25.0 * random_fraction();
+    phase = (fall + low_time - first_edge) / RING_PERIOD_NS;
+    phase = phase - $floor(phase);
+    if (phase < 0.05 || phase > 0.95)
+      low_time = low_time + 0.2 * RING_PERIOD_NS;
+    last_lost = int'($floor((fall + low_time - first_edge) / RING_PERIOD_NS)) + 4;
+    count = last_lost + 5;
+    if (count > BURST_PACKETS)
+      bench_fail("bench: reset burst longer than its packet list");
+
+    // packets
+    for (int index = 0; index < count; index++) begin
+      served[index] = index <= fall_index + 2 || index > last_lost;
+      pick = random_below(10);
+      if (index < fall_index || index > last_lost || pick < 3)
+        packet[index] = {2'b00, 6'd0, (index % 2 == 0) ? 8'h01 : 8'h00, 16'h0000};
+      else if (pick < 7)
+        packet[index] = {2'b01, 6'd0, 8'h01, 16'(random_next())};
+      else
+        packet[index] = {2'b01, 6'd0, 8'h02, 14'(random_next()), allow_clear ? 2'(random_below(4)) :
+                                                                               2'(random_below(2))};
+    end
+    if (packet[fall_index + 1][23:16] != 8'h01 && packet[fall_index + 2][23:16] != 8'h01)
+      packet[fall_index + 1 + random_below(2)] = {2'b01, 6'd0, 8'h01, 16'(random_next())};
+
+    // first capture and first snapshot of the served packets
+    config_started = 1'b0;
+    snapshot_started = 1'b0;
+    clear_expected = 1'b0;
+    captured = core_config;
+    for (int index = fall_index; index <= fall_index + 2; index++) begin
+      data = packet[index][15:0];
+      if (packet[index][30] && packet[index][23:16] == 8'h01 && !config_started) begin
+        config_started = 1'b1;
+        captured = data & 16'h0003;
       end
-      begin
-        repeat (3 + random_below(3)) @(posedge ring_clk);
-        assert_ring_reset();
+      if (packet[index][30] && packet[index][23:16] == 8'h02 && data[1:0] != 2'b00 && !snapshot_started) begin
+        snapshot_started = 1'b1;
+        clear_expected = data[1];
       end
-    join
-    u_ring_master.wait_response(last);
-    if (u_ring_master.high_edges < 6)
-      bench_fail("bench: the packet burst ended before R5");
-    if (u_ring_master.response_lost[last % u_ring_master.HISTORY])
-      bench_fail("bench: the last packet after a ring reset was lost");
+    end
+
+    for (int index = 0; index < count; index++)
+      number[index] = u_ring_master.send(packet[index]);
+    #(fall - $realtime);
+    ring_rst_n = 1'b0;
+    #(low_time);
+    ring_rst_n = 1'b1;
+    u_ring_master.wait_response(number[count - 1]);
+
+    for (int index = 0; index < count; index++) begin
+      if (u_ring_master.response_served[number[index] % u_ring_master.HISTORY] != served[index])
+        bench_fail($sformatf("bench: packet %0d of a reset burst served %0d, expected %0d (ring_rst_n low at %0.3f ns for %0.3f ns, taken at %0.3f ns)",
+                             index, u_ring_master.response_served[number[index] % u_ring_master.HISTORY],
+                             served[index], fall, low_time,
+                             u_ring_master.response_time[number[index] % u_ring_master.HISTORY]));
+      if (index > last_lost && u_ring_master.response_lost[number[index] % u_ring_master.HISTORY])
+        bench_fail("bench: a packet after R4 was lost");
+    end
+    core_config = captured;
+    if (clear_expected) begin
+      products_base = u_scoreboard.products_done;
+      tiles_base = tiles_completed;
+      dropped_base = dropped_total;
+      format_base = format_total;
+      status_bits = 4'h0;
+    end
+  endtask
+
+  // ACTIVE_CONFIG against the configuration the bench expects
+  task automatic check_active_config(input string context_name);
+    realtime write_time;
+    realtime done_time;
+
+    snapshot(1'b0, write_time, done_time);
+    if (snap_config != core_config)
+      bench_fail($sformatf("ACTIVE_CONFIG 0x%04h, expected 0x%04h (%s) at %0t", snap_config, core_config,
+                           context_name, $time));
+  endtask
+
+  // With ENABLE 0 in use, waiting descriptors are held, then ENABLE is set.
+  task automatic restore_enable(input string context_name);
+    if (!core_config[0]) begin
+      if (u_desc_source.size() > 0)
+        check_descriptors_held(40);
+      check_active_config(context_name);
+      write_config(16'h0001 | (core_config & 16'h0002));
+    end
   endtask
 
   task automatic run_ring_cleared();
@@ -1895,13 +1992,20 @@ module sge_tb;
     configure_streams(10, 10, 90);
     write_config(16'h0003);
 
-    for (int round = 0; round < 4; round++) begin
-      note_progress("ring reset with traffic");
+    // CLEAR is sent only in the idle rounds, where the counts it clears are known.
+    for (int round = 0; round < 8; round++) begin
+      note_progress(round < 5 ? "ring reset with traffic" : "ring reset with CLEAR");
       for (int product = 0; product < 3; product++)
         random_product(random_below(3), 17 * (product % 2), 34 + 17 * (product % 2), 500, 500, 0);
-      clock_cycles(50 + random_below(100));
-      ring_reset_with_packets();
+      if (round < 5) begin
+        clock_cycles(50 + random_below(100));
+      end else begin
+        send_unknown_descriptor(6);
+        wait_idle();
+      end
+      ring_reset_with_packets(round >= 5);
       check_ring_cleared();
+      restore_enable("ring reset with packets");
       check_counts(1'b1);
     end
 
@@ -2039,6 +2143,528 @@ module sge_tb;
         check_counts(1'b0);
       end
     end
+    write_config(16'h0001);
+  endtask
+
+  // ===========================================================================
+  // CONFIG writes during a core reset
+  // ===========================================================================
+  // Times computed from an edge differ from $realtime by rounding.
+  function automatic logic same_time(input realtime first, input realtime second);
+    return first - second < 0.0001 && second - first < 0.0001;
+  endfunction
+
+  // A packet queued at a negedge with the queue empty is taken 1.5 ring
+  // periods later.
+  task automatic send_taken_after(input logic [31:0] packet, input realtime earliest, output int number);
+    @(negedge ring_clk);
+    while (!u_ring_master.queue_empty() || $realtime + 1.5 * RING_PERIOD_NS < earliest)
+      @(negedge ring_clk);
+    number = u_ring_master.send(packet);
+  endtask
+
+  // Core reset with CONFIG writes
+  // A non-negative early value is served 1.5 to 10 ns before rst_n falls, so
+  // its capture is still open at the fall. The late value is served 25 to
+  // 40 ns after the fall. A LOAD, or two LOADs and their PRODUCT, are queued
+  // at the rise of rst_n, so that desc_valid is 1 from E1.
+  task automatic core_reset_with_config(input int early_value, input logic [15:0] late_value, input real low_ns,
+                                        input logic with_product, output realtime late_time);
+    logic [63:0] descriptor;
+    realtime     early_time;
+    realtime     fall;
+    int          early_number;
+    int          number;
+
+    if (early_value >= 0) begin
+      send_taken_after({2'b01, 6'd0, 8'h01, 16'(early_value)}, $realtime, early_number);
+      early_time = $realtime + 1.5 * RING_PERIOD_NS;
+      #(early_time - $realtime + 1.5 + 6.0 * random_fraction());
+    end
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.75 * random_fraction()));
+    rst_n = 1'b0;
+    fall = $realtime;
+
+    send_taken_after({2'b01, 6'd0, 8'h01, late_value}, fall + 25.0 + 5.0 * random_fraction(), number);
+    u_ring_master.wait_response(number);
+    late_time = u_ring_master.response_time[number % u_ring_master.HISTORY];
+    if (early_value >= 0 && (!same_time(u_ring_master.response_time[early_number % u_ring_master.HISTORY], early_time) ||
+                             !u_ring_master.response_served[early_number % u_ring_master.HISTORY]))
+      bench_fail("bench: the CONFIG write before the core reset was not served when planned");
+
+    #(fall + low_ns - $realtime);
+    @(posedge clk);
+    #(period_ns * (0.2 + 0.6 * random_fraction()));
+    rst_n = 1'b1;
+
+    make_tile(random_bitmap(500), 0);
+    send_load(0, 0, 0);
+    if (with_product) begin
+      make_tile(random_bitmap(500), 0);
+      send_load(1, 0, 0);
+      descriptor = random_next();
+      descriptor[63:60] = 4'h2;
+      descriptor[57:56] = 2'(random_below(3));
+      descriptor[15:0] = 16'h0000;
+      u_desc_source.push(descriptor);
+    end
+
+    @(posedge clk);
+    @(negedge clk);
+    if (!desc_valid)
+      bench_fail($sformatf("bench: no LOAD on desc_valid after E1 at %0t", $time));
+    wait_core_reset_end();
+    if (late_time + 2.0 * RING_PERIOD_NS > core_reset_end_time)
+      bench_fail("bench: the CONFIG write during the core reset came less than two ring_clk cycles before E4");
+  endtask
+
+  // With ENABLE 0 written during the reset, desc_ready stays 0 from E4 on.
+  task automatic check_held_after_reset(input int cycles, input logic [15:0] value, input realtime written);
+    while (core_high_edges < 4)
+      @(negedge clk);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (desc_ready)
+        bench_fail($sformatf("desc_ready is 1 at %0t, %0d cycles after E4, with CONFIG 0x%04h written during the core reset (rst_n low at %0.3f ns, CONFIG write at %0.3f ns, E4 at %0.3f ns)",
+                             $time, cycle, value, core_reset_start_time, written, core_reset_end_time));
+      @(negedge clk);
+    end
+    if (descriptors_accepted != 0)
+      bench_fail($sformatf("%0d descriptors accepted after a core reset with ENABLE 0 written during it at %0t",
+                           descriptors_accepted, $time));
+    note_progress(step);
+  endtask
+
+  // With ENABLE 1 written during the reset, desc_ready rises within the
+  // capture bound after E4.
+  task automatic check_ready_after_reset(input logic [15:0] value, input realtime written);
+    realtime deadline;
+    realtime ready_time;
+
+    while (core_high_edges < 4)
+      @(negedge clk);
+    deadline = core_reset_end_time + capture_bound();
+    ready_time = -1.0;
+    while (ready_time < 0.0 && $realtime < deadline + period_ns) begin
+      if (desc_ready || descriptors_accepted > 0)
+        ready_time = $realtime;
+      else
+        @(negedge clk);
+    end
+    if (ready_time < 0.0 || ready_time - 0.5 * period_ns > deadline)
+      bench_fail($sformatf("desc_ready still 0 at %0t, 8 ring_clk plus 9 clk cycles after E4, with CONFIG 0x%04h written during the core reset (rst_n low at %0.3f ns, CONFIG write at %0.3f ns, E4 at %0.3f ns)",
+                           $time, value, core_reset_start_time, written, core_reset_end_time));
+  endtask
+
+  // Snapshot after a core reset with ENABLE 0 in use
+  task automatic check_snapshot_after_reset(input logic [15:0] value);
+    realtime write_time;
+    realtime done_time;
+
+    snapshot(1'b0, write_time, done_time);
+    if (snap_config != value)
+      bench_fail($sformatf("ACTIVE_CONFIG 0x%04h after a core reset, expected 0x%04h written during it at %0t",
+                           snap_config, value, $time));
+    if (snap_status != 16'h0 || snap_products != 0 || snap_tiles != 0 || snap_dropped != 0 || snap_format != 0)
+      bench_fail($sformatf("STATUS 0x%04h PRODUCTS %0d TILES %0d DROPPED %0d FORMAT_ERRORS %0d after a core reset with ENABLE 0 at %0t",
+                           snap_status, snap_products, snap_tiles, snap_dropped, snap_format, $time));
+  endtask
+
+  task automatic test_config_during_reset();
+    logic [15:0] value;
+    realtime     written;
+
+    configure_streams(0, 0, 100);
+    for (int round = 0; round < 10; round++) begin
+      note_progress("CONFIG write during a core reset");
+      value = (round % 2 == 0) ? 16'h0000 : 16'h0002;
+      write_config(16'h0001);
+      wait_idle();
+      wait_handshakes_idle();
+      core_reset_with_config(-1, value, 100.0 + 100.0 * random_fraction(), 1'b0, written);
+      check_held_after_reset(400, value, written);
+      core_config = value;
+      check_snapshot_after_reset(value);
+      write_config(16'h0001);
+      check_counts(1'b0);
+    end
+  endtask
+
+  task automatic test_capture_across_reset();
+    logic [15:0] early;
+    logic [15:0] value;
+    realtime     written;
+
+    configure_streams(0, 0, 100);
+    for (int round = 0; round < 10; round++) begin
+      note_progress("capture open at a core reset");
+      early = (round % 2 == 0) ? 16'h0003 : 16'h0001;
+      value = (round % 4 < 2) ? 16'h0000 : 16'h0002;
+      write_config(16'h0001);
+      wait_idle();
+      wait_handshakes_idle();
+      core_reset_with_config(int'(early), value, 100.0 + 100.0 * random_fraction(), 1'b0, written);
+      check_held_after_reset(400, value, written);
+      core_config = value;
+      check_snapshot_after_reset(value);
+      write_config(16'h0001);
+      check_counts(1'b0);
+    end
+  endtask
+
+  // Odd rounds also leave a capture of ENABLE 0 open at the fall.
+  task automatic test_enable_during_reset();
+    logic [15:0] start;
+    logic [15:0] value;
+    realtime     written;
+    int          early;
+
+    configure_streams(0, 0, 100);
+    for (int round = 0; round < 8; round++) begin
+      note_progress("ENABLE written during a core reset");
+      start = (round % 4 < 2) ? 16'h0000 : 16'h0002;
+      value = (round % 4 == 1 || round % 4 == 2) ? 16'h0003 : 16'h0001;
+      early = (round % 2 == 1) ? int'(start) ^ 2 : -1;
+      write_config(start);
+      wait_idle();
+      wait_handshakes_idle();
+      core_reset_with_config(early, value, 100.0 + 100.0 * random_fraction(), 1'b1, written);
+      check_ready_after_reset(value, written);
+      core_config = value;
+      check_counts(1'b0);
+      if (snap_products != 1 || snap_tiles != 2)
+        bench_fail($sformatf("PRODUCTS %0d TILES %0d after a core reset with ENABLE written during it, expected 1 and 2 at %0t",
+                             snap_products, snap_tiles, $time));
+    end
+  endtask
+
+  // ===========================================================================
+  // Ring reset asserted on a ring_clk edge
+  // ===========================================================================
+  realtime clk_edge_time;
+  realtime ring_edge_time;
+
+  initial begin
+    clk_edge_time = 0.0;
+    ring_edge_time = 0.0;
+  end
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge ring_clk)
+    ring_edge_time = $realtime;
+
+  // First rising edge after a given time, counted from a known edge
+  function automatic realtime edge_after(input realtime known_edge, input real period, input realtime moment);
+    return known_edge + period * ($floor((moment - known_edge) / period + 1.0e-6) + 1.0);
+  endfunction
+
+  function automatic realtime ring_edge_after(input realtime moment);
+    return edge_after(ring_edge_time, RING_PERIOD_NS, moment);
+  endfunction
+
+  // Values that a capture leaves in the core when it starts at an edge from
+  // earliest to latest and ring_rst_n falls on reset_edge. A start up to the
+  // second edge after the fall still takes effect, a later one does not.
+  function automatic logic [3:0] capture_outcome(input realtime earliest, input realtime latest,
+                                                 input realtime reset_edge, input logic [15:0] started,
+                                                 input logic [15:0] stopped);
+    realtime    last_start;
+    logic [3:0] values;
+
+    last_start = reset_edge + 2.0 * RING_PERIOD_NS + 0.001;
+    values = '0;
+    if (earliest < last_start)
+      values[started[1:0]] = 1'b1;
+    if (latest > last_start)
+      values[stopped[1:0]] = 1'b1;
+    return values;
+  endfunction
+
+  function automatic string value_list(input logic [3:0] values);
+    string text;
+
+    text = "";
+    for (int value = 0; value < 4; value++) begin
+      if (values[value] && text != "")
+        text = {text, " or "};
+      if (values[value])
+        text = {text, $sformatf("0x%04h", value)};
+    end
+    return text;
+  endfunction
+
+  task automatic core_reset_from(input realtime start, input real low_ns, input real fall_phase,
+                                 input real rise_phase);
+    if (start > $realtime)
+      #(start - $realtime);
+    wait (rst_n);
+    @(posedge clk);
+    #(period_ns * fall_phase);
+    rst_n = 1'b0;
+    #(low_ns);
+    @(posedge clk);
+    #(period_ns * rise_phase);
+    rst_n = 1'b1;
+  endtask
+
+  // Ring reset in the time step of a ring_clk edge, with an optional core
+  // reset that overlaps it and ends after R4
+  task automatic ring_reset_on_edge(input realtime edge_time, input real ring_low, input logic overlap,
+                                    input real core_offset, input real core_low, input real fall_phase,
+                                    input real rise_phase);
+    fork
+      begin
+        if (edge_time - $realtime > 0.5 * RING_PERIOD_NS)
+          #(edge_time - $realtime - 0.5 * RING_PERIOD_NS);
+        @(posedge ring_clk);
+        ring_rst_n = 1'b0;
+        if (!same_time($realtime, edge_time))
+          bench_fail("bench: the ring reset missed its edge");
+        #(ring_low);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        if (overlap)
+          core_reset_from(edge_time + core_offset, core_low, fall_phase, rise_phase);
+      end
+    join
+  endtask
+
+  // Round names by kind
+  string edge_round_names [0:4];
+
+  initial
+    edge_round_names = '{"ring reset on a CONFIG write", "ring reset on a COMMAND",
+                         "ring reset on a COMMAND with CLEAR", "ring reset around a pending capture",
+                         "ring reset around the capture after a core reset"};
+
+  // Zero-delay simulation resolves ring_rst_n falling in the same time step
+  // as a ring_clk edge with the edge first. The synchronizer clears its first
+  // stages with nonblocking assignments, so the flops behind them still
+  // sample them high at that edge. The edge is then the last one before the
+  // fall, its packet or capture start takes effect, and the next two edges
+  // are served as well. Packets 1 and 2 of kinds 0 to 2 check those two
+  // edges, and packet 3 checks that the third is lost.
+  //
+  // The edge that starts the capture of kinds 3 and 4 is not seen at the
+  // ports, so these kinds move the reset edge by one ring_clk cycle per
+  // round, kind 3 from the edge that serves the second CONFIG write and kind
+  // 4 from the last edge before E4. Where the start edge may lie on either
+  // side of the second edge after the fall, both outcomes are accepted, and
+  // no other value. With overlap, a core reset overlaps the ring reset and
+  // ends after R4, after which the core's configuration must be CONFIG.
+  task automatic edge_reset_round(input int kind, input int offset, input logic overlap);
+    logic [15:0] choices [0:2];
+    logic [31:0] packet [0:3];
+    logic [15:0] held [$];
+    int          number [0:3];
+    logic [15:0] first_value;
+    logic [15:0] second_value;
+    logic [15:0] command;
+    logic [3:0]  allowed;
+    logic        clear_expected;
+    logic        was_held;
+    string       name;
+    realtime     first_edge;
+    realtime     edge_time;
+    realtime     earliest;
+    realtime     latest;
+    realtime     rise_time;
+    realtime     end_time;
+    realtime     write_time;
+    realtime     done_time;
+    real         ring_low;
+    real         core_offset;
+    real         core_low;
+    real         fall_phase;
+    real         rise_phase;
+    int          count;
+
+    name = edge_round_names[kind];
+    if (overlap)
+      name = {name, " with a core reset"};
+    note_progress(name);
+
+    // counts and STATUS to clear, with CONFIG 0x0001 in use
+    write_config(16'h0001);
+    random_product(random_below(3), 0, 0, 500, 500, 0);
+    send_unknown_descriptor(7);
+    wait_idle();
+    wait_handshakes_idle();
+
+    choices = '{16'h0000, 16'h0002, 16'h0003};
+    first_value = choices[random_below(3)];
+    second_value = (first_value == 16'h0003) ? 16'h0000 : first_value + 16'h0001;
+    ring_low = 2.0 * RING_PERIOD_NS + 0.51 + 8.5 * random_fraction();
+    core_offset = (kind == 4) ? 2.0 + 10.0 * random_fraction() : -12.0 + 24.0 * random_fraction();
+    core_low = 90.0 + 40.0 * random_fraction();
+    fall_phase = 0.1 + 0.75 * random_fraction();
+    rise_phase = 0.2 + 0.6 * random_fraction();
+    held = '{16'h0001};
+    allowed = 4'b0010;
+    clear_expected = 1'b0;
+    count = 4;
+
+    case (kind)
+      0: begin
+        packet = '{{2'b01, 6'd0, 8'h01, first_value}, {2'b01, 6'd0, 8'h02, 16'h0003},
+                   {2'b00, 6'd0, 8'h00, 16'h0000}, {2'b01, 6'd0, 8'h01, second_value}};
+        held.push_back(first_value);
+        allowed = 4'b0001 << first_value[1:0];
+        clear_expected = 1'b1;
+      end
+      1: begin
+        packet = '{{2'b01, 6'd0, 8'h02, 16'h0001}, {2'b00, 6'd0, 8'h01, 16'h0000},
+                   {2'b01, 6'd0, 8'h01, first_value}, {2'b01, 6'd0, 8'h02, 16'h0003}};
+        held.push_back(first_value);
+        allowed = 4'b0001 << first_value[1:0];
+      end
+      2: begin
+        command = 16'(2 + random_below(2));
+        packet = '{{2'b01, 6'd0, 8'h02, command}, {2'b00, 6'd0, 8'h01, 16'h0000},
+                   {2'b00, 6'd0, 8'h00, 16'h0000}, {2'b01, 6'd0, 8'h01, first_value}};
+        clear_expected = 1'b1;
+      end
+      3: begin
+        packet = '{{2'b01, 6'd0, 8'h01, first_value}, {2'b01, 6'd0, 8'h01, second_value},
+                   {2'b00, 6'd0, 8'h00, 16'h0000}, {2'b00, 6'd0, 8'h00, 16'h0000}};
+        held.push_back(first_value);
+        held.push_back(second_value);
+        count = 2;
+      end
+      default: begin
+        first_value = (first_value == 16'h0000) ? 16'h0003 : first_value;
+        write_config(first_value);
+        wait_handshakes_idle();
+        held.push_back(first_value);
+        count = 0;
+      end
+    endcase
+
+    // stimulus up to the edge, and the resets
+    if (kind <= 3) begin
+      @(negedge ring_clk);
+      if (!u_ring_master.queue_empty())
+        bench_fail("bench: ring packets still queued before an edge-coincident reset");
+      for (int index = 0; index < count; index++)
+        number[index] = u_ring_master.send(packet[index]);
+      first_edge = $realtime + 1.5 * RING_PERIOD_NS;
+      edge_time = first_edge;
+    end
+    if (kind == 3) begin
+      edge_time = first_edge + (1 + offset) * RING_PERIOD_NS;
+
+      // The acknowledge of the first capture crosses to ring_clk twice, in
+      // two edges each or three if its synchronizer resolves late, so the
+      // pending capture starts five to seven edges after the second write.
+      earliest = first_edge + 6.0 * RING_PERIOD_NS;
+      latest = first_edge + 8.0 * RING_PERIOD_NS;
+    end else if (kind == 4) begin
+      // The core reset is planned ahead, so that the sweep can start at the
+      // last ring_clk edge before E4, which is past by the time E4 is seen.
+      @(posedge clk);
+      #(period_ns * (0.1 + 0.75 * random_fraction()));
+      rst_n = 1'b0;
+      rise_time = $realtime + 4.0 * RING_PERIOD_NS + 0.01;
+      end_time = edge_after(clk_edge_time, period_ns, rise_time) + 3.0 * period_ns;
+      first_edge = ring_edge_after(end_time) - RING_PERIOD_NS;
+      edge_time = first_edge + offset * RING_PERIOD_NS;
+      if (edge_time < end_time)
+        core_offset = core_offset + end_time - edge_time;
+
+      // The need is raised at E5, and the capture starts on the third ring_clk
+      // edge after it, or the fourth if a synchronizer resolves late. An edge
+      // in the time step of E5 may count as after it.
+      earliest = ring_edge_after(end_time + period_ns - 0.001) + 2.0 * RING_PERIOD_NS;
+      latest = ring_edge_after(end_time + period_ns) + 3.0 * RING_PERIOD_NS;
+    end
+    fork
+      ring_reset_on_edge(edge_time, ring_low, overlap, core_offset, core_low, fall_phase, rise_phase);
+      begin
+        if (kind == 4) begin
+          #(rise_time - $realtime);
+          rst_n = 1'b1;
+          wait (core_high_edges >= 4);
+          if (!same_time(core_reset_end_time, end_time))
+            bench_fail($sformatf("bench: E4 at %0.3f ns, planned at %0.3f ns", core_reset_end_time, end_time));
+        end
+      end
+    join
+    wait_core_reset_end();
+    wait_ring_reset_end();
+
+    // packets around the edge
+    if (count > 0)
+      u_ring_master.wait_response(number[count - 1]);
+    if (kind <= 2) begin
+      for (int index = 0; index < count; index++)
+        if (u_ring_master.response_served[number[index] % u_ring_master.HISTORY] != (index < 3))
+          bench_fail($sformatf("bench: packet %0d around an edge-coincident ring reset served %0d", index,
+                               u_ring_master.response_served[number[index] % u_ring_master.HISTORY]));
+    end else if (kind == 3) begin
+      for (int index = 0; index < count; index++)
+        if (!u_ring_master.response_served[number[index] % u_ring_master.HISTORY] ||
+            !same_time(u_ring_master.response_time[number[index] % u_ring_master.HISTORY],
+                       first_edge + index * RING_PERIOD_NS))
+          bench_fail($sformatf("bench: CONFIG write %0d before a pending capture not served when planned", index));
+    end
+    if (clear_expected) begin
+      products_base = u_scoreboard.products_done;
+      tiles_base = tiles_completed;
+      dropped_base = dropped_total;
+      format_base = format_total;
+      status_bits = 4'h0;
+    end
+
+    // configuration in use
+    if (overlap) begin
+      core_config = u_ring_master.config_value;
+      allowed = 4'b0001 << core_config[1:0];
+      check_capture_after_reset();
+    end else if (kind == 3) begin
+      allowed = capture_outcome(earliest, latest, edge_time, second_value, first_value);
+    end else if (kind == 4) begin
+      allowed = capture_outcome(earliest, latest, edge_time, first_value, u_ring_master.config_value);
+    end
+    wait_handshakes_idle();
+    check_ring_cleared();
+    snapshot(1'b0, write_time, done_time);
+    was_held = 1'b0;
+    foreach (held[index])
+      was_held = was_held || snap_config == held[index];
+    if (!was_held)
+      bench_fail($sformatf("ACTIVE_CONFIG 0x%04h is no value that CONFIG held (%s, ring_rst_n low at %0.3f ns) at %0t",
+                           snap_config, name, edge_time, $time));
+    if (snap_config[15:2] != 14'h0 || !allowed[snap_config[1:0]])
+      bench_fail($sformatf("ACTIVE_CONFIG 0x%04h, expected %s (%s, offset %0d, ring_rst_n low at %0.3f ns, rst_n low at %0.3f ns, E4 at %0.3f ns) at %0t",
+                           snap_config, value_list(allowed), name, offset, edge_time, core_reset_start_time,
+                           core_reset_end_time, $time));
+    core_config = snap_config;
+    restore_enable(name);
+    check_counts(1'b0);
+  endtask
+
+  // Reset edges of a sweep, enough to pass the landing of the capture
+  localparam int SWEEP_EDGES = 12;
+
+  task automatic test_ring_reset_on_edge();
+    configure_streams(10, 10, 90);
+    for (int overlap = 0; overlap < 2; overlap++) begin
+      for (int kind = 0; kind < 3; kind++)
+        edge_reset_round(kind, 0, overlap == 1);
+      for (int offset = 0; offset < SWEEP_EDGES; offset++)
+        edge_reset_round(3, offset, overlap == 1);
+    end
+    write_config(16'h0001);
+  endtask
+
+  task automatic test_ring_reset_on_need();
+    configure_streams(10, 10, 90);
+    for (int overlap = 0; overlap < 2; overlap++)
+      for (int offset = 0; offset < SWEEP_EDGES; offset++)
+        edge_reset_round(4, offset, overlap == 1);
     write_config(16'h0001);
   endtask
 
@@ -2213,18 +2839,23 @@ module sge_tb;
 
     start_up();
     case (test_name)
-      "workload":     test_workload();
-      "directed":     test_directed();
-      "stalls":       test_stalls();
-      "special":      test_special();
-      "zero_sums":    test_zero_sums();
-      "errors":       test_errors();
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "both_resets":  test_both_resets();
-      "ring_config":  test_ring_config();
-      "drift":        test_drift();
-      default:        bench_fail($sformatf("unknown test %s", test_name));
+      "workload":             test_workload();
+      "directed":             test_directed();
+      "stalls":               test_stalls();
+      "special":              test_special();
+      "zero_sums":            test_zero_sums();
+      "errors":               test_errors();
+      "core_reset":           test_core_reset();
+      "ring_reset":           test_ring_reset();
+      "both_resets":          test_both_resets();
+      "ring_config":          test_ring_config();
+      "config_during_reset":  test_config_during_reset();
+      "capture_across_reset": test_capture_across_reset();
+      "enable_during_reset":  test_enable_during_reset();
+      "ring_reset_on_edge":   test_ring_reset_on_edge();
+      "ring_reset_on_need":   test_ring_reset_on_need();
+      "drift":                test_drift();
+      default:                bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
     note_progress("final check");

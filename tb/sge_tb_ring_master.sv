@@ -25,6 +25,7 @@ module sge_tb_ring_master
 
   logic [31:0] response_data [0:HISTORY-1];
   logic        response_lost [0:HISTORY-1];
+  logic        response_served [0:HISTORY-1];
   realtime     response_time [0:HISTORY-1];
 
   logic [31:0] flight_expected;
@@ -35,8 +36,11 @@ module sge_tb_ring_master
   int          packets_queued;
   int          responses;
   int          high_edges;
+  int          fall_edges;
   logic [15:0] config_value;
   realtime     reset_end_time;
+  realtime     fall_time;
+  realtime     rise_time;
 
   initial begin
     ring_in_data = '0;
@@ -49,8 +53,11 @@ module sge_tb_ring_master
     packets_queued = 0;
     responses = 0;
     high_edges = 0;
+    fall_edges = 1000;
     config_value = 16'h0001;
     reset_end_time = 0.0;
+    fall_time = -1.0;
+    rise_time = -1.0;
   end
 
   // ---------------------------------------------------------------------------
@@ -64,6 +71,10 @@ module sge_tb_ring_master
 
   function automatic int send_access(input logic write, input logic [7:0] address, input logic [15:0] data);
     send_access = send({1'b0, write, 6'd0, address, data});
+  endfunction
+
+  function automatic logic queue_empty();
+    return send_queue.size() == 0;
   endfunction
 
   task automatic wait_response(input int number);
@@ -94,31 +105,53 @@ module sge_tb_ring_master
   // ---------------------------------------------------------------------------
   // Send and predict
   // ---------------------------------------------------------------------------
-  // Packets taken while the ring is in reset and at R1 to R4 are lost.
+  // The node's own reset follows ring_rst_n by two ring_clk edges, so packets
+  // taken at the first two edges after the fall are still served, though
+  // ring_out_valid hides them. From the third edge up to R4 they are lost and
+  // CONFIG is held at 0x0001.
+  always @(negedge ring_rst_n) begin
+    fall_time = $realtime;
+    fall_edges = 0;
+  end
+
+  always @(posedge ring_rst_n)
+    rise_time = $realtime;
+
+  // The level at an edge is taken from the recorded times, not from
+  // ring_rst_n itself, so an assertion in the same time step as an edge
+  // counts as coming after that edge whichever process runs first. The
+  // node's synchronizer resolves it in the same order.
   always @(posedge ring_clk) begin
     logic        taken;
     logic [31:0] packet;
     logic [31:0] expected;
     logic [31:0] mask;
-    logic        lost;
+    logic        low;
+    logic        served;
 
     taken = ring_in_valid;
     packet = ring_in_data;
 
-    if (!ring_rst_n) begin
+    low = fall_time >= 0.0 && fall_time < $realtime && !(rise_time > fall_time && rise_time < $realtime);
+    if (low) begin
       high_edges = 0;
-      config_value = 16'h0001;
+      if (fall_edges < 1000)
+        fall_edges = fall_edges + 1;
+      served = fall_edges <= 2;
     end else begin
       if (high_edges == 3)
         reset_end_time = $realtime;
       if (high_edges < 1000)
         high_edges = high_edges + 1;
+      served = high_edges > 4;
     end
-    lost = !ring_rst_n || high_edges <= 4;
+    if (low ? fall_edges >= 3 : high_edges <= 4)
+      config_value = 16'h0001;
 
     flight_valid <= 1'b0;
     if (taken) begin
       response_time[packets_taken % HISTORY] = $realtime;
+      response_served[packets_taken % HISTORY] = served;
       expected = packet;
       mask = '1;
       if (!packet[31] && packet[29:24] != 6'd0) begin
@@ -126,7 +159,7 @@ module sge_tb_ring_master
       end else if (!packet[31]) begin
         expected[31] = 1'b1;
         if (packet[30]) begin
-          if (!lost && packet[23:16] == 8'h01)
+          if (served && packet[23:16] == 8'h01)
             config_value = packet[15:0] & 16'h0003;
         end else begin
           case (packet[23:16])
@@ -141,7 +174,9 @@ module sge_tb_ring_master
         end
       end
 
-      if (lost) begin
+      // ring_out_valid stays 0 up to R4, even where ring_rst_n rises before
+      // the packet would leave.
+      if (!served || low) begin
         response_lost[packets_taken % HISTORY] = 1'b1;
         response_data[packets_taken % HISTORY] = '0;
         responses = responses + 1;
