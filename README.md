@@ -14,11 +14,13 @@ ring node and the reset gating (interface specification, sections 7.3 and
 8): every flop of a domain now takes its reset on one clocked edge, with the
 asynchronous active signal gating only the output handshakes, and the
 capture that the end of a core reset starts takes CONFIG as it stands at E4
-or later. The testbench passes on this RTL, with five new runs, of which four
-fail on the RTL before it, as does the changed ring reset run. Its layout run, `make signoff` from an empty build
-(started at commit `604be15`), had not reached the routed block when this
-README was written, so the current RTL has no layout or sign-off figure
-yet. Every layout and sign-off figure below is of the RTL before commit
+or later. The testbench passes on this RTL, with five new runs, of which
+four fail on the RTL before it, as does the changed ring reset run. Its
+layout run (run reset-capture, `make signoff` from an empty build
+at commit `604be15`) was in the detailed router's iteration 6 when this
+README was written, with 65 violations left after iteration 5 (about 3 h at
+12 threads), so the current RTL has no routed block, timing ECO or sign-off
+figure yet. Every layout and sign-off figure below is of the RTL before commit
 `e96d5dd`.
 
 For that RTL, run eco-incremental took the routed block of a rebuild
@@ -108,12 +110,10 @@ Closed:
 Open (the sign-off command's misses are listed in `signoff/pending`, which
 now holds no row):
 
-- Layout and whole sign-off run of the current RTL (commit `604be15` and
-  later): `make signoff` had not reached the routed block when this README
-  was written. On the machine used, a rebuild took 6 h 8 min to the routed
-  block (commit `c497823`, 5 h 25 min in the detailed router), so the run
-  ends in a later session; each stage is keyed by the content of its inputs,
-  and a later run restarts from the last stage that finished. The layout
+- Layout and whole sign-off run of the current RTL: run reset-capture was
+  still in detailed routing when this README was written (runs/reset-capture).
+  Each stage is keyed by the content of its inputs, so a later `make signoff`
+  restarts from the last stage that finished in the build folder. The layout
   figures above are of the earlier RTL.
 - SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` is written
   by the first whole run that passes (`make signoff SIGNOFF_FLAGS=--record`).
