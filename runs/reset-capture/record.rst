@@ -13,9 +13,11 @@ Run reset-capture
 at commit ``604be15``, the first layout of the RTL whose ring node and reset
 gating commits ``e96d5dd`` and ``604be15`` changed (interface specification,
 sections 7.3 and 8). Every stage before the routing ECO is unchanged from
-run release-1.0. The run had not finished when this record was written: it
-was in the detailed router's iteration 6. No timing ECO, final database,
-target check or sign-off run exists for it yet.
+run release-1.0. The run had not finished when this record was written: the
+routed block was complete and the threshold-voltage swaps were running on
+it. A second copy of the routed block was taken through ``ECO=vt`` in a
+clone of the same commit, for a first sign-off run; it too was in the swaps.
+No final database, target check or sign-off run exists for this RTL yet.
 
 2 Synthesis to global route
 ===========================
@@ -46,8 +48,8 @@ the scan flush of all 16 chains and the four-state reset simulation.
 3 Detailed routing
 ==================
 
-The router's counts at the end of each iteration (12 threads, peak
-41.3 GB so far)::
+The router converged to 0 violations after iteration 6, in 3 h 24 min at
+12 threads with a peak of 46.5 GB (``5_2_route.log``)::
 
     [INFO DRT-0199]   Number of violations = 37464.
     [INFO DRT-0199]   Number of violations = 4942.
@@ -55,9 +57,35 @@ The router's counts at the end of each iteration (12 threads, peak
     [INFO DRT-0199]   Number of violations = 326.
     [INFO DRT-0199]   Number of violations = 123.
     [INFO DRT-0199]   Number of violations = 65.
+    [INFO DRT-0199]   Number of violations = 0.
 
-Iterations 0 to 5 took about 3 h of wall time (read from the session's
-clock: the router started at 19:11 and ended iteration 5 at about 22:10).
-Release-1.0's router on the same stages of the earlier RTL left 153, 17
-and 0 after iterations 3 to 5, so this one converges more slowly in its
-last iterations; its iteration 6 was running when this record was written.
+Release-1.0's router on the same stages of the earlier RTL left 153, 17 and
+0 after iterations 3 to 5 (2 h 9 min), so this one needed one more
+iteration.
+
+4 Routed timing
+===============
+
+The swaps' first view of the routed block with its extracted wires
+(``5_4_swaps_eco_vt.log``)::
+
+    == routed, before the ECO
+    slow   setup WNS     15.29 ps  TNS         0.00 ps  hold WNS     -1.63 ps  TNS        -1.68 ps
+    fast   setup WNS    265.95 ps  TNS         0.00 ps  hold WNS    -14.36 ps  TNS     -2012.98 ps
+    max slew violations 3  max capacitance violations 0
+    eco: round 0, 538 endpoints under the hold margin
+    eco: round 1, 106 endpoints under the hold margin
+    eco: round 2, 55 endpoints under the hold margin
+
+Setup at the slow corner is 8.3 ps better than release-1.0's routed block
+(+6.95 ps), and hold at the fast corner is of the same order (-15.70 ps
+there). The swaps then tried the clock leaves and had reached about 40
+endpoints under the hold margin when this record was written; the endpoints
+that they leave are the routing ECO's work (``ECO=route``, the default).
+
+5 Picture
+=========
+
+``layout.png`` is the routed block (``5_route.odb``), drawn by
+``scripts/layout_picture.tcl`` with ``PICTURE_ROUTING=1`` and reduced to
+600 pixels and 64 colours with ImageMagick's ``convert``.

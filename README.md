@@ -16,11 +16,11 @@ asynchronous active signal gating only the output handshakes, and the
 capture that the end of a core reset starts takes CONFIG as it stands at E4
 or later. The testbench passes on this RTL, with five new runs, of which
 four fail on the RTL before it, as does the changed ring reset run. Its
-layout run (run reset-capture, `make signoff` from an empty build
-at commit `604be15`) was in the detailed router's iteration 6 when this
-README was written, with 65 violations left after iteration 5 (about 3 h at
-12 threads), so the current RTL has no routed block, timing ECO or sign-off
-figure yet. Every layout and sign-off figure below is of the RTL before commit
+layout run (run reset-capture, `make signoff` from an empty build at commit
+`604be15`) routed to 0 violations (iteration 6, 3 h 24 min at 12 threads)
+and read setup +15.3 ps at the slow corner and hold -14.4 ps at the fast one
+before its timing ECO, which was running when this README was written, so
+the current RTL has no final database or sign-off figure yet. Every layout and sign-off figure below is of the RTL before commit
 `e96d5dd`.
 
 For that RTL, run eco-incremental took the routed block of a rebuild
@@ -110,8 +110,9 @@ Closed:
 Open (the sign-off command's misses are listed in `signoff/pending`, which
 now holds no row):
 
-- Layout and whole sign-off run of the current RTL: run reset-capture was
-  still in detailed routing when this README was written (runs/reset-capture).
+- Timing ECO, targets and whole sign-off run of the current RTL: run
+  reset-capture was in the swaps on its routed block when this README was
+  written (runs/reset-capture).
   Each stage is keyed by the content of its inputs, so a later `make signoff`
   restarts from the last stage that finished in the build folder. The layout
   figures above are of the earlier RTL.
