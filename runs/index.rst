@@ -36,7 +36,7 @@ first iteration with the router violations shown).
    release-1.0      ECO by swaps    +0.007     0.000      -0.0067     0         0 (i)       16,818
    eco-route        routing ECO     +0.007     0.000      0.0000      0         21 (j)      16,819
    eco-incremental  routing ECO     +0.007     0.000      0.0000      0         0 (k)       not kept
-   reset-capture    detailed route  +0.015     0.000      -0.0144     0         0 (l)       not read
+   reset-capture    ECO by swaps    +0.022     0.000      -0.0046     0         0 (l)       16,745
    ===============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -91,8 +91,10 @@ sign-off run passed routing, drc and lvs and met setup, hold (0.0 ps at FF)
 and slew (318.9 ps at SS); slack and electrical failed only on their stale
 pending rows. The build folder was not kept.
 (l) is the first layout of the RTL with the mended ring node and reset
-gating (commit ``604be15``, run reset-capture): the router converged after
-iteration 6, and the timing beside it is the swaps' first view of the
-routed block with extracted wires (setup at the slow corner, hold at the
-fast one, before any swap); the run was in the swaps when its record was
-written.
+gating (``make signoff`` from an empty build at commit ``4e0876a``, whose
+RTL and flow equal those of ``604be15``, run reset-capture): the router
+converged after iteration 6, and the threshold-voltage swaps (``ECO=vt``)
+followed. The timing beside it is that of the
+whole sign-off run (setup at SS in func, hold at FF): it passed routing, drc,
+lvs and clocks, and left hold at FF (24 endpoints, 4.6 ps at most) and slew
+at SS (3 pins, 330.7 ps at most) open.

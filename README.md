@@ -7,66 +7,57 @@ passes, reading one operand in transposed order in each gradient pass. The
 block `sge` is closed flat on ASAP7 at 850 MHz with eight `fakeram_256x64`
 operand banks and two `fakeregfile_64x64` transpose macros.
 
-![Routed block of the RTL before commit e96d5dd, run release-1.0](runs/release/layout.png)
+![Final block of run reset-capture (ECO=vt)](runs/reset-capture/layout.png)
 
 The block is **not signed off**. Commits `e96d5dd` and `604be15` changed the
 ring node and the reset gating (interface specification, sections 7.3 and
-8): every flop of a domain now takes its reset on one clocked edge, with the
+8): every flop of a domain takes its reset on one clocked edge, with the
 asynchronous active signal gating only the output handshakes, and the
 capture that the end of a core reset starts takes CONFIG as it stands at E4
-or later. The testbench passes on this RTL, with five new runs, of which
-four fail on the RTL before it, as does the changed ring reset run. Its
-layout run (run reset-capture, `make signoff` from an empty build at commit
-`604be15`) routed to 0 violations (iteration 6, 3 h 24 min at 12 threads)
-and read setup +15.3 ps at the slow corner and hold -14.4 ps at the fast one
-before its timing ECO, which was running when this README was written, so
-the current RTL has no final database or sign-off figure yet. Every layout and sign-off figure below is of the RTL before commit
-`e96d5dd`.
+or later. The testbench passes on this RTL, with five runs of which four
+fail on the RTL before it, as does the changed ring reset run.
 
-For that RTL, run eco-incremental took the routed block of a rebuild
-(commit `c497823`) through the routing ECO in mode incremental, with the
-non-default rules taken off and the scan enable net that DRT-1231 named
-routed again (the flow change that commit `e96d5dd` carries; runs/closure,
-section 16). The router converged in 4 iterations (39 min), and the whole
-sign-off run passed routing, drc, lvs, clocks, ir, power, gatesim, rtl and
-the other checks but slack, electrical and record, and met setup (+6.9 ps at
-SS), hold (0.0 ps at FF) and slew (318.9 ps at SS). Slack and electrical
-failed only on the pending rows of the earlier build, under which nothing
-failed, and record because `runs/signoff.csv` is not written. The build
-folder of that run was not kept, so it has no record file, picture or
-excerpt. Release 1.0 (run release-1.0, `make signoff` at commit `b53e0f9`
-with the swaps alone) missed hold at FF by 6.7 ps and slew at SS by 2.5 ps.
+Run reset-capture laid this RTL out from an empty build (`make signoff` at
+commit `4e0876a`, whose RTL, constraints and flow equal those of `604be15`),
+routed it to 0 violations (iteration 6, 3 h 37 min at 12 threads) and took
+it through the threshold-voltage swaps (`ECO=vt`), the final stage, `make
+targets` and the whole sign-off run. Its sign-off run ended `SIGNOFF OPEN sge (not signed off): 25 passed;
+open: slack, electrical` (runs/reset-capture): it met setup (+21.9 ps at SS),
+clocks, routing, drc, lvs, ir, power, gatesim and rtl, and missed hold at FF
+by 4.6 ps at 24 endpoints and slew at SS at 3 pins (330.7 ps at worst), the
+two rows of `signoff/pending`. The routing ECO
+(`ECO=route`, the default of `make final`), which mended hold in the
+earlier RTL's run eco-incremental, has not run on this RTL.
 
 ## Targets and results
 
 Bench figures come from the RTL and bench of this commit (`make test`).
-Layout and sign-off figures are of the RTL before commit `e96d5dd`, from
-run release-1.0 (`make signoff` at commit `b53e0f9`, sign-off run
-`build/signoff/full`) or run eco-incremental (routing ECO, runs/closure,
-section 16) where named. Figures that rest on the typical-only abstract
-SRAM views, power and IR drop among them, are estimates.
+Layout and sign-off figures come from run reset-capture (`make signoff` at
+commit `4e0876a` with `ECO=vt`, sign-off run `build/signoff/full`, runs/reset-capture)
+on this RTL. Figures that rest on the typical-only abstract SRAM views,
+power and IR drop among them, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +6.9 ps, TT +182.9 ps, FF +225.1 ps | eco-incremental |
-| Hold, 8 ps | >= 0 | SS +8.0 ps, TT +4.8 ps, FF 0.0 ps (met); release-1.0 with the swaps alone: FF -6.7 ps (7 of 38,692 endpoints) | eco-incremental |
-| Clock pin slew at TT | <= 60 ps | 48.7 ps, 0 of 18,799 pins over | release-1.0 |
-| Signal slew at SS | <= 320 ps | 318.9 ps at worst, met; release-1.0: 2 pins over, 322.5 and 321.5 ps | eco-incremental |
-| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 37.4 ps (sign-off `clocks`); own check at most 17.1 ps | release-1.0 |
-| Ring clock | 10 ns | met | release-1.0 |
+| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +21.9 ps, TT +187.5 ps, FF +269.7 ps | reset-capture |
+| Hold, 8 ps | >= 0 | SS +9.2 ps, TT +5.0 ps met; FF -4.6 ps at 24 of 38,695 endpoints (45.3 ps in all), open | reset-capture |
+| Clock pin slew at TT | <= 60 ps | 53.8 ps, 0 of 18,801 pins over | reset-capture |
+| Signal slew at SS | <= 320 ps | 3 pins over at SS (330.7 and 322.8 ps at worst), open; TT 290.1 ps and FF 302.3 ps at worst | reset-capture |
+| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 45.4 ps (sign-off `clocks`); own check at most 15.1 ps | reset-capture |
+| Ring clock | 10 ns | met (ring_clk items of `slack` and `clocks`) | reset-capture |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
-| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max); routed setup slack of the three read cycles +871.0, +759.5 and +671.6 ps at SS | `make opbuf`, `flow/report_paths.tcl` on release-1.0 |
+| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) in `make opbuf`; routed setup slack of the three read cycles +871.0, +759.5 and +671.6 ps at SS on the earlier RTL | `make opbuf`, `flow/report_paths.tcl` on release-1.0 |
 | Outline | 1.2:1, fixed at RTL freeze; die at most 40,292.2 um2 | core 215.136 x 179.280 um, die 219.456 x 183.600 um (40,292.1 um2) | `flow/floorplan.py`, sign-off `goals` |
-| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.73% | `scripts/check_floorplan.py`, release-1.0 |
-| SLVT share of cells | <= 28% | 14.88% | `scripts/vt_share.py`, eco-incremental |
+| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.63% | `scripts/check_floorplan.py`, reset-capture |
+| SLVT share of cells | <= 28% | 14.94% of 121,632 cells | `scripts/vt_share.py`, reset-capture |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7, 0 nets above M7 | sign-off `routing` |
-| Global route overflow | 0 | 0 after 2 extra iterations, 1,014,867 um | release-1.0 |
-| Detailed-routing violations | 0 | 0 after iteration 5 (2 h 9 min at 12 threads, 45.4 GB); routing ECO 0 after iteration 3 | release-1.0, eco-incremental |
-| DRC and LVS | clean | pass (sign-off `drc`, `lvs`) | release-1.0, eco-incremental |
-| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.37% (14.9 mV), VSS 2.02% (12.7 mV) | release-1.0 |
-| Power at SS, sustained workload (estimate) | | 96.43 mW | release-1.0 |
-| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets` in release-1.0 and eco-incremental |
-| Synthesized cells | ceiling 1.5 x 96,000 | 113,581 (sign-off `size`) | release-1.0 |
+| Global route overflow | 0 | 0 after 1 extra iteration, 1,004,705 um | reset-capture |
+| Detailed-routing violations | 0 | 0 after iteration 6 (3 h 37 min at 12 threads, 45.1 GB) | reset-capture |
+| DRC and LVS | clean | pass (sign-off `drc`, `lvs`, `routing`: 0 opens, 0 shorts) | reset-capture |
+| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.52% (15.9 mV), VSS 2.00% (12.6 mV) | reset-capture |
+| Power at SS, sustained workload (estimate) | | 96.41 mW | reset-capture |
+| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets`, reset-capture |
+| Synthesized cells | ceiling 1.5 x 96,000 | 113,277 (sign-off `size`) | reset-capture |
 
 ## Status
 
@@ -94,8 +85,8 @@ Closed:
   each picker's select tree reduces within its window row, and the router
   reaches 0 violations.
 - Power grid with M6 and M7 straps over the macros and M8 and M9 at 5.4 um
-  (runs/power-grid, specification section 9): routed IR drop 2.37% and 2.02%
-  against 3% in run release-1.0 (estimates).
+  (runs/power-grid, specification section 9): routed IR drop 2.52% and 2.00%
+  against 3% in run reset-capture (estimates).
 - Hand-off views (`make views`), written from the final database of run
   release-1.0, one session a corner; each Liberty view matches the block
   without its derates (runs/views).
@@ -107,22 +98,32 @@ Closed:
   `scripts/held_wires.py`), then the swaps again (runs/closure, sections 5
   to 16).
 
-Open (the sign-off command's misses are listed in `signoff/pending`, which
-now holds no row):
+Open (the sign-off command's misses are listed in `signoff/pending`, one row
+an item group, with its figure):
 
-- Timing ECO, targets and whole sign-off run of the current RTL: run
-  reset-capture was in the swaps on its routed block when this README was
-  written (runs/reset-capture).
-  Each stage is keyed by the content of its inputs, so a later `make signoff`
-  restarts from the last stage that finished in the build folder. The layout
-  figures above are of the earlier RTL.
-- SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` is written
-  by the first whole run that passes (`make signoff SIGNOFF_FLAGS=--record`).
-- The standalone SDCs of the hand-off views were read back only for the
-  first-signoff views, and the views carry no OCV derate and no shift-mode
-  model (runs/views).
+- Hold at FF (`sge:slack:hold/*/FF`): -4.6 ps at 24 of 38,695 endpoints in
+  run reset-capture, which the swaps left; they need the routed hold cells
+  of the routing ECO.
+- Slew at SS (`sge:electrical:slew/*/SS`): 3 pins over 320 ps (330.7 ps at
+  worst) in run reset-capture; they need a stronger or split driver, with
+  routing.
+- Routing ECO of the current RTL (`ECO=route`, the default of `make final`):
+  its first stage ran in run reset-capture, and the rest has not run. Each
+  stage is keyed by the content of its inputs, so a later `make signoff`
+  restarts from the last stage that finished in the build folder.
+- SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` holds the
+  main figures of run reset-capture (`SIGNOFF_FLAGS=--record`), against
+  which the sign-off command's `record` check compares later runs.
+- Hand-off views: `make views` has not run on this RTL; the views in
+  runs/views are of release-1.0. Their standalone SDCs were read back only
+  for the first-signoff views, and the views carry no OCV derate and no
+  shift-mode model (runs/views).
 - The synthesized size is about 2.4 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
+- Scripts of earlier layouts that a new layout does not need stay in their
+  run folders, outside the build and CI:
+  `runs/first-signoff/rename_scan_buffers.tcl` runs on the final database
+  of the flow at commit `58eeec2`.
 
 ## Releases
 
