@@ -21,8 +21,8 @@ Run reset-capture laid this RTL out from an empty build (`make signoff` at
 commit `4e0876a`, whose RTL, constraints and flow equal those of `604be15`),
 routed it to 0 violations (iteration 6, 3 h 37 min at 12 threads) and took
 it through the threshold-voltage swaps (`ECO=vt`), the final stage, `make
-targets` and the whole sign-off run. Its sign-off run ended `SIGNOFF OPEN sge (not signed off): 25 passed;
-open: slack, electrical` (runs/reset-capture): it met setup (+21.9 ps at SS),
+targets` and the whole sign-off run, which ended `SIGNOFF OPEN sge (not
+signed off): 25 passed; open: slack, electrical` (runs/reset-capture): it met setup (+21.9 ps at SS),
 clocks, routing, drc, lvs, ir, power, gatesim and rtl, and missed hold at FF
 by 4.6 ps at 24 endpoints and slew at SS at 3 pins (330.7 ps at worst), the
 two rows of `signoff/pending`. The routing ECO
@@ -32,9 +32,10 @@ earlier RTL's run eco-incremental, has not run on this RTL.
 ## Targets and results
 
 Bench figures come from the RTL and bench of this commit (`make test`).
-Layout and sign-off figures come from run reset-capture (`make signoff` at
-commit `4e0876a` with `ECO=vt`, sign-off run `build/signoff/full`, runs/reset-capture)
-on this RTL. Figures that rest on the typical-only abstract SRAM views,
+Layout and sign-off figures come from run reset-capture on this RTL: the
+stages of `make signoff ECO=vt` at commit `4e0876a`, with the targets and the
+sign-off run (`build/signoff/full`) side by side (runs/reset-capture,
+section 1). Figures that rest on the typical-only abstract SRAM views,
 power and IR drop among them, are estimates.
 
 | Target | Limit | Measured | Run |
