@@ -170,7 +170,8 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key | $(RESULTS)/5_1_grt.odb
 # wire signature of its result must equal that of its input. ECO=route, the
 # default, runs the swaps on the routed database (5_4_swaps.odb), then
 # flow/eco.tcl on their result, which strengthens clock buffers and slew
-# drivers, slows input buffers and puts hold cells in front of the endpoints
+# drivers (or buffers a slow net whose driver is not a buffer), slows input
+# buffers and puts hold cells in front of the endpoints
 # that the swaps left (5_4_eco.odb, with the changed nets unrouted), then
 # flow/eco_route.tcl, which routes the changed nets while every other net
 # keeps its wire (5_5_eco_route.odb; scripts/held_wires.py compares the wires
@@ -226,13 +227,15 @@ $(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
 	# (flow/eco_route_check.tcl). Modes held and incremental start another
 	# attempt while the last one leaves the retry file (nets released for
 	# routing); the scripts bound the attempts by ECO_HELD_ATTEMPTS and
-	# ECO_ROUTE_ATTEMPTS
+	# ECO_ROUTE_ATTEMPTS. A routed database that its check rejects is kept
+	# as 5_5_eco_route.attemptN.odb for inspection.
+	rm -f $(RESULTS)/5_5_eco_route.attempt*.odb
 	for attempt in 1 2 3 4 5 6 7 8 9; do \
 	  SGE_ECO_ROUTE_ATTEMPT=$$attempt SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
 	  SGE_ECO_ROUTE_ATTEMPT=$$attempt \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_eco_route_check && break; \
-	  rm -f $@; \
+	  [ ! -f $@ ] || mv $@ $(RESULTS)/5_5_eco_route.attempt$$attempt.odb; \
 	  cp $(LOGS)/5_5_eco_route.log $(LOGS)/5_5_eco_route_attempt$$attempt.log; \
 	  [ ! -f $(LOGS)/5_5_eco_route_check.log ] || \
 	    mv $(LOGS)/5_5_eco_route_check.log $(LOGS)/5_5_eco_route_check_attempt$$attempt.log; \

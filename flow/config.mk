@@ -170,7 +170,9 @@ export ECO_ROUTE_MODE          = incremental
 export ECO_HELD_END_ITERATION  = 4
 # Last iteration of the router in modes incremental and all, as many as the
 # routing stage may run, and the attempts after DRT-1231 (mode all restarts
-# in its session; mode incremental releases the net and starts a session).
+# in its session; mode incremental releases the net and starts a session)
+# or, in mode incremental, after a violation that flow/eco_route_check.tcl
+# finds on a routed net (the other nets that it names are released).
 export ECO_ROUTE_END_ITERATION = 64
 export ECO_ROUTE_ATTEMPTS      = 3
 # Hold slack in the flow's view at the fast corner that a hold cell of the
@@ -185,6 +187,11 @@ export ECO_HOLD_TARGET_PS      = 12
 # FF.
 export ECO_PORT_HOLD_PS        = 10
 export ECO_PORT_HOLD_CELL      = HB2xp67
+# The buffer that the routing ECO puts behind a driver that is not a buffer
+# and whose net breaks the slew limit at the slow corner (flow/eco.tcl). In
+# run reset-capture that net was the core reset, whose tree buffers beside
+# it are BUFx5; BUFx6f drives at least as strongly.
+export ECO_SLEW_BUFFER         = BUFx6f
 
 # -----------------------------------------------------------------------------
 # Routing ECO window
@@ -208,11 +215,13 @@ export ECO_HELD_CORNER_UM      = 0.020
 # the net released for a short then lay diagonal to another held net.
 export ECO_HELD_ATTEMPTS       = 5
 # Mode incremental: pins (instance/pin) whose nets the first attempt routes
-# again from their guides, as DRT-1231 would release them. The router stopped
-# with DRT-1231 at this scan enable pin in three runs on the routed block
-# (runs/closure, sections 11, 14 and 16), each time after an hour; a pin
-# that the block does not have is reported and skipped.
-export ECO_ROUTE_RELEASE_PINS  = u_intersect/u_window/gen_slot[5].gen_value[2].value[5]$$_DFF_P_/SE
+# again from their guides, as DRT-1231 would release them. On the routed
+# block of the current RTL the router stopped with DRT-1231 at this scan
+# enable pin of a column register 8 minutes into its first attempt (run
+# handoff); on the RTL before, a scan enable pin of the window did so in
+# three runs (runs/closure, sections 11, 14 and 16). A pin that the block
+# does not have is reported and skipped.
+export ECO_ROUTE_RELEASE_PINS  = u_intersect/gen_lane[1].u_column/gen_buffer[0].gen_value[14].value[11]$$_DFF_P_/SE
 
 # -----------------------------------------------------------------------------
 # Finishing

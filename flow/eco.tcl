@@ -6,7 +6,8 @@
 # (SGE_ECO_SPEF), and mends what the swaps could not: it strengthens the
 # clock buffers whose register clock pins see too much slew, slows the input
 # buffers whose hold path is too short, strengthens the buffers that drive a
-# net over its slew limit, and puts a hold cell in front of each endpoint
+# net over its slew limit and buffers such a net whose driver is not a
+# buffer, and puts a hold cell in front of each endpoint
 # still under the hold margin. It legalizes the changed and new cells and
 # takes the wires off every net whose pins changed or moved (or off every
 # signal net, ECO_ROUTE_MODE = all). The global router gives those nets new
@@ -227,6 +228,17 @@ puts "eco: [expr { [llength $port_swaps] - $reverted }] input buffers slowed for
 # faster flavor was left. The buffer that drives a net still over its slew
 # limit at the slow corner becomes the buffer of the same flavor with at
 # least twice its drive, which at least halves its output resistance.
+#
+# In run reset-capture the net over the limit was the core reset, driven by
+# the last flop of the reset synchronizer (an SDFHx1): three buffers of the
+# reset tree beside it, two gates, and the scan input of a prepare-unit
+# register 94 um away (along x and y), which read 330.7 ps at SS in the
+# sign-off. The kit's SDFH sizes do not order by the edge at QN (at 23 fF,
+# SS: 272 ps for x1, 277 ps for x2 and x4, 196 ps for x3), so a driver that
+# is not a buffer keeps its cell, and a buffer of its flavor with the drive
+# of ECO_SLEW_BUFFER, placed at the driver, takes over all the net's loads.
+# It stays only if the worst setup slack through it at the slow corner keeps
+# ECO_VT_SETUP_GUARD_PS, with its new nets unextracted.
 set buffer_sizes {2 3 4 5 6f 8 10 12 16f 24}
 proc stronger_buffer { master } {
   if { ![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> size suffix] } {
@@ -243,6 +255,7 @@ proc stronger_buffer { master } {
 }
 set slew_lines {}
 set resized [dict create]
+set slew_buffers 0
 foreach item [slew_violations] {
   lassign $item inst pin slew
   set driver [$inst getName]
@@ -250,14 +263,55 @@ foreach item [slew_violations] {
     continue
   }
   set master [[$inst getMaster] getName]
-  set target [stronger_buffer $master]
   dict set resized $driver 1
-  if { $target eq "" } {
-    lappend slew_lines [format "%-40s %s: no stronger buffer, %s at %.1f ps at the slow corner left" $driver $master $pin $slew]
+  if { [regexp {^BUFx} $master] } {
+    set target [stronger_buffer $master]
+    if { $target eq "" } {
+      lappend slew_lines [format "%-40s %s: no stronger buffer, %s at %.1f ps at the slow corner left" $driver $master $pin $slew]
+      continue
+    }
+    lappend slew_lines [format "%-40s %s -> %s  %s at %.1f ps at the slow corner" $driver $master $target $pin $slew]
+    $inst swapMaster [[ord::get_db] findMaster $target]
     continue
   }
-  lappend slew_lines [format "%-40s %s -> %s  %s at %.1f ps at the slow corner" $driver $master $target $pin $slew]
-  $inst swapMaster [[ord::get_db] findMaster $target]
+  if { ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> suffix] } {
+    lappend slew_lines [format "%-40s %s: no flavor, %s at %.1f ps at the slow corner left" $driver $master $pin $slew]
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $pin]]
+  set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+  set location [$inst getLocation]
+  set x [expr { double([lindex $location 0]) / [$block getDbUnitsPerMicron] }]
+  set y [expr { double([lindex $location 1]) / [$block getDbUnitsPerMicron] }]
+  set buffer_cell "$::env(ECO_SLEW_BUFFER)_ASAP7_75t_$suffix"
+  # With -net, insert_buffer appends a number to the names that it is given
+  # and returns the new instance.
+  set inserted [insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -location [list $x $y] \
+                  -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers]
+  incr slew_buffers
+  set name [get_full_name $inserted]
+  set buffer [$block findInst $name]
+  if { $buffer eq "NULL" } {
+    error "eco: insert_buffer left no buffer on [get_full_name $net]"
+  }
+  if { [$buffer getPlacementStatus] ne "PLACED" } {
+    $buffer setPlacementStatus PLACED
+  }
+  set setup [get_property [get_pins $name/Y] slack_max]
+  if { ![string is double -strict $setup] } {
+    error "eco: no setup slack through $name/Y ($setup)"
+  }
+  if { $setup < $::env(ECO_VT_SETUP_GUARD_PS) } {
+    remove_buffers $name
+    if { [$block findInst $name] ne "NULL" } {
+      error "eco: $name could not be removed"
+    }
+    lappend slew_lines [format "%-40s %s: %s would leave setup %.2f ps, under the guard; %s at %.1f ps at the slow corner left" \
+                          $driver $master $buffer_cell $setup $pin $slew]
+    continue
+  }
+  lappend slew_lines [format "%-40s %s: %s %s drives its %d loads, setup %.2f ps through it; %s at %.1f ps at the slow corner" \
+                        $driver $master $buffer_cell $name $loads $setup $pin $slew]
 }
 append_report $report [list "== drivers of nets over the slew limit: [dict size $resized]" {*}$slew_lines]
 puts "eco: [dict size $resized] drivers of nets over the slew limit"

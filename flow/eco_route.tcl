@@ -33,7 +33,11 @@
 # access finds a point for every cell pin of the block. DRT-1231 releases
 # the net that it names, which the next attempt, in a new session, routes
 # from its guides; up to ECO_ROUTE_ATTEMPTS attempts. Violations left when
-# the router ends stop the stage.
+# the router ends stop the stage. The router's count can miss a violation
+# that the check of flow/eco_route_check.tcl finds on a routed net (run
+# handoff: a corner spacing on M2 beside a ring input net, after the router
+# had ended at 0); the other nets that such a violation names are then
+# released for the next attempt in the same way.
 #
 # ECO_ROUTE_MODE = all: flow/eco.tcl took the wires off every signal net,
 # and the router routes the whole block from its guides, as the routing
@@ -62,7 +66,11 @@ set mode $::env(ECO_ROUTE_MODE)
 if { $attempt == 1 && $mode eq "incremental" } {
   set handle [open $released_file a]
   foreach pin_name $::env(ECO_ROUTE_RELEASE_PINS) {
+    # The database escapes the brackets of flattened instance names
     set iterm [$block findITerm $pin_name]
+    if { $iterm eq "NULL" } {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    }
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       puts "eco_route: release pin $pin_name: not in the block, skipped"
       set skipped [open $report a]

@@ -5,10 +5,13 @@
 # one again, and runs the router's DRC check (drt::check_drc) over each
 # routed net's pins and guides, widened by 1 um. In mode held, the router
 # reported shorts against held shapes but no spacing, end-of-line or
-# corner-spacing violation (runs/closure, section 14). A violation that
-# names a routed net stops the stage; the other nets that
-# it names are released for the next attempt (5_5_eco_route_released.txt,
-# 5_5_eco_route.retry) while attempts are left. Violations that name only
+# corner-spacing violation (runs/closure, section 14). In mode incremental
+# the router ended at 0 violations, and this check still found a corner
+# spacing on M2 between a routed net and a net beside it (run handoff). A
+# violation that names a routed net stops the stage; the other nets that it
+# names are released for the next attempt (5_5_eco_route_released.txt,
+# 5_5_eco_route.retry) while attempts are left (ECO_HELD_ATTEMPTS in mode
+# held, ECO_ROUTE_ATTEMPTS in mode incremental). Violations that name only
 # other nets and cells were on the routed block before the ECO and are
 # counted in the report.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -94,7 +97,13 @@ foreach line $ours {
     }
   }
 }
-if { [llength $release] > 0 && $::env(SGE_ECO_ROUTE_ATTEMPT) < $::env(ECO_HELD_ATTEMPTS) && $::env(ECO_ROUTE_MODE) eq "held" } {
+set attempts_left 0
+if { $::env(ECO_ROUTE_MODE) eq "held" } {
+  set attempts_left [expr { $::env(SGE_ECO_ROUTE_ATTEMPT) < $::env(ECO_HELD_ATTEMPTS) }]
+} elseif { $::env(ECO_ROUTE_MODE) eq "incremental" } {
+  set attempts_left [expr { $::env(SGE_ECO_ROUTE_ATTEMPT) < $::env(ECO_ROUTE_ATTEMPTS) }]
+}
+if { [llength $release] > 0 && $attempts_left } {
   set handle [open $::env(REPORTS_DIR)/5_5_eco_route_released.txt a]
   foreach source $release {
     puts $handle [string range $source 4 end]
