@@ -19,12 +19,14 @@ specification. These notes give what the chip needs to place, supply, clock,
 time and test the block.
 
 The views are made by ``make views`` from the final database of the flow.
-Figures taken from the views come from the views of run release-1.0,
-``make signoff`` from an empty build (runs/release, runs/views). That block
-is not signed off: it misses hold by up to 6.7 ps at FF on 7 endpoints and
-the signal slew limit by up to 2.5 ps at 2 pins at SS (section 9), so the
-timing figures below will change a little when the block is closed. The
-outline has been fixed since RTL freeze.
+Every figure below that is taken from the views or from the block's sign-off
+comes from run reset-capture, ``make signoff`` from an empty build with the
+threshold-voltage swaps (``ECO=vt``) as its timing ECO (runs/reset-capture,
+runs/views). That block is not signed off. It misses hold by up to 4.6 ps
+at FF on 24 endpoints and the signal slew limit at SS by up to 10.7 ps at 3
+pins of the core reset net (section 9), so the timing figures below will
+change a little when the block is closed. The outline has been fixed since
+RTL freeze.
 
 The views are listed in the table below.
 
@@ -58,39 +60,41 @@ inside each edge. Signals are routed on M2 to M7, and M8 and M9 carry only the
 power grid. The abstract obstructs M1 to M7 over the whole outline, so no
 chip wiring crosses the block on those layers. The block's M8 straps are part
 of its supply pins in the abstract (section 3.1), which keeps other nets off
-them. The Liberty views give an area of 22,439.5 um2, which is not the
+them. The Liberty views give an area of 22,706.0 um2, which is not the
 outline's 40,292.2 um2, so a floorplan takes the outline from the LEF.
 
 2.2 Pin map
 -----------
 
 Every signal pin lies on the die edge. The pins are listed by side and layer
-in the table below, read from the final database. The extent is the range of
-pin centres along the edge, in y on the west and east sides and in x on the
-south side. The north side has no pin.
+in the table below, read from the pin map of the views
+(``build/views/reports/pins.txt``). The extent is the range of pin centres
+along the edge, in y on the west and east sides and in x on the south side.
+The north side has no pin.
 
 .. table:: Pins by side and layer
 
-   ======  =====  ====================================================  =====  =================
+   ======  =====  ====================================================  =====  ==================
    Side    Layer  Ports                                                 Pins   Extent (um)
-   ======  =====  ====================================================  =====  =================
-   West    M4     ``clk``, ``rst_n``                                    2      62.700, 136.812
-   West    M4     ``tile_tdata`` (166), ``tile_tvalid``,                169    62.796 to 116.076
+   ======  =====  ====================================================  =====  ==================
+   West    M4     ``tile_tdata`` (180), ``tile_tvalid``,                183    61.740 to 113.004
                   ``tile_tlast``, ``tile_tready``
-   West    M6     ``tile_tdata`` (90)                                   90     72.464 to 123.920
-   West    M4     ``desc_data`` (38), ``desc_valid``, ``desc_ready``    40     113.964 to 137.388
-   West    M6     ``desc_data`` (26)                                    26     116.368 to 125.456
-   East    M4     ``res_tdata`` (158), ``res_tuser``, ``res_tvalid``,   182    78.348 to 144.492
-                  ``res_tlast``, ``res_tready``
-   East    M6     ``res_tdata`` (98)                                    98     89.360 to 142.864
-   South   M5     ``test_mode``, ``scan_en``, ``scan_in``               18     99.180 to 100.812
-   South   M5     ``scan_out`` (3)                                      3      170.028 to 197.484
-   South   M5     ``ring_clk``, ``ring_rst_n``                          2      202.092, 202.764
-   South   M7     ``ring_in_data`` (8), ``ring_out_data`` (11),         21     207.248 to 216.720
-                  ``ring_in_valid``, ``ring_out_valid``
-   South   M5     ``ring_in_data`` (24), ``ring_out_data`` (21)         45     214.380 to 218.604
-   South   M7     ``scan_out`` (13)                                     13     216.080 to 217.744
-   ======  =====  ====================================================  =====  =================
+   West    M6     ``tile_tdata`` (76)                                   76     59.024 to 103.696
+   West    M6     ``desc_data`` (9)                                     9      121.744 to 126.608
+   West    M4     ``desc_data`` (55), ``desc_valid``, ``desc_ready``    57     127.308 to 137.388
+   West    M4     ``clk``, ``rst_n``                                    2      135.852, 137.196
+   East    M4     ``res_tdata`` (164), ``res_tuser`` (19),              186    83.916 to 158.892
+                  ``res_tvalid``, ``res_tlast``, ``res_tready``
+   East    M6     ``res_tdata`` (92), ``res_tuser`` (2)                 94     88.848 to 143.248
+   South   M5     ``scan_en``, ``scan_in`` (16)                         17     99.180 to 100.716
+   South   M5     ``scan_out`` (3)                                      3      122.700 to 172.716
+   South   M7     ``test_mode``                                         1      159.248
+   South   M7     ``ring_clk``, ``ring_in_data`` (19),                  36     206.736 to 216.848
+                  ``ring_out_data`` (12), ``scan_out`` (4)
+   South   M5     ``ring_rst_n``, ``ring_in_data`` (13),                45     214.380 to 218.604
+                  ``ring_out_data`` (20), ``ring_in_valid``,
+                  ``ring_out_valid``, ``scan_out`` (9)
+   ======  =====  ====================================================  =====  ==================
 
 The west side holds 327 pins, the east side 280 and the south side 102. A pin
 is 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 and
@@ -145,21 +149,19 @@ below, and the chip's bump map must put a bump of the right rail over each.
 The static drop limit is 3% per rail at SS, 18.9 mV at 0.63 V, from the bumps
 to the cells, and the block takes all of it. The drop of the chip's own grid
 and package up to the bumps is not part of it and comes on top. In run
-release-1.0 it dropped 2.37% (14.9 mV) on VDD and 2.02% (12.7 mV) on VSS
-with the sustained workload's activity and the stated macro power (run
-closure-vt: 2.09% and 2.04%), so it takes about four fifths of the limit. In
-run first-signoff, with the earlier grid, it dropped 8.56% and 6.28%. These
-drop figures are estimates, because the macro power is a stated figure.
+reset-capture the block dropped 2.52% (15.9 mV) on VDD and 2.00% (12.6 mV)
+on VSS with the sustained workload's activity and the stated macro power, so
+it takes about 84% of the limit on VDD and two thirds on VSS. These drop
+figures are estimates, because the macro power is a stated figure.
 
 3.4 Power
 ---------
 
-In run release-1.0 the block drew 96.43 mW at SS on the sustained workload
-(closure-vt 96.39 mW, first-signoff 96.78 mW). The power and IR analysis
-counts each ``fakeram_256x64`` at 7.42 mW and each ``fakeregfile_64x64`` at
-7.71 mW, 74.8 mW for the ten macros (specification, section 9.2). All of
-these figures are estimates, because the macros have only abstract, typical
-views.
+In run reset-capture the block drew 96.41 mW at SS on the sustained workload.
+The power and IR analysis counts each ``fakeram_256x64`` at 7.42 mW and each
+``fakeregfile_64x64`` at 7.71 mW, 74.8 mW for the ten macros (specification,
+section 9.2). All of these figures are estimates, because the macros have only
+abstract, typical views.
 
 4 Clocks and port timing
 ========================
@@ -183,26 +185,25 @@ to each other, and each has one tree from its pin.
 
 The block's tree from each clock pin to its registers is part of the timing
 model, whose clock pins carry the least and the largest insertion delay to
-the block's registers as clock tree path arcs. The figures of the release-1.0
-views are given in the table below, rising edge first.
+the block's registers as clock tree path arcs. The figures of the
+reset-capture views are given in the table below, rising edge first.
 
 .. table:: Clock insertion inside the block (ps, rise and fall)
 
    ============  ======  ================  ================
    Clock         Corner  Least             Largest
    ============  ======  ================  ================
-   ``clk``       SS      310.8, 320.8      416.8, 441.3
-   ``clk``       TT      238.5, 245.4      324.9, 342.4
-   ``clk``       FF      198.3, 204.2      275.2, 290.3
-   ``ring_clk``  SS      121.8, 122.1      141.9, 152.4
-   ``ring_clk``  TT      88.9, 88.6        104.4, 109.1
-   ``ring_clk``  FF      70.7, 70.7        85.4, 87.0
+   ``clk``       SS      315.5, 325.0      416.3, 437.0
+   ``clk``       TT      243.4, 251.4      322.9, 340.6
+   ``clk``       FF      203.3, 210.3      273.9, 289.3
+   ``ring_clk``  SS      120.9, 120.9      141.6, 151.7
+   ``ring_clk``  TT      88.0, 87.7        103.8, 108.5
+   ``ring_clk``  FF      70.1, 69.7        84.8, 86.4
    ============  ======  ================  ================
 
-In the first-signoff views the largest ``clk`` insertion was 839.0 ps at SS,
-at window registers whose gated leaf nets were far over the slew limit; the
-closure tree spread 106.1 ps from least to largest at SS, and the release
-tree 106.0 ps (rising edges).
+On rising edges the ``clk`` tree spreads 100.8 ps from least to largest at
+SS, 79.5 ps at TT and 70.7 ps at FF, and the ``ring_clk`` tree 20.7, 15.7
+and 14.8 ps.
 
 4.2 Port reference
 ------------------
@@ -211,27 +212,34 @@ Every port delay in the block's SDC counts from the mean clock arrival at
 the registers of the port's clock, not from the clock pin. In the committed
 SDC the reference is found when the constraints are read, as the register
 whose arrival lies nearest that mean at every corner. The standalone SDC
-views fix it by name. The reference registers of the release-1.0 views are
-listed in the table below; the views do not record their arrival.
+views fix it by name. The reference registers of the reset-capture views are
+listed in the table below (``build/views/reports/references_func.txt`` and
+``references_shift.txt``).
 
 .. table:: Port references
 
-   =====  ============  ========================================================================
+   =====  ============  =================================================================================
    Mode   Clock         Reference register
-   =====  ============  ========================================================================
-   func   ``clk``       ``u_intersect/gen_lane[3].u_column/gen_buffer[0].bitmap[9]$_DFF_P_``
-   func   ``ring_clk``  ``u_ring/snapshot[32]$_SDFF_PP0_``
-   shift  ``clk``       ``gen_lane[2].u_lane/add/infinite$_DFF_P_``
-   shift  ``ring_clk``  ``u_ring/config_request$_SDFFE_PN0P_``
-   =====  ============  ========================================================================
+   =====  ============  =================================================================================
+   func   ``clk``       ``u_intersect/gen_lane[3].u_column/gen_buffer[1].gen_value[1].value[13]$_DFF_P_``
+   func   ``ring_clk``  ``u_ring/snapshot[33]$_SDFF_PP0_``
+   shift  ``clk``       ``u_opbuf_a/gen_bank[0].bank_write_data[30]$_DFF_P_``
+   shift  ``ring_clk``  ``u_ring/ring_out_data[1]$_DFF_P_``
+   =====  ============  =================================================================================
 
 The reference is chosen again in each session, from that session's clock
-arrivals, so it can differ between the flow and the sign-off: in run closure
-the flow's reference at the fast corner was 10.6 ps later than the
-sign-off's at FF, which hid a hold miss at ``scan_in[1]`` from the flow. In
-the whole sign-off run of release-1.0 the registers behind the ``clk`` ports
-had a mean clock arrival of 408.2 ps at SS, 306.3 ps at TT and 250.9 ps at
-FF, and those behind the ``ring_clk`` ports 186.4, 131.8 and 102.6 ps.
+arrivals, so it can differ between the views and the sign-off. The sign-off of
+run reset-capture picks one at each corner, ``u_transpose/read_macro`` for
+``clk`` at SS, whose clock arrives 2.3 ps earlier than that of the standalone
+func SDC's reference. That SDC therefore gives every ``clk`` input 2.3 ps less
+setup margin at SS than the sign-off (section 4.4). In the whole sign-off run
+of reset-capture, in both modes, the registers of ``clk`` had a mean clock
+arrival of 410.8 ps at SS, 310.1 ps at TT and 254.9 ps at FF, and those of
+``ring_clk`` 185.0, 130.5 and 101.1 ps. The 1,586 port registers of ``clk``
+lay within 45.4 ps of that mean and the 44 of ``ring_clk`` within 5.0 ps, at
+every corner. The standalone func SDC was written with the same means. The
+shift SDC session read means about 4 ps lower for ``clk`` and 2 to 4 ps higher
+for ``ring_clk`` (runs/views).
 
 4.3 Port budgets
 ----------------
@@ -275,17 +283,21 @@ includes the block's wiring and its clock tree from the pin. The two resets
 have a setup arc only, and the 26 descriptor bits that no field names have
 none. The views hold ``test_mode`` and ``scan_en`` at 0, so these two ports
 have no arc, and shift is timed from the netlist, the SPEF and the shift SDC.
-Read in OpenSTA at SS, the netlist, the SPEF and the standalone ``func`` SDC
-of the first-signoff views gave the sign-off figures of that run (setup
--674.9 ps, TNS -90.3 ns, hold -342.9 ps), so they serve a flat run of the
-chip as well; that read-back was not repeated on the closure-vt or
-release-1.0 views.
+The netlist, the SPEF and the standalone ``func`` SDC of the reset-capture
+views, read in OpenSTA with the kit's Liberty, give the sign-off's hold
+exactly (-4.63 ps at FF on 24 endpoints, TNS -45.27 ps, and +9.19 ps at SS)
+and setup at SS 2.3 ps below it (+19.63 against +21.89 ps, because of the port
+reference of section 4.2), so they serve a flat run of the chip as well. With
+the shift SDC the read-back finds only 4 of the 24 hold misses at FF, because
+OpenSTA passes no clock through the kit's clock gates while their SE is held
+at 1 (runs/views). Shift timing from the views is therefore incomplete, and
+shift rests on the block's own sign-off.
 
 Three rules apply when the views are used.
 
 * Time them with propagated clocks. With ideal clocks, OpenSTA takes the
   block's tree (the clock tree path arcs of section 4.1) out of every
-  clock-to-output arc, which gave 82.5 ps in place of 921.5 ps for
+  clock-to-output arc, which gives 447.2 ps in place of 863.6 ps for
   ``res_tvalid`` at SS.
 * The views were written from the ``func`` SDC without its driving cells,
   because the timing model counts the clock pin's driving cell into every arc.
@@ -297,32 +309,33 @@ Three rules apply when the views are used.
 
 A few arcs of each view were compared with the block's own timing of the
 same paths (the worst port of each interface, the corner's SPEF and the
-``func`` SDC), on the views of run release-1.0 (runs/views). The figures in ps
-are given in the table below, with the block timed once with the SDC's
+``func`` SDC), on the views of run reset-capture (runs/views). The figures in
+ps are given in the table below, with the block timed once with the SDC's
 derates and once without them.
 
-.. table:: Liberty arcs against the block's paths (run release-1.0)
+.. table:: Liberty arcs against the block's paths (run reset-capture)
 
    ======  =====================  =====================  =======  ============  ==============
    Corner  Arc                    Port                   View     Block         Block without
                                                                                 derates
    ======  =====================  =====================  =======  ============  ==============
-   SS      Tile setup             ``tile_tvalid``        60.4     99.7          60.4
-   SS      Tile hold              ``tile_tdata[118]``    275.6    301.8         275.6
-   SS      Result clock to out    ``res_tdata[26]``      830.9    870.3         828.9
-   SS      Ring setup             ``ring_in_data[17]``   334.8    363.7         334.8
-   SS      Ring clock to out      ``ring_out_valid``     379.0    396.7         377.8
-   FF      Tile setup             ``tile_tvalid``        -3.9     19.4          -3.9
-   FF      Tile hold              ``tile_tdata[118]``    198.8    214.5         198.8
-   FF      Result clock to out    ``res_tdata[26]``      537.1    563.0         536.2
+   SS      Tile setup             ``tile_tvalid``        66.9     105.7         66.9
+   SS      Tile hold              ``tile_tdata[134]``    291.7    315.9         291.7
+   SS      Result clock to out    ``res_tvalid``         863.6    906.3         863.1
+   SS      Ring setup             ``ring_in_data[16]``   282.7    309.0         282.7
+   SS      Ring clock to out      ``ring_out_valid``     288.0    300.8         286.5
+   FF      Tile setup             ``tile_tvalid``        21.7     45.0          21.7
+   FF      Tile hold              ``tile_tdata[134]``    204.0    218.6         204.0
+   FF      Result clock to out    ``res_tdata[178]``     543.0    568.2         541.1
    ======  =====================  =====================  =======  ============  ==============
 
-A late derate of 5% on the instance's delay arcs restores the clock-to-output
-figures within a few picoseconds. Setup and hold checks can't be derated that
-way. At SS the derated block needs 39.3 ps more setup and 26.2 ps more hold
-at the tile ports than the view gives, and 28.9 ps more setup at the ring
-ports, so the chip keeps that much margin on these ports until the views
-carry the derate.
+Scaled by 1.05, the view's clock-to-output arcs come within 3 ps of the
+derated block at every corner (906.8 against 906.3 ps at ``res_tvalid`` at
+SS), so a late derate of 5% on the instance's delay arcs covers them. Setup
+and hold checks can't be derated that way. At SS the derated block needs 38.8
+ps more setup and 24.2 ps more hold at the tile ports than the view gives, and
+26.3 ps more setup at the ring ports, so the chip keeps that much margin on
+these ports until the views carry the derate.
 
 5 Resets
 ========
@@ -373,7 +386,7 @@ In functional use ``test_mode`` and ``scan_en`` are 0. In scan shift both are
 1 and both clocks run at 10 ns. The clock gates pass the clock while either is
 1. Only these two modes are constrained. In OpenSTA a clock gate whose SE is
 held at 1 passes no clock edge, so the shift SDC read there leaves the
-registers behind the clock gates untimed (run views), while the block's
+registers behind the clock gates untimed (runs/views), while the block's
 sign-off times them. A capture cycle with ``test_mode`` at 1 and ``scan_en``
 at 0 is not timed by the block's sign-off modes. Every flip-flop except the
 two asynchronously reset stages of each reset synchronizer is on a chain, so
@@ -385,22 +398,21 @@ clock domain and none ends on the first stage of a synchronizer.
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Every scan flip-flop has
 only an inverted output, so a chain of odd length returns the shifted data
-inverted. The chains of the final database are listed in the table below,
-read from ``scan_chains.json``, which the scan stitch writes beside the
-layout (``flow/scan_stitch.tcl``).
+inverted. The chains of the final database of run reset-capture are listed
+in the table below, read from ``scan_chains.json``, which the scan stitch
+writes beside the layout (``flow/scan_stitch.tcl``).
 
 .. table:: Scan chains
 
    =================  ============  ==========  ================
    Chains             Clock         Flops each  Data at scan_out
    =================  ============  ==========  ================
-   0, 5, 10           ``clk``       1,240       As shifted in
-   1 to 4, 6 to 9,    ``clk``       1,241       Inverted
-   11 to 14
+   0                  ``clk``       1,240       As shifted in
+   1 to 14            ``clk``       1,241       Inverted
    15                 ``ring_clk``  183         Inverted
    =================  ============  ==========  ================
 
-The 16 chains hold 18,795 flip-flops. A full load of the longest chain takes
+The 16 chains hold 18,797 flip-flops. A full load of the longest chain takes
 1,241 shift cycles, 12.41 us at 10 ns.
 
 7 Register ring
@@ -415,9 +427,9 @@ the table below.
 
 .. table:: Ring registers
 
-   ============  ======================  ======  ==================================================
+   ============  ======================  ======  ===================================================
    Address       Name                    Access  Use
-   ============  ======================  ======  ==================================================
+   ============  ======================  ======  ===================================================
    0x00          ID                      RO      Reads 0x5347
    0x01          CONFIG                  RW      ENABLE and HALT_ON_ERROR, 0x0001 after a ring reset
    0x02          COMMAND                 WO      Starts a snapshot, with or without CLEAR
@@ -426,7 +438,7 @@ the table below.
    0x05          ACTIVE_CONFIG           snap    Configuration in use by the core
    0x08 to 0x0F  PRODUCTS, TILES,        snap    32-bit counters of the core, low half at the
                  DROPPED, FORMAT_ERRORS          even address
-   ============  ======================  ======  ==================================================
+   ============  ======================  ======  ===================================================
 
 A write to CONFIG is in use in the core no later than 8 ``ring_clk`` cycles
 plus 9 ``clk`` cycles after the packet is served, and a snapshot lands in the
@@ -451,21 +463,35 @@ files.
 9 Open items
 ============
 
-The block is not signed off. The views come from run release-1.0,
-``make signoff`` from an empty build, which passes routing, DRC, LVS, the
-clock checks (clock pin slew 48.7 ps at worst at TT) and IR drop (section
-3.3), meets setup at every corner, and misses the items listed below in its
-whole sign-off run.
+The block is not signed off. The views come from run reset-capture,
+``make signoff`` from an empty build, routed to 0 violations and taken
+through the threshold-voltage swaps (``ECO=vt``). Its whole sign-off run
+passes routing, DRC, LVS, the clock checks (clock pin slew 53.8 ps at worst
+at TT), IR drop (section 3.3) and power, meets setup at every corner (SS
++21.9 ps, TT +187.5 ps, FF +269.7 ps), and misses the items listed below in
+func and shift.
 
-* Hold at FF: -6.7 ps at 7 of 38,692 endpoints (23.7 ps in all): four scan
-  shift paths between gated register groups of the window, write data into
-  operand banks 2 and 3, and ``scan_in[0]`` into the core clock's ring
-  synchronizer (-3.1 ps). Hold is met at SS and TT (+4.9 ps). A scan input
-  driven from a register whose clock arrives later than the block's mean
-  clock arrival has that much less hold margin.
-* Signal slew at SS: 2 pins over 320 ps (322.5 and 321.5 ps), the test
-  enable (SE) pins of two clock gates of operand buffer B. They are inside the
-  block and bear on no port.
+* Hold at FF: -4.6 ps at 24 of 38,695 endpoints (45.3 ps in all), worst
+  ``u_intersect/u_gather_p`` ``request_record[46]`` to
+  ``gen_record[1].record[46]/D``. The endpoints are gather records and
+  prepare queue lines of the intersection unit, write data of operand banks
+  2 and 3, a scan input of operand buffer A and the read tags of operand
+  buffer B. The swaps already slowed their cells, and they need routed hold
+  cells. Hold is met at SS (+9.2 ps) and TT (+5.0 ps). A scan input driven
+  from a register whose clock arrives later than the block's mean clock
+  arrival has that much less hold margin.
+* Signal slew at SS: 3 pins over 320 ps, all on the core reset net driven by
+  the last flop of the core reset synchronizer
+  (``u_core_reset/release_fourth``). They are the scan input of
+  ``u_intersect/u_prepare_p`` ``gen_bitmap_slot[1].gen_quarter[1].lines[9]``
+  (330.7 ps), ``u_loader/_5442_/A`` (322.8 ps) and ``place13562/A``
+  (322.4 ps). The net lies inside the block and bears on no port, and it
+  needs a buffer at its driver.
+
+The routing ECO (``ECO=route``, the default of ``make final``) adds the
+routed hold cells and the buffer on the reset net. On this RTL it stops at
+its own check of the routed result, so the views come from the block after
+the swaps alone.
 
 The views of a closed block will differ in their timing, and the chip's
 budgets and margins should be checked again with them.
