@@ -1,0 +1,148 @@
+.. ----------------------------------------------------------------------------
+.. record.rst  Run handoff: routing ECO and views of the current RTL
+.. ----------------------------------------------------------------------------
+
+===================
+Run handoff
+===================
+
+1 What was run
+==============
+
+The routed block of run reset-capture (current RTL, commit ``4e0876a``) was
+taken from its threshold-voltage swaps (``5_4_swaps.odb``, which both
+folders of that run had made alike) through the rest of the routing ECO,
+``ECO=route``, the default of ``make final``. Two folders were used, each
+at 12 threads:
+
+- the checkout's build folder at commit ``9c21f8f``, whose flow equals that
+  of ``4e0876a``: ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12
+  SIGNOFF_FLAGS=--record``, which restarted at the ECO's plan;
+- a clone with the flow of commit ``475904e``, into which the same build
+  folder had been copied: ``make final NUM_CORES=12``, which restarted at
+  the plan as well.
+
+Neither reached the final stage, because the check of the routed ECO
+(``flow/eco_route_check.tcl``) rejected every routed result (section 3).
+The hand-off views were therefore made from the final database of run
+reset-capture, which took the swaps alone (``ECO=vt``), with ``make views``
+in that run's folder (section 5).
+
+2 Plan
+======
+
+The plan (``flow/eco.tcl``, ``5_4_eco.rpt``) read the swapped block as run
+reset-capture had left it::
+
+    == routed, before the ECO
+    slow   setup WNS     15.29 ps  TNS         0.00 ps  hold WNS      5.35 ps  TNS         0.00 ps
+    fast   setup WNS    265.95 ps  TNS         0.00 ps  hold WNS    -13.25 ps  TNS       -74.21 ps
+    max slew violations 3  max capacitance violations 0
+
+It slowed 29 input buffers for hold and put a hold cell in front of each of
+the 25 endpoints still under the margin. The three slew misses are all on
+the core reset, driven by the last flop of the core reset synchronizer
+(``u_core_reset/release_fourth``, an SDFHx1) and loaded by three buffers of
+the reset tree beside it, two gates, and the scan input of
+``u_prepare_p`` ``gen_bitmap_slot[1].gen_quarter[1].lines[9]`` 94 um away.
+The flow at ``4e0876a`` strengthens only buffers, so it left that net::
+
+    u_core_reset/release_fourth$_DFF_P_      SDFHx1_ASAP7_75t_L: no stronger buffer, place13562/A at 322.4 ps at the slow corner left
+
+The kit's SDFH sizes do not order by the edge at QN (at 23 fF and SS, 272 ps
+for x1, 277 ps for x2 and x4, 196 ps for x3), so commit ``475904e`` puts a
+buffer of the driver's flavor at the driver and hands it all the loads::
+
+    u_core_reset/release_fourth$_DFF_P_      SDFHx1_ASAP7_75t_L: BUFx6f_ASAP7_75t_L eco_slew_022947 drives its 7 loads, setup 162.58 ps through it; place13562/A at 322.4 ps at the slow corner
+
+With it, the plan put 26 hold cells (the scan input above among them) and
+left 109 nets to route, against 106 without it.
+
+3 Routing of the ECO
+====================
+
+Mode incremental keeps every other net's wire and runs the router to
+convergence. The attempts are listed in the table below, with the router's
+counts after each iteration and the check's verdict. In the clone, net13978
+was released from the start by ``ECO_ROUTE_RELEASE_PINS``.
+
+.. table:: Attempts of the routed ECO
+
+   =======  =======  =======================  =================  ========  ===========================================================
+   Folder   Attempt  Released nets            Router counts      Elapsed   Check of the routed result
+   =======  =======  =======================  =================  ========  ===========================================================
+   9c21f8f  1        none                     stopped, DRT-1231  8 min     not run
+   9c21f8f  2        net13978                 114, 2, 1, 0       25.9 min  corner spacing on M2, net17365 and u_ring/_0809_
+   475904e  1        net13978                 145, 2, 1, 0       25.1 min  corner spacing on M2, net17365 and u_ring/_0809_
+   475904e  2        net13978, u_ring/_0809_  147, 2, 1, 0       25.4 min  metal spacing and end-of-line keep-out on M2, u_ring/_0809_
+   =======  =======  =======================  =================  ========  ===========================================================
+
+The DRT-1231 pin is the scan enable of
+``u_intersect/gen_lane[1].u_column/gen_buffer[0].gen_value[14].value[11]``.
+The release pin of the flow at ``4e0876a`` named the earlier RTL's window
+register and was not in the block, and the database keeps the brackets of
+flattened names escaped, so commit ``475904e`` looks the pin up under both
+forms and names the new one. Each attempt peaked at 40.4 to 40.6 GB.
+
+net17365 joins hold17366, one of the slowed input buffers (a BUFx2 that
+became an HB2xp67 behind port ``ring_in_data[15]``), to its input buffer at
+the lower right corner of the core, and u_ring/_0809_ is an 18-pin net of
+the ring logic beside it. In each folder the first attempt that ran to its
+end finished at 0 router violations, and the check, which runs the router's
+own ``check_drc`` over each routed net's pins and guides widened by 1 um,
+found the same corner spacing in both. With u_ring/_0809_
+released, the router rerouted it to 0 again and the check then found two
+violations on it alone, which name no further net to release, so the stage
+stopped.
+
+4 Diagnosis
+===========
+
+The clone's first attempt was repeated with the same inputs, and its routed
+database kept. The router gave the same counts (145, 2, 1, 0), so the ECO's
+routing repeats at 12 threads. The router's ``check_drc`` over windows of 5
+and 20 um around net17365's pins and guides, and of 1 and 20 um around
+u_ring/_0809_'s, reported the same marker every time::
+
+    violation type: Corner Spacing
+        srcs: net:u_ring/_0809_ net:net17365
+        bbox = (211.3430, 3.9780) - (211.3510, 3.9960) on Layer M2
+
+The two M2 shapes meet corner to corner 8 by 18 nm apart, under the 20 nm
+corner spacing of M2 in the kit's rules (M2.S.6). The marker does not depend
+on the window, so it is no edge effect of the check, and the router ended at
+0 with it in place. In mode held the router missed corner spacings against
+held shapes in the same way (run eco-route). The marker lies at the pins of
+hold17366 and input331, whose nets the slowing of hold17366 made the plan
+route again.
+
+No way round the marker was tried in this run. The Makefile of commit
+``475904e`` keeps a database that the check rejects
+(``5_5_eco_route.attemptN.odb``), so that the next attempt can be judged on
+it.
+
+5 Views
+=======
+
+``make views`` ran on the final database of run reset-capture, in that
+run's folder, whose view scripts equal those of this commit (runs/views).
+It took 10 min 18 s, and every view passed ``flow/views/check.py``. The
+standalone netlist, SPEF and ``func`` SDC, read back in OpenSTA, give the
+sign-off's hold at FF exactly (-4.63 ps at 24 endpoints) and setup at SS
+2.3 ps below it, because the standalone SDC fixes one port reference for
+every corner. The integration notes take their view figures from these
+views.
+
+``flow/report_paths.tcl`` (the steps of ``make report-routed-paths``) ran
+on the same final database. The three operand read cycles have 875.4,
+775.7 and 693.8 ps of setup slack at the slow corner (bank address register
+to macro, macro to slice capture register, slice capture register to gather
+register).
+
+6 Not done
+==========
+
+The routing ECO did not reach its second swaps, so neither folder made a
+final database, ran ``make targets`` or the whole sign-off run, and the
+buffer behind the core reset's flop has no routed or signed-off figure.
+The hold and slew misses of run reset-capture stand (``signoff/pending``).

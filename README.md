@@ -7,36 +7,31 @@ passes, reading one operand in transposed order in each gradient pass. The
 block `sge` is closed flat on ASAP7 at 850 MHz with eight `fakeram_256x64`
 operand banks and two `fakeregfile_64x64` transpose macros.
 
-![Final block of run reset-capture (ECO=vt)](runs/reset-capture/layout.png)
+![Final block of run reset-capture](runs/reset-capture/layout.png)
 
-The block is **not signed off**. Commits `e96d5dd` and `604be15` changed the
-ring node and the reset gating (interface specification, sections 7.3 and
-8): every flop of a domain takes its reset on one clocked edge, with the
-asynchronous active signal gating only the output handshakes, and the
-capture that the end of a core reset starts takes CONFIG as it stands at E4
-or later. The testbench passes on this RTL, with five runs of which four
-fail on the RTL before it, as does the changed ring reset run.
-
-Run reset-capture laid this RTL out from an empty build (`make signoff` at
-commit `4e0876a`, whose RTL, constraints and flow equal those of `604be15`),
-routed it to 0 violations (iteration 6, 3 h 37 min at 12 threads) and took
-it through the threshold-voltage swaps (`ECO=vt`), the final stage, `make
-targets` and the whole sign-off run, which ended `SIGNOFF OPEN sge (not
-signed off): 25 passed; open: slack, electrical` (runs/reset-capture): it met setup (+21.9 ps at SS),
-clocks, routing, drc, lvs, ir, power, gatesim and rtl, and missed hold at FF
-by 4.6 ps at 24 endpoints and slew at SS at 3 pins (330.7 ps at worst), the
-two rows of `signoff/pending`. The routing ECO
-(`ECO=route`, the default of `make final`), which mended hold in the
-earlier RTL's run eco-incremental, has not run on this RTL.
+The block is **not signed off**. Its layout is that of run reset-capture,
+`make signoff` from an empty build with the threshold-voltage swaps
+(`ECO=vt`) as its timing ECO. The whole sign-off run of that layout ended
+`SIGNOFF OPEN sge (not signed off): 25 passed; open: slack, electrical`. It
+met setup at every corner, the clock checks, routing, DRC, LVS, IR drop and
+power, and missed hold at FF by 4.6 ps at 24 endpoints and the slew limit at
+SS at 3 pins of the core reset net (330.7 ps at worst), the two rows of
+`signoff/pending`. The routing ECO (`ECO=route`, the default of `make
+final`), which adds the hold cells and the reset net's buffer, routes its
+nets to 0 violations, but its check of the routed result finds spacing
+violations on M2 that the router does not report, so `make signoff` stops
+at that stage (runs/handoff). The hand-off views (`make views`) are those
+of the final database of run reset-capture.
 
 ## Targets and results
 
 Bench figures come from the RTL and bench of this commit (`make test`).
 Layout and sign-off figures come from run reset-capture on this RTL: the
-stages of `make signoff ECO=vt` at commit `4e0876a`, with the targets and the
-sign-off run (`build/signoff/full`) side by side (runs/reset-capture,
-section 1). Figures that rest on the typical-only abstract SRAM views,
-power and IR drop among them, are estimates.
+stages of `make signoff ECO=vt` at commit `4e0876a`, whose RTL, constraints
+and swaps equal those of this commit, with the targets and the sign-off run
+(`build/signoff/full`) side by side (runs/reset-capture, section 1). Figures
+that rest on the typical-only abstract SRAM views, power and IR drop among
+them, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +42,7 @@ power and IR drop among them, are estimates.
 | Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 45.4 ps (sign-off `clocks`); own check at most 15.1 ps | reset-capture |
 | Ring clock | 10 ns | met (ring_clk items of `slack` and `clocks`) | reset-capture |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
-| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) in `make opbuf`; routed setup slack of the three read cycles +871.0, +759.5 and +671.6 ps at SS on the earlier RTL | `make opbuf`, `flow/report_paths.tcl` on release-1.0 |
+| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) in `make opbuf`; routed setup slack of the three read cycles +875.4, +775.7 and +693.8 ps at SS | `make opbuf`, `flow/report_paths.tcl` on reset-capture |
 | Outline | 1.2:1, fixed at RTL freeze; die at most 40,292.2 um2 | core 215.136 x 179.280 um, die 219.456 x 183.600 um (40,292.1 um2) | `flow/floorplan.py`, sign-off `goals` |
 | Starting utilization (cells, scan growth and macros over the core) | 56% | 56.63% | `scripts/check_floorplan.py`, reset-capture |
 | SLVT share of cells | <= 28% | 14.94% of 121,632 cells | `scripts/vt_share.py`, reset-capture |
@@ -88,37 +83,38 @@ Closed:
 - Power grid with M6 and M7 straps over the macros and M8 and M9 at 5.4 um
   (runs/power-grid, specification section 9): routed IR drop 2.52% and 2.00%
   against 3% in run reset-capture (estimates).
-- Hand-off views (`make views`), written from the final database of run
-  release-1.0, one session a corner; each Liberty view matches the block
-  without its derates (runs/views).
-- Timing ECO, `ECO=route` (the default of `make final`): threshold-voltage
-  swaps that change no wire (`flow/eco_vt.tcl`), then hold cells, slower
-  input buffers and stronger drivers (`flow/eco.tcl`), whose nets are routed
-  while every other net keeps its wire (`flow/eco_route.tcl`, mode
-  incremental, checked by `flow/eco_route_check.tcl` and
-  `scripts/held_wires.py`), then the swaps again (runs/closure, sections 5
-  to 16).
+- Hand-off views (`make views`) of the final database of run reset-capture,
+  one session a corner. Each Liberty view matches the block without its
+  derates, and the standalone netlist, SPEF and func SDC give the sign-off's
+  hold at FF exactly (runs/views).
+- Timing ECO by threshold-voltage swaps (`ECO=vt`, `flow/eco_vt.tcl`), which
+  changes no wire (runs/closure, sections 5 and 6).
 
 Open (the sign-off command's misses are listed in `signoff/pending`, one row
 an item group, with its figure):
 
 - Hold at FF (`sge:slack:hold/*/FF`): -4.6 ps at 24 of 38,695 endpoints in
-  run reset-capture, which the swaps left; they need the routed hold cells
-  of the routing ECO.
-- Slew at SS (`sge:electrical:slew/*/SS`): 3 pins over 320 ps (330.7 ps at
-  worst) in run reset-capture; they need a stronger or split driver, with
-  routing.
-- Routing ECO of the current RTL (`ECO=route`, the default of `make final`):
-  its first stage ran in run reset-capture, and the rest has not run. Each
-  stage is keyed by the content of its inputs, so a later `make signoff`
-  restarts from the last stage that finished in the build folder.
+  run reset-capture, which the swaps leave. They need routed hold cells.
+- Slew at SS (`sge:electrical:slew/*/SS`): 3 pins of the core reset net over
+  320 ps (330.7 ps at worst) in run reset-capture. Its driver is the reset
+  synchronizer's last flop, which needs a buffer behind it.
+- Routing ECO, `ECO=route`, the default of `make final`: the swaps, then hold
+  cells, slower input buffers, stronger drivers and the buffer behind a slow
+  net's flop (`flow/eco.tcl`), whose nets are routed while every other net
+  keeps its wire (`flow/eco_route.tcl`, mode incremental), then the swaps
+  again. On this RTL the router ends at 0 violations, and
+  `flow/eco_route_check.tcl` then finds a corner spacing on M2 beside the
+  slowed input buffer of `ring_in_data[15]`, so the stage stops and `make
+  signoff` with it (runs/handoff). Each stage is keyed by the content of its
+  inputs, so `make signoff` restarts from the first stage whose inputs
+  changed.
 - SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` holds the
   main figures of run reset-capture (`SIGNOFF_FLAGS=--record`), against
   which the sign-off command's `record` check compares later runs.
-- Hand-off views: `make views` has not run on this RTL; the views in
-  runs/views are of release-1.0. Their standalone SDCs were read back only
-  for the first-signoff views, and the views carry no OCV derate and no
-  shift-mode model (runs/views).
+- Hand-off views: they carry no OCV derate and no shift-mode model, and read
+  back in OpenSTA the shift SDC times only 4 of the 24 hold misses, because
+  OpenSTA passes no clock through a clock gate whose SE is held at 1
+  (runs/views).
 - The synthesized size is about 2.4 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
 - Scripts of earlier layouts that a new layout does not need stay in their
