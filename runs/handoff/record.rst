@@ -102,24 +102,42 @@ The clone's first attempt was repeated with the same inputs, and its routed
 database kept. The router gave the same counts (145, 2, 1, 0), so the ECO's
 routing repeats at 12 threads. The router's ``check_drc`` over windows of 5
 and 20 um around net17365's pins and guides, and of 1 and 20 um around
-u_ring/_0809_'s, reported the same marker every time::
+u_ring/_0809_'s, reported the same marker every time (a window of 1 um
+around net17365's did not)::
 
     violation type: Corner Spacing
         srcs: net:u_ring/_0809_ net:net17365
         bbox = (211.3430, 3.9780) - (211.3510, 3.9960) on Layer M2
 
-The two M2 shapes meet corner to corner 8 by 18 nm apart, under the 20 nm
-corner spacing of M2 in the kit's rules (M2.S.6). The marker does not depend
-on the window, so it is no edge effect of the check, and the router ended at
-0 with it in place. In mode held the router missed corner spacings against
+The two M2 shapes meet corner to corner 8 by 18 nm apart, closer than the
+router's corner spacing rule for M2 allows. Windows of 1 to 20 um find it,
+so it is no edge effect of the check's window, and the router ended at 0
+with it in place. In mode held the router missed corner spacings against
 held shapes in the same way (run eco-route). The marker lies at the pins of
 hold17366 and input331, whose nets the slowing of hold17366 made the plan
 route again.
 
-No way round the marker was tried in this run. The Makefile of commit
+The sign-off does not see the marker. The kept database went, as it was
+(without the second swaps), through the flow's final report and GDS steps
+(``do-6_final.sdc do-6_report do-gds``) in a scratch folder, and ``signoff
+run signoff/sge.toml --only drc,routing -j 6`` read the result::
+
+    PASS  routing      6 of 6 items passed, 1021 s
+    PASS  drc          3 of 3 items passed, 1268 s
+            note: the deck ran on 84 of the die's 418 windows; --seed draws others
+            note: 68052 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The routing check runs the router's ``check_drc`` over the whole die in
+strips on its own reading of the layout and found 0 violations, 0 opens and
+0 shorts. Four of the deck's windows hold the M2 shapes around the marker
+(8 within 0.5 um of it), and its list of unjudged markers has none on M2 and
+none within 1 um of it. The flow's check, which reads the database as the
+ECO wrote it, is therefore stricter than the sign-off at this spot, and the
+result that it rejects passes the sign-off's routing and drc checks. Why the two readings differ
+was not found. The check has to agree with the sign-off before the ECO can
+go on, and no change to it was tried in this run. The Makefile of commit
 ``475904e`` keeps a database that the check rejects
-(``5_5_eco_route.attemptN.odb``), so that the next attempt can be judged on
-it.
+(``5_5_eco_route.attemptN.odb``) for such a probe.
 
 5 Views
 =======
@@ -144,5 +162,7 @@ register).
 
 The routing ECO did not reach its second swaps, so neither folder made a
 final database, ran ``make targets`` or the whole sign-off run, and the
-buffer behind the core reset's flop has no routed or signed-off figure.
+buffer behind the core reset's flop has no routed timing or slew figure.
+The probe of section 4 ran only the routing and drc checks, on the routed
+ECO before its second swaps.
 The hold and slew misses of run reset-capture stand (``signoff/pending``).

@@ -18,9 +18,9 @@ power, and missed hold at FF by 4.6 ps at 24 endpoints and the slew limit at
 SS at 3 pins of the core reset net (330.7 ps at worst), the two rows of
 `signoff/pending`. The routing ECO (`ECO=route`, the default of `make
 final`), which adds the hold cells and the reset net's buffer, routes its
-nets to 0 violations, but its check of the routed result finds spacing
-violations on M2 that the router does not report, so `make signoff` stops
-at that stage (runs/handoff). The hand-off views (`make views`) are those
+nets to 0 violations, but its own check of the routed result finds a
+corner spacing on M2 that neither the router nor the sign-off's routing and
+drc checks report, so `make signoff` stops at that stage (runs/handoff). The hand-off views (`make views`) are those
 of the final database of run reset-capture.
 
 ## Targets and results
@@ -105,7 +105,9 @@ an item group, with its figure):
   again. On this RTL the router ends at 0 violations, and
   `flow/eco_route_check.tcl` then finds a corner spacing on M2 beside the
   slowed input buffer of `ring_in_data[15]`, so the stage stops and `make
-  signoff` with it (runs/handoff). Each stage is keyed by the content of its
+  signoff` with it. The sign-off's routing and drc checks pass the same
+  routed result, so the flow's check is the stricter one there
+  (runs/handoff). Each stage is keyed by the content of its
   inputs, so `make signoff` restarts from the first stage whose inputs
   changed.
 - SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` holds the
