@@ -170,9 +170,7 @@ export ECO_ROUTE_MODE          = incremental
 export ECO_HELD_END_ITERATION  = 4
 # Last iteration of the router in modes incremental and all, as many as the
 # routing stage may run, and the attempts after DRT-1231 (mode all restarts
-# in its session; mode incremental releases the net and starts a session)
-# or, in mode incremental, after a violation that flow/eco_route_check.tcl
-# finds on a routed net (the other nets that it names are released).
+# in its session; mode incremental releases the net and starts a session).
 export ECO_ROUTE_END_ITERATION = 64
 export ECO_ROUTE_ATTEMPTS      = 3
 # Hold slack in the flow's view at the fast corner that a hold cell of the

@@ -33,11 +33,7 @@
 # access finds a point for every cell pin of the block. DRT-1231 releases
 # the net that it names, which the next attempt, in a new session, routes
 # from its guides; up to ECO_ROUTE_ATTEMPTS attempts. Violations left when
-# the router ends stop the stage. The router's count can miss a violation
-# that the check of flow/eco_route_check.tcl finds on a routed net (run
-# handoff: a corner spacing on M2 beside a ring input net, after the router
-# had ended at 0); the other nets that such a violation names are then
-# released for the next attempt in the same way.
+# the router ends stop the stage.
 #
 # ECO_ROUTE_MODE = all: flow/eco.tcl took the wires off every signal net,
 # and the router routes the whole block from its guides, as the routing
