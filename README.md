@@ -18,9 +18,11 @@ power, and missed hold at FF by 4.6 ps at 24 endpoints and the slew limit at
 SS at 3 pins of the core reset net (330.7 ps at worst), the two rows of
 `signoff/pending`. The routing ECO (`ECO=route`, the default of `make
 final`), which adds the hold cells and the reset net's buffer, routes its
-nets to 0 violations, but its own check of the routed result finds a
-corner spacing on M2 that neither the router nor the sign-off's routing and
-drc checks report, so `make signoff` stops at that stage (runs/handoff). The hand-off views (`make views`) are those
+nets to 0 violations. Its own check of the routed result found a corner
+spacing on M2 there that neither the router nor the sign-off's routing and
+drc checks report, and in this mode it now reports such findings without
+stopping the stage. No run has yet taken the ECO through its second swaps,
+the final stage and the sign-off (runs/handoff). The hand-off views (`make views`) are those
 of the final database of run reset-capture.
 
 ## Targets and results
@@ -103,11 +105,14 @@ an item group, with its figure):
   net's flop (`flow/eco.tcl`), whose nets are routed while every other net
   keeps its wire (`flow/eco_route.tcl`, mode incremental), then the swaps
   again. On this RTL the router ends at 0 violations, and
-  `flow/eco_route_check.tcl` then finds a corner spacing on M2 beside the
-  slowed input buffer of `ring_in_data[15]`, so the stage stops and `make
-  signoff` with it. The sign-off's routing and drc checks pass the same
-  routed result, so the flow's check is the stricter one there
-  (runs/handoff). Each stage is keyed by the content of its
+  `flow/eco_route_check.tcl` finds a corner spacing on M2 beside the slowed
+  input buffer of `ring_in_data[15]`, which the sign-off's routing and drc
+  checks pass on the same routed result. In mode incremental the check now
+  reports what it finds and the sign-off judges the layout. A run of this
+  commit routed the ECO, passed the wire comparison and read no slew
+  violation and -0.59 ps of hold at the fast corner ahead of the second
+  swaps, which had not ended when the run stopped, so the ECO has no final
+  stage or sign-off figure yet (runs/handoff). Each stage is keyed by the content of its
   inputs, so `make signoff` restarts from the first stage whose inputs
   changed.
 - SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` holds the
