@@ -37,7 +37,7 @@ first iteration with the router violations shown).
    eco-route        routing ECO     +0.007     0.000      0.0000      0         21 (j)      16,819
    eco-incremental  routing ECO     +0.007     0.000      0.0000      0         0 (k)       not kept
    reset-capture    ECO by swaps    +0.022     0.000      -0.0046     0         0 (l)       16,745
-   handoff          routing ECO     not run    not run    not run     0         0 (m)       not read
+   handoff          routing ECO     +0.019     0.000      -0.0006     0         0 (m)       16,747
    ===============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -99,10 +99,9 @@ followed. The timing beside it is that of the
 whole sign-off run (setup at SS in func, hold at FF): it passed routing, drc,
 lvs and clocks, and left hold at FF (24 endpoints, 4.6 ps at most) and slew
 at SS (3 pins, 330.7 ps at most) open.
-(m) is the routing ECO (``ECO=route``) on the swapped block of run
-reset-capture, in two folders, the second with the buffer behind the core
-reset's flop (commit ``475904e``, run handoff). The router ended at 0
-violations in every attempt that was not stopped by DRT-1231, and the check
-of the routed result then found a corner spacing on M2 beside the slowed
-input buffer of ``ring_in_data[15]``, so no final database was made and no
-timing is given.
+(m) is the routing ECO (``ECO=route``) of commit ``bb4af94`` on the swapped
+block of run reset-capture, with the hold cells, the buffer behind the core
+reset's flop and the check that only reports in mode incremental (run
+handoff). The router ended at 0 violations, and the whole sign-off run passed
+routing, drc, lvs, clocks and slew; hold at FF missed at 2 endpoints (0.59 ps
+at most), and electrical failed only on its stale pending row.

@@ -26,8 +26,8 @@ Neither reached the final stage, because the check of the routed ECO
 (``flow/eco_route_check.tcl``) rejected every routed result (section 3),
 though the sign-off's routing and drc checks pass it (section 4). A third
 run in the clone, with commit ``bb4af94``, whose check only reports in
-mode incremental, went on to the second swaps, which had not ended when
-this run stopped (section 4).
+mode incremental, went on through the second swaps and the final stage,
+and the targets and the whole sign-off run followed (section 5).
 The hand-off views were therefore made from the final database of run
 reset-capture, which took the swaps alone (``ECO=vt``), with ``make views``
 in that run's folder (section 5).
@@ -163,11 +163,55 @@ of the extracted result (``6_1_fill_eco_vt.log``)::
 Against the same view before the ECO (section 2), the buffer behind the
 reset flop took its net under the slew limit, and the hold cells took the
 fast corner's worst hold from -13.25 to -0.59 ps, with 3 endpoints left
-under the margin for the swaps. The swaps had not ended when this run
-stopped.
+under the margin for the swaps. The swaps made 1 swap and left 2 hold
+endpoints under 0 in the flow's view (-0.59 ps), and the final stage ended
+(``make final`` exit 0).
 
-5 Views
-=======
+5 Final block and sign-off
+==========================
+
+``make targets NUM_CORES=3`` passed beside the sign-off run: SLVT share
+14.94% of 121,659 cells, the floorplan checks, port-register skew at most
+15.1 ps at SS (own check), the scan flush of 16 of 16 chains and the
+four-state reset simulation in 3 scenarios on the final netlist. ``signoff
+run signoff/sge.toml -j 8 --record --out build/signoff/full`` took 34 min 33
+s and ended::
+
+    SIGNOFF FAIL sge (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Electrical failed only on its pending row for slew (``nothing fails under
+the pending row sge:electrical:slew/*/SS: remove the row``), which was then
+removed. The figures against run reset-capture are given in the table below.
+
+.. table:: Sign-off figures, before and after the routing ECO
+
+   ===========================  =====================================  ======================================
+   Figure                       reset-capture (ECO=vt)                 handoff (ECO=route)
+   ===========================  =====================================  ======================================
+   Setup, func, SS / TT / FF    +21.9 / +187.5 / +269.7 ps             +18.9 / +186.7 / +269.7 ps
+   Hold, SS / TT                +9.2 / +5.0 ps                         +9.2 / +5.0 ps
+   Hold, FF                     -4.6 ps, 24 endpoints, 45.3 ps in all  -0.59 ps, 2 endpoints, 0.86 ps in all
+   Signal slew at SS            330.7 ps, 3 pins over                  317.0 ps, 0 pins over
+   Clock pin slew at TT         53.8 ps                                53.8 ps
+   Port-register skew at SS     45.4 ps                                45.4 ps
+   IR drop VDD / VSS (est.)     2.52% / 2.00%                          2.52% / 2.00%
+   Power at SS (estimate)       96.41 mW                               96.41 mW
+   Cell area                    16,745 um2                             16,747 um2
+   Wire length                  788,995 um                             789,108 um
+   ===========================  =====================================  ======================================
+
+The two hold endpoints are ``u_prepare_q`` ``gen_queue[1].line[162]``
+(-0.59 ps, from ``d3_bitmap[10]``) and ``u_gather_p``
+``gen_record[2].record[34]`` (-0.3 ps). The plan placed no hold cell at
+either, and the swaps after the routing found no slower flavor for them.
+``record`` wrote the run's figures to ``runs/signoff.csv``. ``make views``
+ran on this final database as well (10 min 22 s, exit 0), and its figures
+are not yet in the integration notes. ``layout.png`` in this folder is the
+final block, drawn by ``scripts/layout_picture.tcl`` with
+``PICTURE_ROUTING=1`` and reduced to 600 pixels and 64 colours.
+
+6 Views of run reset-capture
+============================
 
 ``make views`` ran on the final database of run reset-capture, in that
 run's folder, whose view scripts equal those of this commit (runs/views).
@@ -184,12 +228,11 @@ on the same final database. The three operand read cycles have 875.4,
 to macro, macro to slice capture register, slice capture register to gather
 register).
 
-6 Not done
+7 Not done
 ==========
 
-No folder finished the second swaps of the routing ECO, so none made a
-final database, ran ``make targets``, ``make views`` or the whole sign-off
-run on it, and the hold and slew figures of the routed ECO are only the
-flow's view of section 4. The probe of section 4 ran only the routing and
-drc checks, on the routed ECO before its second swaps.
+The two hold misses have no fix yet. The views of this run's final database
+were not compared with the block nor read back, and the integration notes
+give the views of run reset-capture. The probe of section 4 ran only the
+routing and drc checks, on the routed ECO before its second swaps.
 The hold and slew misses of run reset-capture stand (``signoff/pending``).

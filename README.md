@@ -7,55 +7,50 @@ passes, reading one operand in transposed order in each gradient pass. The
 block `sge` is closed flat on ASAP7 at 850 MHz with eight `fakeram_256x64`
 operand banks and two `fakeregfile_64x64` transpose macros.
 
-![Final block of run reset-capture](runs/reset-capture/layout.png)
+![Final block of run handoff](runs/handoff/layout.png)
 
-The block is **not signed off**. Its layout is that of run reset-capture,
-`make signoff` from an empty build with the threshold-voltage swaps
-(`ECO=vt`) as its timing ECO. The whole sign-off run of that layout ended
-`SIGNOFF OPEN sge (not signed off): 25 passed; open: slack, electrical`. It
-met setup at every corner, the clock checks, routing, DRC, LVS, IR drop and
-power, and missed hold at FF by 4.6 ps at 24 endpoints and the slew limit at
-SS at 3 pins of the core reset net (330.7 ps at worst), the two rows of
-`signoff/pending`. The routing ECO (`ECO=route`, the default of `make
-final`), which adds the hold cells and the reset net's buffer, routes its
-nets to 0 violations. Its own check of the routed result found a corner
-spacing on M2 there that neither the router nor the sign-off's routing and
-drc checks report, and in this mode it now reports such findings without
-stopping the stage. No run has yet taken the ECO through its second swaps,
-the final stage and the sign-off (runs/handoff). The hand-off views (`make views`) are those
-of the final database of run reset-capture.
+The block is **not signed off**. Its layout is that of run handoff: the
+routed block of run reset-capture (`make signoff` from an empty build)
+through the routing ECO (`ECO=route`, the default of `make final`) and the
+final stage of this commit's flow. Its whole sign-off run ended `SIGNOFF
+FAIL sge (not signed off): 26 passed; failed: electrical; open: slack`.
+Electrical failed only on its pending row for slew, which no pin breaks any
+more and which is now removed. Setup, slew, the clock checks, routing, DRC,
+LVS, IR drop and power pass, and hold at FF misses by 0.59 ps at 2
+endpoints, the one row of `signoff/pending`.
 
 ## Targets and results
 
 Bench figures come from the RTL and bench of this commit (`make test`).
-Layout and sign-off figures come from run reset-capture on this RTL: the
-stages of `make signoff ECO=vt` at commit `4e0876a`, whose RTL, constraints
-and swaps equal those of this commit, with the targets and the sign-off run
-(`build/signoff/full`) side by side (runs/reset-capture, section 1). Figures
+Layout and sign-off figures come from run handoff: the routed block of run
+reset-capture (`make signoff` from an empty build at commit `4e0876a`, whose
+RTL and constraints equal this commit's) through `make final NUM_CORES=12`
+at commit `bb4af94`, whose flow equals this commit's, then `make targets`
+and `signoff run signoff/sge.toml -j 8 --record` (runs/handoff). Figures
 that rest on the typical-only abstract SRAM views, power and IR drop among
 them, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +21.9 ps, TT +187.5 ps, FF +269.7 ps | reset-capture |
-| Hold, 8 ps | >= 0 | SS +9.2 ps, TT +5.0 ps met; FF -4.6 ps at 24 of 38,695 endpoints (45.3 ps in all), open | reset-capture |
-| Clock pin slew at TT | <= 60 ps | 53.8 ps, 0 of 18,801 pins over | reset-capture |
-| Signal slew at SS | <= 320 ps | 3 pins over at SS (330.7 and 322.8 ps at worst), open; TT 290.1 ps and FF 302.3 ps at worst | reset-capture |
-| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 45.4 ps (sign-off `clocks`); own check at most 15.1 ps | reset-capture |
-| Ring clock | 10 ns | met (ring_clk items of `slack` and `clocks`) | reset-capture |
+| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +18.9 ps, TT +186.7 ps, FF +269.7 ps | handoff |
+| Hold, 8 ps | >= 0 | SS +9.2 ps, TT +5.0 ps met; FF -0.59 ps at 2 of 38,695 endpoints (0.86 ps in all), open | handoff |
+| Clock pin slew at TT | <= 60 ps | 53.8 ps, 0 of 18,801 pins over | handoff |
+| Signal slew at SS | <= 320 ps | 317.0 ps at worst, 0 pins over; TT 290.1 ps and FF 302.3 ps at worst | handoff |
+| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 45.4 ps (sign-off `clocks`); own check at most 15.1 ps | handoff |
+| Ring clock | 10 ns | met (ring_clk items of `slack` and `clocks`) | handoff |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
-| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) in `make opbuf`; routed setup slack of the three read cycles +875.4, +775.7 and +693.8 ps at SS | `make opbuf`, `flow/report_paths.tcl` on reset-capture |
+| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) in `make opbuf`; routed setup slack of the three read cycles +875.4, +775.7 and +693.8 ps at SS (run reset-capture) | `make opbuf`, `flow/report_paths.tcl` |
 | Outline | 1.2:1, fixed at RTL freeze; die at most 40,292.2 um2 | core 215.136 x 179.280 um, die 219.456 x 183.600 um (40,292.1 um2) | `flow/floorplan.py`, sign-off `goals` |
-| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.63% | `scripts/check_floorplan.py`, reset-capture |
-| SLVT share of cells | <= 28% | 14.94% of 121,632 cells | `scripts/vt_share.py`, reset-capture |
+| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.63% | `scripts/check_floorplan.py`, handoff |
+| SLVT share of cells | <= 28% | 14.94% of 121,659 cells | `scripts/vt_share.py`, handoff |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7, 0 nets above M7 | sign-off `routing` |
 | Global route overflow | 0 | 0 after 1 extra iteration, 1,004,705 um | reset-capture |
-| Detailed-routing violations | 0 | 0 after iteration 6 (3 h 37 min at 12 threads, 45.1 GB) | reset-capture |
-| DRC and LVS | clean | pass (sign-off `drc`, `lvs`, `routing`: 0 opens, 0 shorts) | reset-capture |
-| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.52% (15.9 mV), VSS 2.00% (12.6 mV) | reset-capture |
-| Power at SS, sustained workload (estimate) | | 96.41 mW | reset-capture |
-| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets`, reset-capture |
-| Synthesized cells | ceiling 1.5 x 96,000 | 113,277 (sign-off `size`) | reset-capture |
+| Detailed-routing violations | 0 | 0 after iteration 6 (3 h 37 min at 12 threads, 45.1 GB), and 0 after the routing ECO (145, 2, 1, 0 in 25 min) | reset-capture, handoff |
+| DRC and LVS | clean | pass (sign-off `drc`, `lvs`, `routing`: 0 opens, 0 shorts) | handoff |
+| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.52% (15.9 mV), VSS 2.00% (12.6 mV) | handoff |
+| Power at SS, sustained workload (estimate) | | 96.41 mW | handoff |
+| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets`, handoff |
+| Synthesized cells | ceiling 1.5 x 96,000 | 113,277 (sign-off `size`) | handoff |
 
 ## Status
 
@@ -84,44 +79,41 @@ Closed:
   reaches 0 violations.
 - Power grid with M6 and M7 straps over the macros and M8 and M9 at 5.4 um
   (runs/power-grid, specification section 9): routed IR drop 2.52% and 2.00%
-  against 3% in run reset-capture (estimates).
-- Hand-off views (`make views`) of the final database of run reset-capture,
-  one session a corner. Each Liberty view matches the block without its
-  derates, and the standalone netlist, SPEF and func SDC give the sign-off's
-  hold at FF exactly (runs/views).
-- Timing ECO by threshold-voltage swaps (`ECO=vt`, `flow/eco_vt.tcl`), which
-  changes no wire (runs/closure, sections 5 and 6).
+  against 3% in run handoff (estimates).
+- Hand-off views (`make views`), one session a corner. The views of run
+  reset-capture's final database are described in the integration notes;
+  each Liberty view matches the block without its derates, and the
+  standalone netlist, SPEF and func SDC give the sign-off's hold at FF
+  exactly (runs/views).
+- Timing ECO, `ECO=route` (the default of `make final`): threshold-voltage
+  swaps that change no wire (`flow/eco_vt.tcl`), then hold cells, slower
+  input buffers, stronger drivers and a buffer behind a slow net's flop
+  (`flow/eco.tcl`), whose nets are routed while every other net keeps its
+  wire (`flow/eco_route.tcl`, mode incremental, compared by
+  `scripts/held_wires.py`), then the swaps again (runs/closure, sections 5
+  to 16, runs/handoff). In run handoff it took hold at FF from -4.6 ps at 24
+  endpoints to -0.59 ps at 2, and the core reset net under the slew limit.
 
 Open (the sign-off command's misses are listed in `signoff/pending`, one row
 an item group, with its figure):
 
-- Hold at FF (`sge:slack:hold/*/FF`): -4.6 ps at 24 of 38,695 endpoints in
-  run reset-capture, which the swaps leave. They need routed hold cells.
-- Slew at SS (`sge:electrical:slew/*/SS`): 3 pins of the core reset net over
-  320 ps (330.7 ps at worst) in run reset-capture. Its driver is the reset
-  synchronizer's last flop, which needs a buffer behind it.
-- Routing ECO, `ECO=route`, the default of `make final`: the swaps, then hold
-  cells, slower input buffers, stronger drivers and the buffer behind a slow
-  net's flop (`flow/eco.tcl`), whose nets are routed while every other net
-  keeps its wire (`flow/eco_route.tcl`, mode incremental), then the swaps
-  again. On this RTL the router ends at 0 violations, and
-  `flow/eco_route_check.tcl` finds a corner spacing on M2 beside the slowed
-  input buffer of `ring_in_data[15]`, which the sign-off's routing and drc
-  checks pass on the same routed result. In mode incremental the check now
-  reports what it finds and the sign-off judges the layout. A run of this
-  commit routed the ECO, passed the wire comparison and read no slew
-  violation and -0.59 ps of hold at the fast corner ahead of the second
-  swaps, which had not ended when the run stopped, so the ECO has no final
-  stage or sign-off figure yet (runs/handoff). Each stage is keyed by the content of its
-  inputs, so `make signoff` restarts from the first stage whose inputs
-  changed.
+- Hold at FF (`sge:slack:hold/*/FF`): -0.59 ps at 2 of 38,695 endpoints in
+  run handoff, which the swaps after the routing ECO left. Each needs a hold
+  cell, which a further round of the routing ECO would add.
+- The routing ECO's own check (`flow/eco_route_check.tcl`) finds a corner
+  spacing on M2 beside the slowed input buffer of `ring_in_data[15]` that
+  the router and the sign-off's routing and drc checks pass, so in mode
+  incremental it only reports it. Why the readings differ was not found
+  (runs/handoff).
 - SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` holds the
-  main figures of run reset-capture (`SIGNOFF_FLAGS=--record`), against
-  which the sign-off command's `record` check compares later runs.
-- Hand-off views: they carry no OCV derate and no shift-mode model, and read
-  back in OpenSTA the shift SDC times only 4 of the 24 hold misses, because
-  OpenSTA passes no clock through a clock gate whose SE is held at 1
-  (runs/views).
+  main figures of run handoff (`--record`), against which the sign-off
+  command's `record` check compares later runs.
+- Hand-off views: `make views` also ran on run handoff's final database
+  (every view passed `flow/views/check.py`), and the integration notes and
+  runs/views still give the figures of run reset-capture's views. The views
+  carry no OCV derate and no shift-mode model, and read back in OpenSTA the
+  shift SDC times only 4 of the 24 hold misses of run reset-capture, because
+  OpenSTA passes no clock through a clock gate whose SE is held at 1.
 - The synthesized size is about 2.4 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
 - Scripts of earlier layouts that a new layout does not need stay in their
