@@ -489,9 +489,10 @@ func and shift.
   needs a buffer at its driver.
 
 The routing ECO (``ECO=route``, the default of ``make final``) adds the
-routed hold cells and the buffer on the reset net. On this RTL it stops at
-its own check of the routed result, so the views come from the block after
-the swaps alone.
+routed hold cells and the buffer on the reset net. In run handoff it took
+the same routed block to a hold miss of 0.59 ps at 2 endpoints at FF and
+met the slew limit (runs/handoff). The views of that block were made, and
+these notes do not yet give their figures.
 
 The views of a closed block will differ in their timing, and the chip's
 budgets and margins should be checked again with them.
