@@ -148,16 +148,17 @@ below, and the chip's bump map must put a bump of the right rail over each.
 
 The static drop limit is 3% per rail at SS, 18.9 mV at 0.63 V, from the bumps
 to the cells, and the block takes all of it. The drop of the chip's own grid
-and package up to the bumps is not part of it and comes on top. In run
-reset-capture the block dropped 2.52% (15.9 mV) on VDD and 2.00% (12.6 mV)
-on VSS with the sustained workload's activity and the stated macro power, so
+and package up to the bumps is not part of it and comes on top. In runs
+reset-capture and handoff the block dropped 2.52% (15.9 mV) on VDD and 2.00%
+(12.6 mV) on VSS with the sustained workload's activity and the stated macro power, so
 it takes about 84% of the limit on VDD and two thirds on VSS. These drop
 figures are estimates, because the macro power is a stated figure.
 
 3.4 Power
 ---------
 
-In run reset-capture the block drew 96.41 mW at SS on the sustained workload.
+In runs reset-capture and handoff the block drew 96.41 mW at SS on the
+sustained workload.
 The power and IR analysis counts each ``fakeram_256x64`` at 7.42 mW and each
 ``fakeregfile_64x64`` at 7.71 mW, 74.8 mW for the ten macros (specification,
 section 9.2). All of these figures are estimates, because the macros have only
