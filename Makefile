@@ -186,7 +186,7 @@ ECO          ?= route
 ECO_ROUTE_MODE := $(shell sed -n 's/^export ECO_ROUTE_MODE *= *//p' flow/config.mk)
 eco: $(RESULTS)/6_1_fill.odb
 
-$(KEYS)/eco.key: $(KEYS)/route.key $(if $(filter route,$(ECO)),$(KEYS)/eco_route.key) FORCE
+$(KEYS)/eco.key: $(KEYS)/route.key $(if $(filter route,$(ECO)),$(KEYS)/eco_hold_route.key) FORCE
 	@$(call STAGE_KEY,eco,--eco $(ECO))
 
 # Parasitics of $(1).odb, then its swaps into $(2).odb, with the wires
@@ -221,38 +221,94 @@ $(RESULTS)/5_4_eco.odb: $(KEYS)/eco_plan.key | $(RESULTS)/5_4_swaps.odb
 $(KEYS)/eco_route.key: $(KEYS)/eco_plan.key FORCE
 	@$(call STAGE_KEY,eco_route)
 
-$(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
-	rm -f $@ $(LOGS)/5_5_eco_route_attempt*.log $(LOGS)/5_5_eco_route_check*.log
-	# Routing, then the router's check of the result in a session of its own
-	# (flow/eco_route_check.tcl). Modes held and incremental start another
-	# attempt while the last one leaves the retry file (nets released for
-	# routing); the scripts bound the attempts by ECO_HELD_ATTEMPTS and
-	# ECO_ROUTE_ATTEMPTS. A routed database that its check rejects is kept
-	# as 5_5_eco_route.attemptN.odb for inspection.
-	rm -f $(RESULTS)/5_5_eco_route.attempt*.odb
-	for attempt in 1 2 3 4 5 6 7 8 9; do \
-	  SGE_ECO_ROUTE_ATTEMPT=$$attempt SGE_ECO_LOG=$(PROJECT)/$(LOGS)/5_5_eco_route.log \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
-	  SGE_ECO_ROUTE_ATTEMPT=$$attempt \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_eco_route_check && break; \
-	  [ ! -f $@ ] || mv $@ $(RESULTS)/5_5_eco_route.attempt$$attempt.odb; \
-	  cp $(LOGS)/5_5_eco_route.log $(LOGS)/5_5_eco_route_attempt$$attempt.log; \
-	  [ ! -f $(LOGS)/5_5_eco_route_check.log ] || \
-	    mv $(LOGS)/5_5_eco_route_check.log $(LOGS)/5_5_eco_route_check_attempt$$attempt.log; \
-	  [ -f $(REPORTS)/5_5_eco_route.retry ] || exit 1; \
-	done
-	[ -f $@ ]
-	$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
-	    --odb $(RESULTS)/5_4_eco.odb --output $(FLOW_BUILD)/wires_before_5_5_eco_route.txt
-	$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
-	    --odb $@ --output $(FLOW_BUILD)/wires_after_5_5_eco_route.txt
-	$(PYTHON) scripts/held_wires.py --before $(FLOW_BUILD)/wires_before_5_5_eco_route.txt \
-	    --after $(FLOW_BUILD)/wires_after_5_5_eco_route.txt \
-	    --released $(REPORTS)/5_5_eco_route_released.txt \
-	    $(if $(filter incremental,$(ECO_ROUTE_MODE)),--rerouting-allowed) || \
-	  { mv $@ $(RESULTS)/5_5_eco_route.rejected.odb; exit 1; }
+# Routing of a round of the ECO: $(1) the flow's command, $(2) to $(4) its
+# results, logs and reports folders, and $(5) the name of its wire
+# signatures. The round's plan is 5_4_eco.odb in $(2), and its result
+# 5_5_eco_route.odb there.
+# Routing, then the router's check of the result in a session of its own
+# (flow/eco_route_check.tcl). Modes held and incremental start another
+# attempt while the last one leaves the retry file (nets released for
+# routing); the scripts bound the attempts by ECO_HELD_ATTEMPTS and
+# ECO_ROUTE_ATTEMPTS. A routed database that its check rejects is kept as
+# 5_5_eco_route.attemptN.odb for inspection. The wires of every other net
+# are then compared with the plan's (scripts/held_wires.py).
+define ECO_ROUTE
+rm -f $(2)/5_5_eco_route.odb $(3)/5_5_eco_route_attempt*.log $(3)/5_5_eco_route_check*.log
+rm -f $(2)/5_5_eco_route.attempt*.odb
+for attempt in 1 2 3 4 5 6 7 8 9; do \
+  SGE_ECO_ROUTE_ATTEMPT=$$attempt SGE_ECO_LOG=$(PROJECT)/$(3)/5_5_eco_route.log \
+    $(1) run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route && \
+  SGE_ECO_ROUTE_ATTEMPT=$$attempt \
+    $(1) run RUN_SCRIPT=$(PROJECT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_eco_route_check && break; \
+  [ ! -f $(2)/5_5_eco_route.odb ] || mv $(2)/5_5_eco_route.odb $(2)/5_5_eco_route.attempt$$attempt.odb; \
+  cp $(3)/5_5_eco_route.log $(3)/5_5_eco_route_attempt$$attempt.log; \
+  [ ! -f $(3)/5_5_eco_route_check.log ] || \
+    mv $(3)/5_5_eco_route_check.log $(3)/5_5_eco_route_check_attempt$$attempt.log; \
+  [ -f $(4)/5_5_eco_route.retry ] || exit 1; \
+done
+[ -f $(2)/5_5_eco_route.odb ]
+$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
+    --odb $(2)/5_4_eco.odb --output $(FLOW_BUILD)/wires_before_$(5).txt
+$(OPENROAD) -exit -no_init -no_splash -python scripts/wire_signature.py \
+    --odb $(2)/5_5_eco_route.odb --output $(FLOW_BUILD)/wires_after_$(5).txt
+$(PYTHON) scripts/held_wires.py --before $(FLOW_BUILD)/wires_before_$(5).txt \
+    --after $(FLOW_BUILD)/wires_after_$(5).txt \
+    --released $(4)/5_5_eco_route_released.txt \
+    $(if $(filter incremental,$(ECO_ROUTE_MODE)),--rerouting-allowed) || \
+  { mv $(2)/5_5_eco_route.odb $(2)/5_5_eco_route.rejected.odb; exit 1; }
+endef
 
-$(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb $(if $(filter route,$(ECO)),$(RESULTS)/5_5_eco_route.odb)
+$(RESULTS)/5_5_eco_route.odb: $(KEYS)/eco_route.key | $(RESULTS)/5_4_eco.odb
+	$(call ECO_ROUTE,$(ORFS),$(RESULTS),$(LOGS),$(REPORTS),5_5_eco_route)
+
+# Second round of ECO=route: the swaps of the routed ECO, then a hold cell in
+# front of each endpoint still under ECO_HOLD_MARGIN_PS (flow/eco_hold.tcl),
+# routed by the same scripts as the first round. Routing the first round
+# moves the hold of endpoints beside its new cells (flow/eco_hold.tcl). The
+# routing runs in a flow variant of its own (HOLD_VARIANT), whose folders
+# give the routing scripts the names of the first round.
+HOLD_VARIANT := eco_hold
+HOLD_RESULTS := $(FLOW_BUILD)/results/asap7/sge/$(HOLD_VARIANT)
+HOLD_LOGS    := $(FLOW_BUILD)/logs/asap7/sge/$(HOLD_VARIANT)
+HOLD_REPORTS := $(FLOW_BUILD)/reports/asap7/sge/$(HOLD_VARIANT)
+
+$(KEYS)/eco_hold_swaps.key: $(KEYS)/eco_route.key FORCE
+	@$(call STAGE_KEY,eco_hold_swaps)
+
+$(RESULTS)/5_6_swaps.odb: $(KEYS)/eco_hold_swaps.key | $(RESULTS)/5_5_eco_route.odb
+	rm -f $@
+	$(call ECO_SWAPS,5_5_eco_route,5_6_swaps)
+
+$(KEYS)/eco_hold.key: $(KEYS)/eco_hold_swaps.key FORCE
+	@$(call STAGE_KEY,eco_hold)
+
+$(RESULTS)/5_6_eco.odb: $(KEYS)/eco_hold.key | $(RESULTS)/5_6_swaps.odb
+	rm -f $@
+	SGE_ECO_FROM=5_6_swaps SGE_ECO_SPEF=5_5_eco_route SGE_ECO_TO=5_6_eco \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco
+
+$(KEYS)/eco_hold_route.key: $(KEYS)/eco_hold.key FORCE
+	@$(call STAGE_KEY,eco_hold_route)
+
+# With no hold cell placed, the swapped block is the round's result
+$(RESULTS)/5_7_eco_route.odb: $(KEYS)/eco_hold_route.key | $(RESULTS)/5_6_eco.odb
+	rm -f $@
+	if grep -qx 'nets to route again: 0' $(REPORTS)/5_6_eco.rpt; then \
+	  cp $(RESULTS)/5_6_swaps.odb $@ && cp $(RESULTS)/5_6_swaps.sdc $(RESULTS)/5_7_eco_route.sdc; \
+	else \
+	  rm -rf $(HOLD_RESULTS) $(HOLD_LOGS) $(HOLD_REPORTS) && mkdir -p $(HOLD_RESULTS) && \
+	  cp $(RESULTS)/5_6_eco.odb $(HOLD_RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_6_eco.sdc $(HOLD_RESULTS)/5_4_eco.sdc; \
+	fi
+	[ -f $@ ] || $(MAKE) --no-print-directory hold-route
+	[ -f $@ ] || { cp $(HOLD_RESULTS)/5_5_eco_route.odb $@ && cp $(HOLD_RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_7_eco_route.sdc; }
+
+# The second round's routing in its variant's folders, started by the rule
+# above
+.PHONY: hold-route
+hold-route:
+	$(call ECO_ROUTE,$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT),$(HOLD_RESULTS),$(HOLD_LOGS),$(HOLD_REPORTS),5_7_eco_route)
+
+$(RESULTS)/6_1_fill.odb: $(KEYS)/eco.key | $(RESULTS)/5_route.odb $(if $(filter route,$(ECO)),$(RESULTS)/5_7_eco_route.odb)
 	rm -f $(RESULTS)/6_1_fill.odb
 ifeq ($(ECO),0)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb
@@ -260,7 +316,7 @@ ifeq ($(ECO),0)
 else ifeq ($(ECO),vt)
 	$(call ECO_SWAPS,5_route,6_1_fill)
 else ifeq ($(ECO),route)
-	$(call ECO_SWAPS,5_5_eco_route,6_1_fill)
+	$(call ECO_SWAPS,5_7_eco_route,6_1_fill)
 else
 	$(error ECO must be 0, vt or route)
 endif

@@ -222,6 +222,21 @@ export ECO_HELD_ATTEMPTS       = 5
 export ECO_ROUTE_RELEASE_PINS  = u_intersect/gen_lane[1].u_column/gen_buffer[0].gen_value[14].value[11]$$_DFF_P_/SE
 
 # -----------------------------------------------------------------------------
+# Hold ECO
+# -----------------------------------------------------------------------------
+# Hold slack, over the slow and fast corners in the flow's view, under which
+# an endpoint of the routed ECO gets a hold cell in the second round of the
+# ECO (flow/eco_hold.tcl), which the routing ECO's scripts then route. In run
+# handoff, routing the first round moved the hold of endpoints that share a
+# net with a new hold cell by up to 0.77 ps (gen_queue[1].line[162] of
+# u_prepare_q from +0.18 to -0.59 ps at the fast corner). On that run's
+# swapped block 29 endpoints read under 0, 154 under 1 ps and 1,479 under
+# 5 ps. A first version of the routing ECO, whose repair put 1,307 hold
+# buffers, left 1,183 router violations after two iterations of 45 minutes
+# and more (flow/eco.tcl), so the margin stays near the drift seen.
+export ECO_HOLD_MARGIN_PS      = 1
+
+# -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL    = $(SGE_FLOW)/layer_rc.tcl

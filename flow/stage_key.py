@@ -38,7 +38,15 @@ STAGES = {
     "eco_plan":    ("eco_swaps",   ["Routing ECO"],           ["flow/eco.tcl", "flow/eco_common.tcl"]),
     "eco_route":   ("eco_plan",    ["Routing ECO window"],    ["flow/eco_route.tcl", "flow/eco_route_check.tcl",
                                                                "flow/drc_report.tcl", "scripts/held_wires.py"]),
-    # ECO=route: previous stage eco_route (see key)
+    # Second round of ECO=route: the swaps of the routed ECO, hold cells for
+    # the endpoints under ECO_HOLD_MARGIN_PS, and their routing
+    "eco_hold_swaps": ("eco_route", ["ECO"],               ["flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl",
+                                                               "scripts/wire_signature.py"]),
+    "eco_hold":    ("eco_hold_swaps", ["Routing ECO", "Hold ECO"], ["flow/eco_hold.tcl", "flow/eco_common.tcl"]),
+    "eco_hold_route": ("eco_hold", ["Routing ECO", "Routing ECO window"], ["flow/eco_route.tcl",
+                                                               "flow/eco_route_check.tcl", "flow/drc_report.tcl",
+                                                               "scripts/held_wires.py"]),
+    # ECO=route: previous stage eco_hold_route (see key)
     "eco":         ("route",       ["ECO"],                   ["flow/eco_vt.tcl", "flow/eco_common.tcl", "flow/extract.tcl",
                                                                "scripts/wire_signature.py"]),
     "final":       ("eco",         ["Finishing"],             ["flow/layer_rc.tcl"]),
@@ -78,8 +86,9 @@ def without_comments(text):
 def key(stage, arguments):
     previous, sections, files = STAGES[stage]
     if stage == "eco" and arguments.eco == "route":
-        # The swaps run again on the routed result of the routing ECO
-        previous = "eco_route"
+        # The swaps run again on the routed result of the routing ECO's
+        # second round
+        previous = "eco_hold_route"
     digest = hashlib.sha256()
     digest.update(stage.encode())
     if previous:
