@@ -8,7 +8,8 @@
 # buffers whose hold path is too short, strengthens the buffers that drive a
 # net over its slew limit and buffers such a net whose driver is not a
 # buffer, and puts a hold cell in front of each endpoint
-# still under the hold margin. It legalizes the changed and new cells and
+# still under the hold margin (in effect under 0: see hold_endpoints in
+# flow/eco_common.tcl). It legalizes the changed and new cells and
 # takes the wires off every net whose pins changed or moved (or off every
 # signal net, ECO_ROUTE_MODE = all). The global router gives those nets new
 # guides, and the result is 5_4_eco.odb, which flow/eco_route.tcl routes.

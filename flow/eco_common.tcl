@@ -58,8 +58,15 @@ proc report_text { command } {
   return $text
 }
 
-# Endpoint pins whose worst hold slack over the loaded corners is under
-# MARGIN (ps)
+# Endpoint pins whose worst hold slack over the loaded corners is under 0.
+# MARGIN (ps) bounds the report, but a met endpoint's line ends in "(MET)"
+# after its slack and is not taken, so only the violated lines are listed,
+# whatever the margin: on the swapped block of run handoff, 29 endpoints for
+# a margin of 5 ps, against 1,479 whose slack was under 5 ps. The routing
+# ECO's plan and the swaps therefore aim at 0, and the second round of the
+# ECO (flow/eco_hold.tcl) reads its endpoints under ECO_HOLD_MARGIN_PS as
+# timing paths. A change here changes the first round's result, which has
+# not been measured with a working margin.
 proc hold_endpoints { margin } {
   set text [report_text [list report_checks -path_delay min -slack_max $margin -group_path_count 100000 \
                            -endpoint_path_count 1 -format end]]

@@ -173,7 +173,9 @@ while { $slew_rounds < 3 } {
 # -----------------------------------------------------------------------------
 # Hold
 # -----------------------------------------------------------------------------
-# For each endpoint under the hold margin, the cells of its worst hold path,
+# For each endpoint under the hold margin (in effect under 0, since
+# hold_endpoints in flow/eco_common.tcl lists only violated endpoints), the
+# cells of its worst hold path,
 # from the endpoint back to the launching register, take the next slower
 # flavor, one cell an endpoint a round. (A first version walked back only
 # through single-input cells and left 16 endpoints, at the gather records and
