@@ -38,6 +38,7 @@ first iteration with the router violations shown).
    eco-incremental  routing ECO     +0.007     0.000      0.0000      0         0 (k)       not kept
    reset-capture    ECO by swaps    +0.022     0.000      -0.0046     0         0 (l)       16,745
    handoff          routing ECO     +0.019     0.000      -0.0006     0         0 (m)       16,747
+   hold-round       second ECO      +0.019     0.000      +0.0002     0         0 (n)       16,754
    ===============  ==============  =========  =========  ==========  ========  ==========  ===============
 
 In the first-route rows, (a) is the count at 70% of the first detailed-routing
@@ -105,3 +106,8 @@ reset's flop and the check that only reports in mode incremental (run
 handoff). The router ended at 0 violations, and the whole sign-off run passed
 routing, drc, lvs, clocks and slew; hold at FF missed at 2 endpoints (0.59 ps
 at most), and electrical failed only on its stale pending row.
+(n) is the second round of the routing ECO (commit ``587cb56``) on the
+routed ECO of run handoff: a hold cell at each of the 122 endpoints under
+1 ps, routed in mode incremental, then the swaps (run hold-round). The
+router ended at 0 violations, and the whole sign-off run passed every
+check: ``SIGNOFF PASS sge: 28 passed``, hold at FF +0.19 ps.

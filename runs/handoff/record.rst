@@ -231,7 +231,8 @@ register).
 7 Not done
 ==========
 
-The two hold misses have no fix yet. The views of this run's final database
+The two hold misses have no fix in this run; run hold-round meets them with a
+second round of the ECO (runs/hold-round). The views of this run's final database
 were not compared with the block nor read back, and the integration notes
 give the views of run reset-capture. The probe of section 4 ran only the
 routing and drc checks, on the routed ECO before its second swaps.
