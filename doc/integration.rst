@@ -20,13 +20,10 @@ time and test the block.
 
 The views are made by ``make views`` from the final database of the flow.
 Every figure below that is taken from the views or from the block's sign-off
-comes from run reset-capture, ``make signoff`` from an empty build with the
-threshold-voltage swaps (``ECO=vt``) as its timing ECO (runs/reset-capture,
-runs/views). That block is not signed off. It misses hold by up to 4.6 ps
-at FF on 24 endpoints and the signal slew limit at SS by up to 10.7 ps at 3
-pins of the core reset net (section 9), so the timing figures below will
-change a little when the block is closed. The outline has been fixed since
-RTL freeze.
+comes from run hold-round, the routed block of ``make signoff`` from an
+empty build through both rounds of the routing ECO (``ECO=route``)
+(runs/hold-round, runs/views). That block is signed off: its whole sign-off
+run passed every check. The outline has been fixed since RTL freeze.
 
 The views are listed in the table below.
 
@@ -60,7 +57,7 @@ inside each edge. Signals are routed on M2 to M7, and M8 and M9 carry only the
 power grid. The abstract obstructs M1 to M7 over the whole outline, so no
 chip wiring crosses the block on those layers. The block's M8 straps are part
 of its supply pins in the abstract (section 3.1), which keeps other nets off
-them. The Liberty views give an area of 22,706.0 um2, which is not the
+them. The Liberty views give an area of 22,715.1 um2, which is not the
 outline's 40,292.2 um2, so a floorplan takes the outline from the LEF.
 
 2.2 Pin map
@@ -68,8 +65,9 @@ outline's 40,292.2 um2, so a floorplan takes the outline from the LEF.
 
 Every signal pin lies on the die edge. The pins are listed by side and layer
 in the table below, read from the pin map of the views
-(``build/views/reports/pins.txt``). The extent is the range of pin centres
-along the edge, in y on the west and east sides and in x on the south side.
+(``build/views/reports/pins.txt``) of run hold-round. The extent is the
+range of pin centres along the edge, in y on the west and east sides and in
+x on the south side.
 The north side has no pin.
 
 .. table:: Pins by side and layer
@@ -148,8 +146,8 @@ below, and the chip's bump map must put a bump of the right rail over each.
 
 The static drop limit is 3% per rail at SS, 18.9 mV at 0.63 V, from the bumps
 to the cells, and the block takes all of it. The drop of the chip's own grid
-and package up to the bumps is not part of it and comes on top. In runs
-reset-capture and handoff the block dropped 2.52% (15.9 mV) on VDD and 2.00%
+and package up to the bumps is not part of it and comes on top. In run
+hold-round the block dropped 2.52% (15.9 mV) on VDD and 2.00%
 (12.6 mV) on VSS with the sustained workload's activity and the stated macro power, so
 it takes about 84% of the limit on VDD and two thirds on VSS. These drop
 figures are estimates, because the macro power is a stated figure.
@@ -157,7 +155,7 @@ figures are estimates, because the macro power is a stated figure.
 3.4 Power
 ---------
 
-In runs reset-capture and handoff the block drew 96.41 mW at SS on the
+In run hold-round the block drew 96.41 mW at SS on the
 sustained workload.
 The power and IR analysis counts each ``fakeram_256x64`` at 7.42 mW and each
 ``fakeregfile_64x64`` at 7.71 mW, 74.8 mW for the ten macros (specification,
@@ -187,24 +185,24 @@ to each other, and each has one tree from its pin.
 The block's tree from each clock pin to its registers is part of the timing
 model, whose clock pins carry the least and the largest insertion delay to
 the block's registers as clock tree path arcs. The figures of the
-reset-capture views are given in the table below, rising edge first.
+hold-round views are given in the table below, rising edge first.
 
 .. table:: Clock insertion inside the block (ps, rise and fall)
 
    ============  ======  ================  ================
    Clock         Corner  Least             Largest
    ============  ======  ================  ================
-   ``clk``       SS      315.5, 325.0      416.3, 437.0
-   ``clk``       TT      243.4, 251.4      322.9, 340.6
-   ``clk``       FF      203.3, 210.3      273.9, 289.3
-   ``ring_clk``  SS      120.9, 120.9      141.6, 151.7
-   ``ring_clk``  TT      88.0, 87.7        103.8, 108.5
-   ``ring_clk``  FF      70.1, 69.7        84.8, 86.4
+   ``clk``       SS      315.5, 325.0      416.5, 437.0
+   ``clk``       TT      243.4, 251.4      323.0, 340.6
+   ``clk``       FF      203.2, 210.3      273.9, 289.4
+   ``ring_clk``  SS      120.8, 120.9      141.5, 151.8
+   ``ring_clk``  TT      88.0, 87.6        103.8, 108.6
+   ``ring_clk``  FF      70.0, 69.6        84.9, 86.4
    ============  ======  ================  ================
 
-On rising edges the ``clk`` tree spreads 100.8 ps from least to largest at
-SS, 79.5 ps at TT and 70.7 ps at FF, and the ``ring_clk`` tree 20.7, 15.7
-and 14.8 ps.
+On rising edges the ``clk`` tree spreads 101.0 ps from least to largest at
+SS, 79.6 ps at TT and 70.7 ps at FF, and the ``ring_clk`` tree 20.7, 15.8
+and 14.9 ps.
 
 4.2 Port reference
 ------------------
@@ -213,7 +211,7 @@ Every port delay in the block's SDC counts from the mean clock arrival at
 the registers of the port's clock, not from the clock pin. In the committed
 SDC the reference is found when the constraints are read, as the register
 whose arrival lies nearest that mean at every corner. The standalone SDC
-views fix it by name. The reference registers of the reset-capture views are
+views fix it by name. The reference registers of the hold-round views are
 listed in the table below (``build/views/reports/references_func.txt`` and
 ``references_shift.txt``).
 
@@ -224,23 +222,23 @@ listed in the table below (``build/views/reports/references_func.txt`` and
    =====  ============  =================================================================================
    func   ``clk``       ``u_intersect/gen_lane[3].u_column/gen_buffer[1].gen_value[1].value[13]$_DFF_P_``
    func   ``ring_clk``  ``u_ring/snapshot[33]$_SDFF_PP0_``
-   shift  ``clk``       ``u_opbuf_a/gen_bank[0].bank_write_data[30]$_DFF_P_``
-   shift  ``ring_clk``  ``u_ring/ring_out_data[1]$_DFF_P_``
+   shift  ``clk``       ``u_opbuf_a/gen_bank[0].bank_write_data[62]$_DFF_P_``
+   shift  ``ring_clk``  ``u_ring/ring_out_data[0]$_DFF_P_``
    =====  ============  =================================================================================
 
 The reference is chosen again in each session, from that session's clock
 arrivals, so it can differ between the views and the sign-off. The sign-off of
-run reset-capture picks one at each corner, ``u_transpose/read_macro`` for
-``clk`` at SS, whose clock arrives 2.3 ps earlier than that of the standalone
-func SDC's reference. That SDC therefore gives every ``clk`` input 2.3 ps less
-setup margin at SS than the sign-off (section 4.4). In the whole sign-off run
-of reset-capture, in both modes, the registers of ``clk`` had a mean clock
-arrival of 410.8 ps at SS, 310.1 ps at TT and 254.9 ps at FF, and those of
-``ring_clk`` 185.0, 130.5 and 101.1 ps. The 1,586 port registers of ``clk``
-lay within 45.4 ps of that mean and the 44 of ``ring_clk`` within 5.0 ps, at
-every corner. The standalone func SDC was written with the same means. The
-shift SDC session read means about 4 ps lower for ``clk`` and 2 to 4 ps higher
-for ``ring_clk`` (runs/views).
+run hold-round picks one at each corner, ``u_intersect/u_prepare_p``
+``gen_queue[1].line[113]`` for ``clk`` at SS, and on the worst setup path at
+SS (``desc_data[60]`` to ``u_sched/count[2]/D``) the standalone func SDC
+gives 0.56 ps more setup than the sign-off (section 4.4). In the whole
+sign-off run of hold-round, in both modes, the registers of ``clk`` had a
+mean clock arrival of 410.7 ps at SS, 310.0 ps at TT and 254.8 ps at FF, and
+those of ``ring_clk`` 184.7, 130.3 and 101.0 ps. The 1,586 port registers of
+``clk`` lay within 45.5 ps of that mean and the 44 of ``ring_clk`` within
+5.1 ps, at every corner. The standalone func SDC was written with the same
+means. The shift SDC session read means about 4 ps lower for ``clk`` and 2
+to 4 ps higher for ``ring_clk`` (runs/views).
 
 4.3 Port budgets
 ----------------
@@ -284,22 +282,23 @@ includes the block's wiring and its clock tree from the pin. The two resets
 have a setup arc only, and the 26 descriptor bits that no field names have
 none. The views hold ``test_mode`` and ``scan_en`` at 0, so these two ports
 have no arc, and shift is timed from the netlist, the SPEF and the shift SDC.
-The netlist, the SPEF and the standalone ``func`` SDC of the reset-capture
+The netlist, the SPEF and the standalone ``func`` SDC of the hold-round
 views, read in OpenSTA with the kit's Liberty, give the sign-off's hold
-exactly (-4.63 ps at FF on 24 endpoints, TNS -45.27 ps, and +9.19 ps at SS)
-and setup at SS 2.3 ps below it (+19.63 against +21.89 ps, because of the port
-reference of section 4.2), so they serve a flat run of the chip as well. With
-the shift SDC the read-back finds only 4 of the 24 hold misses at FF, because
-OpenSTA passes no clock through the kit's clock gates while their SE is held
-at 1 (runs/views). Shift timing from the views is therefore incomplete, and
-shift rests on the block's own sign-off.
+exactly (+9.33 ps at SS, +5.09 ps at TT, +0.19 ps at FF on the same path)
+and setup within 0.7 ps (+19.33 against +18.77 ps at SS, because of the port
+reference of section 4.2), so they serve a flat run of the chip as well.
+With the shift SDC the read-back gives the sign-off's hold at FF, but +17.54
+ps at SS against the sign-off's +9.33 ps, because OpenSTA passes no clock
+through the kit's clock gates while their SE is held at 1, and the paths
+behind them go unchecked (runs/views). Shift timing from the views is
+therefore incomplete, and shift rests on the block's own sign-off.
 
 Three rules apply when the views are used.
 
 * Time them with propagated clocks. With ideal clocks, OpenSTA takes the
   block's tree (the clock tree path arcs of section 4.1) out of every
-  clock-to-output arc, which gives 447.2 ps in place of 863.6 ps for
-  ``res_tvalid`` at SS.
+  clock-to-output arc, which gives 422.0 ps in place of 838.5 ps for
+  ``res_tdata[30]`` at SS.
 * The views were written from the ``func`` SDC without its driving cells,
   because the timing model counts the clock pin's driving cell into every arc.
   The chip's own driver at each pin is therefore timed by the chip, and the
@@ -310,32 +309,32 @@ Three rules apply when the views are used.
 
 A few arcs of each view were compared with the block's own timing of the
 same paths (the worst port of each interface, the corner's SPEF and the
-``func`` SDC), on the views of run reset-capture (runs/views). The figures in
+``func`` SDC), on the views of run hold-round (runs/views). The figures in
 ps are given in the table below, with the block timed once with the SDC's
 derates and once without them.
 
-.. table:: Liberty arcs against the block's paths (run reset-capture)
+.. table:: Liberty arcs against the block's paths (run hold-round)
 
    ======  =====================  =====================  =======  ============  ==============
    Corner  Arc                    Port                   View     Block         Block without
                                                                                 derates
    ======  =====================  =====================  =======  ============  ==============
-   SS      Tile setup             ``tile_tvalid``        66.9     105.7         66.9
-   SS      Tile hold              ``tile_tdata[134]``    291.7    315.9         291.7
-   SS      Result clock to out    ``res_tvalid``         863.6    906.3         863.1
-   SS      Ring setup             ``ring_in_data[16]``   282.7    309.0         282.7
-   SS      Ring clock to out      ``ring_out_valid``     288.0    300.8         286.5
-   FF      Tile setup             ``tile_tvalid``        21.7     45.0          21.7
-   FF      Tile hold              ``tile_tdata[134]``    204.0    218.6         204.0
+   SS      Tile setup             ``tile_tvalid``        66.8     105.6         66.8
+   SS      Tile hold              ``tile_tdata[118]``    287.1    311.2         287.1
+   SS      Result clock to out    ``res_tdata[30]``      838.5    879.9         838.0
+   SS      Ring setup             ``ring_in_data[16]``   282.6    308.9         282.6
+   SS      Ring clock to out      ``ring_out_valid``     288.3    301.1         286.8
+   FF      Tile setup             ``tile_tvalid``        21.6     45.0          21.6
+   FF      Tile hold              ``tile_tdata[103]``    200.4    215.0         200.4
    FF      Result clock to out    ``res_tdata[178]``     543.0    568.2         541.1
    ======  =====================  =====================  =======  ============  ==============
 
 Scaled by 1.05, the view's clock-to-output arcs come within 3 ps of the
-derated block at every corner (906.8 against 906.3 ps at ``res_tvalid`` at
-SS), so a late derate of 5% on the instance's delay arcs covers them. Setup
-and hold checks can't be derated that way. At SS the derated block needs 38.8
-ps more setup and 24.2 ps more hold at the tile ports than the view gives, and
-26.3 ps more setup at the ring ports, so the chip keeps that much margin on
+derated block at every corner (880.4 against 879.9 ps at ``res_tdata[30]``
+at SS), so a late derate of 5% on the instance's delay arcs covers them.
+Setup and hold checks can't be derated that way. At SS the derated block
+needs 38.8 ps more setup and 24.1 ps more hold at the tile ports than the
+view gives, and 26.3 ps more setup at the ring ports, so the chip keeps that much margin on
 these ports until the views carry the derate.
 
 5 Resets
@@ -399,7 +398,7 @@ clock domain and none ends on the first stage of a synchronizer.
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Every scan flip-flop has
 only an inverted output, so a chain of odd length returns the shifted data
-inverted. The chains of the final database of run reset-capture are listed
+inverted. The chains of the final database of run hold-round are listed
 in the table below, read from ``scan_chains.json``, which the scan stitch
 writes beside the layout (``flow/scan_stitch.tcl``).
 
@@ -464,36 +463,19 @@ files.
 9 Open items
 ============
 
-The block is not signed off. The views come from run reset-capture,
-``make signoff`` from an empty build, routed to 0 violations and taken
-through the threshold-voltage swaps (``ECO=vt``). Its whole sign-off run
-passes routing, DRC, LVS, the clock checks (clock pin slew 53.8 ps at worst
-at TT), IR drop (section 3.3) and power, meets setup at every corner (SS
-+21.9 ps, TT +187.5 ps, FF +269.7 ps), and misses the items listed below in
-func and shift.
+The block is signed off. The views come from run hold-round, whose whole
+sign-off run passed every check in func and shift: setup at SS +18.8 ps,
+TT +185.8 ps and FF +269.4 ps, hold at SS +9.3 ps, TT +5.1 ps and FF
++0.19 ps, signal slew 317.1 ps at worst at SS, clock pin slew 54.0 ps at
+worst at TT, port-register skew 45.5 ps at SS, routing, DRC, LVS, IR drop
+(section 3.3) and power. What the chip should still allow for is listed
+below.
 
-* Hold at FF: -4.6 ps at 24 of 38,695 endpoints (45.3 ps in all), worst
-  ``u_intersect/u_gather_p`` ``request_record[46]`` to
-  ``gen_record[1].record[46]/D``. The endpoints are gather records and
-  prepare queue lines of the intersection unit, write data of operand banks
-  2 and 3, a scan input of operand buffer A and the read tags of operand
-  buffer B. The swaps already slowed their cells, and they need routed hold
-  cells. Hold is met at SS (+9.2 ps) and TT (+5.0 ps). A scan input driven
-  from a register whose clock arrives later than the block's mean clock
-  arrival has that much less hold margin.
-* Signal slew at SS: 3 pins over 320 ps, all on the core reset net driven by
-  the last flop of the core reset synchronizer
-  (``u_core_reset/release_fourth``). They are the scan input of
-  ``u_intersect/u_prepare_p`` ``gen_bitmap_slot[1].gen_quarter[1].lines[9]``
-  (330.7 ps), ``u_loader/_5442_/A`` (322.8 ps) and ``place13562/A``
-  (322.4 ps). The net lies inside the block and bears on no port, and it
-  needs a buffer at its driver.
-
-The routing ECO (``ECO=route``, the default of ``make final``) adds the
-routed hold cells and the buffer on the reset net. In run handoff it took
-the same routed block to a hold miss of 0.59 ps at 2 endpoints at FF and
-met the slew limit (runs/handoff). The views of that block were made, and
-these notes do not yet give their figures.
-
-The views of a closed block will differ in their timing, and the chip's
-budgets and margins should be checked again with them.
+* Hold at FF is met by 0.19 ps, at the write data of operand bank 0
+  (``u_opbuf_a/gen_bank[0].bank_write_data[2]`` to the macro's
+  ``wd_in[2]``), with no margin inside the block beyond the 8 ps hold
+  uncertainty. A scan input driven from a register whose clock arrives later
+  than the block's mean clock arrival has that much less hold margin.
+* The views carry no on-chip variation and no shift-mode model
+  (section 4.4), and the macros' timing and power rest on abstract,
+  typical-only views, so every figure that touches them is an estimate.

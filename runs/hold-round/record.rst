@@ -204,6 +204,12 @@ hold at FF +0.19 ps, as the sign-off, and at SS +17.54 ps against +9.33 ps,
 because the sign-off's worst shift path at SS lies behind a clock gate that
 OpenSTA passes no clock through while its SE is held at 1 (runs/views).
 
+``make report-routed-paths NUM_CORES=4`` (``flow/report_paths.tcl``) ran
+on the final database: the three operand read cycles have 875.4, 777.8 and
+692.8 ps of setup slack at the slow corner (bank address register to macro,
+macro to slice capture register, slice capture register to gather
+register).
+
 6 Layout
 ========
 

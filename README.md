@@ -7,50 +7,48 @@ passes, reading one operand in transposed order in each gradient pass. The
 block `sge` is closed flat on ASAP7 at 850 MHz with eight `fakeram_256x64`
 operand banks and two `fakeregfile_64x64` transpose macros.
 
-![Final block of run handoff](runs/handoff/layout.png)
+![Final block of run hold-round](runs/hold-round/layout.png)
 
-The block is **not signed off**. Its layout is that of run handoff: the
-routed block of run reset-capture (`make signoff` from an empty build)
-through the routing ECO (`ECO=route`, the default of `make final`) and the
-final stage of this commit's flow. Its whole sign-off run ended `SIGNOFF
-FAIL sge (not signed off): 26 passed; failed: electrical; open: slack`.
-Electrical failed only on its pending row for slew, which no pin breaks any
-more and which is now removed. Setup, slew, the clock checks, routing, DRC,
-LVS, IR drop and power pass, and hold at FF misses by 0.59 ps at 2
-endpoints, the one row of `signoff/pending`.
+The block is **signed off**: its whole sign-off run ended `SIGNOFF PASS
+sge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, and `signoff/pending` has no row. The layout is that of run
+hold-round: the routed block of run reset-capture (`make signoff` from an
+empty build at commit `4e0876a`) through both rounds of the routing ECO
+(`ECO=route`, the default of `make final`) and the final stage.
 
 ## Targets and results
 
 Bench figures come from the RTL and bench of this commit (`make test`).
-Layout and sign-off figures come from run handoff: the routed block of run
-reset-capture (`make signoff` from an empty build at commit `4e0876a`, whose
-RTL and constraints equal this commit's) through `make final NUM_CORES=12`
-at commit `bb4af94`, whose flow equals this commit's, then `make targets`
-and `signoff run signoff/sge.toml -j 8 --record` (runs/handoff). Figures
-that rest on the typical-only abstract SRAM views, power and IR drop among
-them, are estimates.
+Layout and sign-off figures come from run hold-round: the routed block of
+run reset-capture (commit `4e0876a`, whose RTL and constraints equal this
+commit's), the first round of the routing ECO of run handoff (commit
+`bb4af94`), then `make final NUM_CORES=12` at commit `587cb56`, `make
+targets`, `make views` and `signoff run signoff/sge.toml -j 8 --record`
+(runs/hold-round). The flow of `587cb56` differs from this commit's only in
+comment lines. Figures that rest on the typical-only abstract SRAM views,
+power and IR drop among them, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +18.9 ps, TT +186.7 ps, FF +269.7 ps | handoff |
-| Hold, 8 ps | >= 0 | SS +9.2 ps, TT +5.0 ps met; FF -0.59 ps at 2 of 38,695 endpoints (0.86 ps in all), open | handoff |
-| Clock pin slew at TT | <= 60 ps | 53.8 ps, 0 of 18,801 pins over | handoff |
-| Signal slew at SS | <= 320 ps | 317.0 ps at worst, 0 pins over; TT 290.1 ps and FF 302.3 ps at worst | handoff |
-| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 45.4 ps (sign-off `clocks`); own check at most 15.1 ps | handoff |
-| Ring clock | 10 ns | met (ring_clk items of `slack` and `clocks`) | handoff |
+| Core clock, setup, 5% OCV, 35 ps | 1.176 ns, WNS >= 0 | met in func and shift: SS +18.8 ps, TT +185.8 ps, FF +269.4 ps | hold-round |
+| Hold, 8 ps | >= 0 | met in func and shift: SS +9.3 ps, TT +5.1 ps, FF +0.19 ps | hold-round |
+| Clock pin slew at TT | <= 60 ps | 54.0 ps, 0 of 18,801 pins over | hold-round |
+| Signal slew at SS | <= 320 ps | 317.1 ps at worst, 0 pins over; TT 290.1 ps and FF 302.3 ps at worst | hold-round |
+| Port-register clock skew at SS | 5% of the period (58.8 ps) | at most 45.5 ps (sign-off `clocks`); own check at most 15.1 ps | hold-round |
+| Ring clock | 10 ns | met (ring_clk items of `slack` and `clocks`) | hold-round |
 | Tile product, sustained workload | <= 320 cycles | 290.7 (FWD 287.3, IGRAD 285.8, WGRAD 290.7) | bench `test=workload`, `make test` |
-| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) in `make opbuf`; routed setup slack of the three read cycles +875.4, +775.7 and +693.8 ps at SS (run reset-capture) | `make opbuf`, `flow/report_paths.tcl` |
+| Operand read latency, bank address to gather register | <= 3 cycles | 3 (min = max) in `make opbuf`; routed setup slack of the three read cycles +875.4, +777.8 and +692.8 ps at SS | `make opbuf`, `make report-routed-paths`, hold-round |
 | Outline | 1.2:1, fixed at RTL freeze; die at most 40,292.2 um2 | core 215.136 x 179.280 um, die 219.456 x 183.600 um (40,292.1 um2) | `flow/floorplan.py`, sign-off `goals` |
-| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.63% | `scripts/check_floorplan.py`, handoff |
-| SLVT share of cells | <= 28% | 14.94% of 121,659 cells | `scripts/vt_share.py`, handoff |
+| Starting utilization (cells, scan growth and macros over the core) | 56% | 56.63% | `scripts/check_floorplan.py`, hold-round |
+| SLVT share of cells | <= 28% | 14.92% of 121,781 cells | `scripts/vt_share.py`, hold-round |
 | Signal layers | M1 to M7 (M8, M9 power) | M2 to M7, 0 nets above M7 | sign-off `routing` |
 | Global route overflow | 0 | 0 after 1 extra iteration, 1,004,705 um | reset-capture |
-| Detailed-routing violations | 0 | 0 after iteration 6 (3 h 37 min at 12 threads, 45.1 GB), and 0 after the routing ECO (145, 2, 1, 0 in 25 min) | reset-capture, handoff |
-| DRC and LVS | clean | pass (sign-off `drc`, `lvs`, `routing`: 0 opens, 0 shorts) | handoff |
-| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.52% (15.9 mV), VSS 2.00% (12.6 mV) | handoff |
-| Power at SS, sustained workload (estimate) | | 96.41 mW | handoff |
-| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets`, handoff |
-| Synthesized cells | ceiling 1.5 x 96,000 | 113,277 (sign-off `size`) | handoff |
+| Detailed-routing violations | 0 | 0 after iteration 6 (3 h 37 min at 12 threads, 45.1 GB), 0 after the first round of the routing ECO (145, 2, 1, 0 in 25 min) and 0 after the second (674, 12, 1, 0 in 17 min) | reset-capture, handoff, hold-round |
+| DRC and LVS | clean | pass (sign-off `drc`, `lvs`, `routing`: 0 opens, 0 shorts) | hold-round |
+| Static IR drop per rail at SS (estimate) | <= 3% (18.9 mV) | VDD 2.52% (15.9 mV), VSS 2.00% (12.6 mV) | hold-round |
+| Power at SS, sustained workload (estimate) | | 96.41 mW | hold-round |
+| Scan flush and four-state reset, final netlist | pass | 16 of 16 chains, 3 reset scenarios | `make targets`, hold-round |
+| Synthesized cells | ceiling 1.5 x 96,000 | 113,277 (sign-off `size`) | hold-round |
 
 ## Status
 
@@ -79,43 +77,59 @@ Closed:
   reaches 0 violations.
 - Power grid with M6 and M7 straps over the macros and M8 and M9 at 5.4 um
   (runs/power-grid, specification section 9): routed IR drop 2.52% and 2.00%
-  against 3% in run handoff (estimates).
-- Hand-off views (`make views`), one session a corner. The views of run
-  reset-capture's final database are described in the integration notes;
-  each Liberty view matches the block without its derates, and the
-  standalone netlist, SPEF and func SDC give the sign-off's hold at FF
-  exactly (runs/views).
+  against 3% in run hold-round (estimates).
+- Hand-off views (`make views`), one session a corner, of run hold-round's
+  final database, described in the integration notes: each Liberty view
+  matches the block without its derates, and the standalone netlist, SPEF
+  and func SDC give the sign-off's hold exactly at SS, TT and FF and its
+  setup within 0.7 ps (runs/views).
 - Timing ECO, `ECO=route` (the default of `make final`): threshold-voltage
   swaps that change no wire (`flow/eco_vt.tcl`), then hold cells, slower
   input buffers, stronger drivers and a buffer behind a slow net's flop
   (`flow/eco.tcl`), whose nets are routed while every other net keeps its
   wire (`flow/eco_route.tcl`, mode incremental, compared by
-  `scripts/held_wires.py`), then the swaps again (runs/closure, sections 5
-  to 16, runs/handoff). In run handoff it took hold at FF from -4.6 ps at 24
-  endpoints to -0.59 ps at 2, and the core reset net under the slew limit.
+  `scripts/held_wires.py`), the swaps again, and a second round that puts a
+  hold cell at each endpoint still under 1 ps (`flow/eco_hold.tcl`,
+  `ECO_HOLD_MARGIN_PS`), routed the same way, with the swaps a last time
+  (runs/closure, sections 5 to 16, runs/handoff, runs/hold-round). On the
+  routed block of run reset-capture it took hold at FF from -4.6 ps at 24
+  endpoints to +0.19 ps and the core reset net under the slew limit.
+- Whole sign-off: `SIGNOFF PASS` in run hold-round; `runs/signoff.csv`
+  holds its main figures (`--record`), against which the sign-off command's
+  `record` check compares later runs.
 
-Open (the sign-off command's misses are listed in `signoff/pending`, one row
-an item group, with its figure):
+Open (`signoff/pending` has no row):
 
-- Hold at FF (`sge:slack:hold/*/FF`): -0.59 ps at 2 of 38,695 endpoints in
-  run handoff, which the swaps after the routing ECO left. Each needs a hold
-  cell, which a further round of the routing ECO would add.
-- The routing ECO's own check (`flow/eco_route_check.tcl`) finds a corner
-  spacing on M2 beside the slowed input buffer of `ring_in_data[15]` that
-  the router and the sign-off's routing and drc checks pass, so in mode
-  incremental it only reports it. Why the readings differ was not found
-  (runs/handoff).
-- SIGNOFF PASS: no run of any RTL has given it. `runs/signoff.csv` holds the
-  main figures of run handoff (`--record`), against which the sign-off
-  command's `record` check compares later runs.
-- Hand-off views: `make views` also ran on run handoff's final database
-  (every view passed `flow/views/check.py`), and the integration notes and
-  runs/views still give the figures of run reset-capture's views. The views
-  carry no OCV derate and no shift-mode model, and read back in OpenSTA the
-  shift SDC times only 4 of the 24 hold misses of run reset-capture, because
-  OpenSTA passes no clock through a clock gate whose SE is held at 1.
+- `make signoff` from an empty build has not run in one go with the
+  current flow: the signed-off block was made by restarts of the keyed
+  stages after routing, whose keys equal this commit's. Routing alone took
+  3 h 37 min at 12 threads on this machine.
+- The first round of the routing ECO aims at 0, not at the flow's hold
+  margin: `hold_endpoints` (`flow/eco_common.tcl`) takes only the violated
+  lines of its report, so its margin has no effect. With a working 5 ps
+  margin about 1,500 endpoints would get hold cells. Mending it changes the
+  first round's result, which has not been measured (runs/hold-round,
+  section 2).
+- Hold cells in front of macro pins stand at the macro's lower left corner
+  before legalization, up to 53.4 um from their pin at operand buffer A's
+  write-data pins, so an HB1 drives a long wire; one such net broke the slew
+  limit before the last swaps (runs/hold-round, section 3).
+- Hold at FF is met by 0.19 ps (`u_opbuf_a` bank 0 write data `wd_in[2]`),
+  with no margin of the block's own beyond the 8 ps uncertainty.
+- The routing ECO's own check (`flow/eco_route_check.tcl`) reads one corner
+  spacing after each round (M2 beside the slowed input buffer of
+  `ring_in_data[15]`, M3 between `result_value[90]` and `u_packer/_1239_`)
+  that the router and the sign-off's routing and drc checks pass, so in
+  mode incremental it only reports it. Why the readings differ was not found
+  (runs/handoff, runs/hold-round).
+- Hand-off views: they carry no OCV derate and no shift-mode model, and read
+  back in OpenSTA with the shift SDC they miss paths behind clock gates,
+  because OpenSTA passes no clock through a clock gate whose SE is held at 1
+  (runs/views).
 - The synthesized size is about 2.4 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
+- No release has been made of the signed-off block; release 1.0 below
+  predates it.
 - Scripts of earlier layouts that a new layout does not need stay in their
   run folders, outside the build and CI:
   `runs/first-signoff/rename_scan_buffers.tcl` runs on the final database
@@ -166,8 +180,10 @@ routed database after the timing ECO that `ECO` selects: `ECO=route`, the
 default, runs the threshold-voltage swaps (`flow/eco_vt.tcl`), the ECO with
 hold cells and stronger drivers (`flow/eco.tcl`), the routing of the nets it
 changed while every other net keeps its wire (`flow/eco_route.tcl`, checked
-by `flow/eco_route_check.tcl`) and the swaps again, each step a stage of its
-own; `ECO=vt` runs the swaps alone, and `ECO=0` takes the routed database as
+by `flow/eco_route_check.tcl`), the swaps again, a second round with a hold
+cell at each endpoint still under `ECO_HOLD_MARGIN_PS` (`flow/eco_hold.tcl`)
+routed by the same scripts, and the swaps a last time, each step a stage of
+its own; `ECO=vt` runs the swaps alone, and `ECO=0` takes the routed database as
 it is. `make report-routed-paths` reports the read cycles
 and the accumulation loop on the final database. `make views` writes the
 hand-off views of the final database.
