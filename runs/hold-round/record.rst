@@ -204,6 +204,18 @@ hold at FF +0.19 ps, as the sign-off, and at SS +17.54 ps against +9.33 ps,
 because the sign-off's worst shift path at SS lies behind a clock gate that
 OpenSTA passes no clock through while its SE is held at 1 (runs/views).
 
+``signoff run signoff/sge.toml --release -j 8 --out build/signoff/release``
+ran afterwards on the same results, in the clone brought to commit
+``6bbfd4a``, whose changes after ``587cb56`` are comment lines of the flow
+and documents, beside the local CI run. It took about 37 min and ended::
+
+    SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compared the run's figures with ``runs/signoff.csv``
+(19 of 19 items passed). The status lines of both runs are in
+``signoff_full.txt`` and ``signoff_release.txt`` in this folder. This is
+release 1.1.
+
 ``make report-routed-paths NUM_CORES=4`` (``flow/report_paths.tcl``) ran
 on the final database: the three operand read cycles have 875.4, 777.8 and
 692.8 ps of setup slack at the slow corner (bank address register to macro,

@@ -94,7 +94,8 @@ Closed:
   (runs/closure, sections 5 to 16, runs/handoff, runs/hold-round). On the
   routed block of run reset-capture it took hold at FF from -4.6 ps at 24
   endpoints to +0.19 ps and the core reset net under the slew limit.
-- Whole sign-off: `SIGNOFF PASS` in run hold-round; `runs/signoff.csv`
+- Whole sign-off: `SIGNOFF PASS` in run hold-round, and under the release
+  bars as release 1.1; `runs/signoff.csv`
   holds its main figures (`--record`), against which the sign-off command's
   `record` check compares later runs.
 
@@ -128,8 +129,6 @@ Open (`signoff/pending` has no row):
   (runs/views).
 - The synthesized size is about 2.4 times the planned 48,000 cells (see the
   specification, section 6.3), mostly in the intersection unit.
-- No release has been made of the signed-off block; release 1.0 below
-  predates it.
 - Scripts of earlier layouts that a new layout does not need stay in their
   run folders, outside the build and CI:
   `runs/first-signoff/rename_scan_buffers.tcl` runs on the final database
@@ -139,9 +138,12 @@ Open (`signoff/pending` has no row):
 
 | Release | Commit | Verdict | Open rows |
 |---|---|---|---|
+| 1.1 | `6bbfd4a` | `signoff run signoff/sge.toml --release -j 8` on the results of run hold-round: `SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (runs/hold-round/signoff_release.txt) | none |
 | 1.0 | `b53e0f9` | `make signoff` from an empty build: `SIGNOFF FAIL sge (not signed off): 25 passed; failed: clocks, electrical; open: slack, record` (clocks only on its stale pending row, since removed). `signoff run signoff/sge.toml --release` on the same results with the rows of commit `0991aec`: `SIGNOFF FAIL sge (not signed off): 26 passed; failed: slack, electrical, record` | `sge:slack` (hold at FF, -6.7 ps at 7 endpoints), `sge:electrical:slew/*/SS` (2 pins at 322.5 ps), `sge:record` |
 
-Release 1.0 is therefore **not signed off**. Its figures are those of run
+Release 1.1 is **signed off** under the release bars. Its figures are those
+of run hold-round, and later commits change only documents and run records.
+Release 1.0 is **not signed off**. Its figures are those of run
 release-1.0. Commit `e96d5dd` changed the RTL after it (ring node and reset
 gating), and commits from `aa8f414` on changed the routing ECO, which is now
 the default of `make final`.
