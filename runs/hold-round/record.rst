@@ -29,7 +29,9 @@ results and their times at 12 threads are listed in the table below.
    ====================================  ==========================  =========
 
 The times are read from the modification times of the results; the whole
-``make final`` took 74 min.
+``make final`` took 74 min. With the folder's checkout at commit
+``aa467b3``, whose flow differs from ``587cb56`` only in comment lines,
+``make final`` found every stage key unchanged and rebuilt nothing.
 ``make targets``, ``make views`` and the whole sign-off run followed on the
 final database (sections 5 and 6).
 
