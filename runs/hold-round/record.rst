@@ -80,10 +80,10 @@ the table below.
    After the first swaps               29     154    330    579    948    1,479  4,198  8,038
    ==================================  =====  =====  =====  =====  =====  =====  =====  =====
 
-A working 5 ps margin would put about 1,500 endpoints into the first round,
-and a first version of the routing ECO with 1,307 hold buffers did not
-converge (``flow/eco.tcl``). Mending ``hold_endpoints`` changes the first
-round's inputs and so its result, which was not measured. Commit
+After the present swaps 1,479 endpoints read under 5 ps, and a first
+version of the routing ECO with 1,307 hold buffers did not converge
+(``flow/eco.tcl``). Mending ``hold_endpoints`` changes the first round's
+inputs and so its result (a probe of it is in section 7). Commit
 ``587cb56`` leaves the first round as it is, states in the comments what its
 procedure does, and adds a second round with a margin of 1 ps
 (``ECO_HOLD_MARGIN_PS``), above the 0.77 ps seen.
@@ -231,17 +231,33 @@ register).
 ``scripts/layout_picture.tcl`` with ``PICTURE_ROUTING=1`` and reduced to
 600 pixels and 64 colours (ImageMagick).
 
-7 Not done
+7 Probe: the first round with its margin
+========================================
+
+A copy of the build folder, in a clone of commit ``a295a92`` whose
+``hold_endpoints`` reads the timing paths as objects (the query of
+``flow/eco_hold.tcl``, uncommitted), ran ``make final NUM_CORES=12``, which
+restarted at the first swaps with the flow's 5 ps margin. The swaps
+(``5_4_swaps_vt.rpt``) took the endpoints under 5 ps from 1,906 to 258 in
+four rounds and to 229 with the clock-leaf trials (20 tried, about 3 min
+each), in 1,797 swaps against 430 before, and left 46 endpoints under 0
+(29 before) with the fast corner's worst hold at -13.25 ps as before. The
+plan then put 227 hold cells and left 444 nets to route (against 26 cells
+and 109 nets). The extraction, the swaps and the plan took 70 min. The routing of that
+plan had not ended when this record was written, so whether a first round
+with its margin routes and meets hold is not known.
+
+8 Not done
 ==========
 
 The signed-off block was built in stages over three runs: routing in run
 reset-capture (``make signoff`` from an empty build at commit ``4e0876a``),
 the first round of the ECO in run handoff (commit ``bb4af94``) and the rest
-here (commit ``587cb56``). Each restart was decided by the stage keys,
-which equal those of the current commit, but ``make signoff`` from an empty
-build has not run with this flow in one go. The first round's hold
-procedure was not mended (section 2), and the hold cells at macro pins were
-not moved to their pins (section 3). Why the routing left the 7 write-data
-endpoints under 0 and why the flow's check reads a corner spacing that the
-sign-off does not were not traced. Hold at FF is met by 0.19 ps; the
+here (commit ``587cb56``). Each restart was decided by the stage keys, which
+equal those of the current commit, but ``make signoff`` from an empty build
+has not run with this flow in one go. The first round's hold procedure was
+not mended in the flow (sections 2 and 7), and the hold cells at macro pins
+were not moved to their pins (section 3). Why the routing left the 7
+write-data endpoints under 0 and why the flow's check reads a corner spacing that
+the sign-off does not were not traced. Hold at FF is met by 0.19 ps; the
 block keeps no hold margin of its own beyond the 8 ps uncertainty.
