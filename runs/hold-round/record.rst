@@ -243,9 +243,11 @@ four rounds and to 229 with the clock-leaf trials (20 tried, about 3 min
 each), in 1,797 swaps against 430 before, and left 46 endpoints under 0
 (29 before) with the fast corner's worst hold at -13.25 ps as before. The
 plan then put 227 hold cells and left 444 nets to route (against 26 cells
-and 109 nets). The extraction, the swaps and the plan took 70 min. The routing of that
-plan had not ended when this record was written, so whether a first round
-with its margin routes and meets hold is not known.
+and 109 nets). The extraction, the swaps and the plan took 70 min. The router, in mode
+incremental, converged on those nets (572, 9, 5 and 0 violations, 17.5 min,
+41.8 GB at peak). Its check, the swaps after it and the second round had
+not ended when this record was written, so whether a first round with its
+margin meets hold after routing is not known.
 
 8 Not done
 ==========

@@ -109,8 +109,9 @@ Open (`signoff/pending` has no row):
   margin: `hold_endpoints` (`flow/eco_common.tcl`) takes only the violated
   lines of its report, so its margin has no effect. In a probe with the
   procedure mended, the first swaps left 229 endpoints under 5 ps and the
-  plan put 227 hold cells (444 nets); whether that routes and meets hold
-  was not measured (runs/hold-round, sections 2 and 7).
+  plan put 227 hold cells (444 nets), which the router took to 0
+  violations; whether hold is then met was not measured (runs/hold-round,
+  sections 2 and 7).
 - Hold cells in front of macro pins stand at the macro's lower left corner
   before legalization, up to 53.4 um from their pin at operand buffer A's
   write-data pins, so an HB1 drives a long wire; one such net broke the slew
