@@ -245,9 +245,20 @@ each), in 1,797 swaps against 430 before, and left 46 endpoints under 0
 plan then put 227 hold cells and left 444 nets to route (against 26 cells
 and 109 nets). The extraction, the swaps and the plan took 70 min. The router, in mode
 incremental, converged on those nets (572, 9, 5 and 0 violations, 17.5 min,
-41.8 GB at peak). Its check, the swaps after it and the second round had
-not ended when this record was written, so whether a first round with its
-margin meets hold after routing is not known.
+41.8 GB at peak), its check reported one marker on a routed net and went on,
+and ``scripts/held_wires.py`` passed (120,612 nets unchanged, 832 rerouted by
+the router). The swaps after it read the routed result as::
+
+    == routed, before the ECO
+    slow   setup WNS     15.18 ps  TNS         0.00 ps  hold WNS     13.11 ps  TNS         0.00 ps
+    fast   setup WNS    265.90 ps  TNS         0.00 ps  hold WNS      1.13 ps  TNS         0.00 ps
+    max slew violations 3  max capacitance violations 0
+
+so in the flow's view the first round with its margin left no endpoint
+under 0 at the fast corner (29 under 5 ps), against 2 at -0.59 ps in run
+handoff, but 3 pins over the slew limit, which were not traced. Those swaps,
+the second round and the sign-off had not ended when this record was
+written.
 
 8 Not done
 ==========

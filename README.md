@@ -110,8 +110,9 @@ Open (`signoff/pending` has no row):
   lines of its report, so its margin has no effect. In a probe with the
   procedure mended, the first swaps left 229 endpoints under 5 ps and the
   plan put 227 hold cells (444 nets), which the router took to 0
-  violations; whether hold is then met was not measured (runs/hold-round,
-  sections 2 and 7).
+  violations; after that routing the flow's view read fast hold +1.13 ps
+  and 3 pins over the slew limit. That layout was not signed off
+  (runs/hold-round, sections 2 and 7).
 - Hold cells in front of macro pins stand at the macro's lower left corner
   before legalization, up to 53.4 um from their pin at operand buffer A's
   write-data pins, so an HB1 drives a long wire; one such net broke the slew
